@@ -1,0 +1,156 @@
+Specification
+=============
+
+``dpf`` is the depth post-filter of the stereo depth processor: a flat hard block in
+IHP SG13G2 that removes flying pixels, smooths disparity with a joint bilateral filter
+guided by the infrared image, and fills holes, at one pixel per clock and 118.8 MHz.
+It sits between the stereo matcher, which abuts its west edge, and the output
+formatter, across the die to the east. The behaviour at the ports is specified in the
+Interface document. This document describes how the block is built.
+
+Data flow
+---------
+
+Output row ``r - 5`` leaves while input row ``r`` arrives, and pixel order within a row
+is kept. Flying-pixel removal holds one row, the filter window two more to its centre,
+and hole fill two.
+
+==================  ==============================  =================================
+Unit                Modules                         Function
+==================  ==============================  =================================
+Input               ``dpf_input``                   input registers at the west edge,
+                                                    ``s_axis_tready``
+Configuration       ``dpf_config``                  shadow and active registers,
+                                                    64x6 weight table
+Frame control       ``dpf_frame``                   beat, row and column, flush,
+                                                    malformed-input detection
+Line buffers        ``dpf_linebuf``                 five window rows in W0 to W4
+Flying pixels       ``dpf_fpr``                     3x3 test, row above after removal
+Bilateral filter    ``dpf_jbf``, ``dpf_jbf_tap``,   window, tap lanes, weight table
+                    ``dpf_divider``                 read, adder trees, divider
+Hole fill           ``dpf_holefill``                three passes in H0, H1 and C
+Output              ``dpf_output``                  output registers at the east edge
+Wrappers            ``dpf_sram``,                   SRAM macro, clock gate, reset
+                    ``dpf_clock_gate``,             synchronizer
+                    ``dpf_reset_sync``
+==================  ==============================  =================================
+
+Pipeline
+--------
+
+Beats
+~~~~~
+
+Every pipeline stage advances on a beat. ``dpf_frame`` decides in each cycle whether
+the cycle is a beat (``beat``), from the input register and its own flush counter. The
+decision is combinational from registers, because every stage register of the block
+loads at the end of a beat cycle. On a beat, ``dpf_frame`` loads the stage-0 registers
+with the beat's pixel (zero for a flush beat), row and column (``f_pixel``, ``f_row``,
+``f_col``). The pipeline holds a sequence of items, one per beat, numbered by their
+order in the frame: after beat ``k`` the stage-0 registers hold item ``k`` and a stage
+of depth ``s`` holds item ``k - s``. An item's row and column follow from its number,
+``width`` items to a row.
+
+No unit carries coordinates with its data. Each unit computes the row and column of
+the item it works on from ``f_row`` and ``f_col`` and its own constant offset, as
+``R`` rows and ``A`` columns back, with one row borrow where ``f_col < A``. Every
+column offset is at most 32, which is why the width is at least 32. A row that comes
+out negative lies before the current frame. Because the frame-start beat sets
+``f_row`` and ``f_col`` to zero, every item that is still in flight from an abandoned
+frame then has a negative row, and no pixel of it can leave. No stage carries a valid
+flag, and nothing is cleared at a frame start.
+
+Positions outside the image, including every row before the frame and every flush
+row, are masked by these coordinates before any arithmetic. SRAM contents are never
+trusted across rows that the frame has not written.
+
+Latency
+~~~~~~~
+
+The in-row latency ``L`` is 32 beats, made up of the unit depths below. A unit's depth
+is counted in items from the stage-0 registers to its own output registers, so after
+beat ``k`` the unit's output holds the result that belongs to item ``k - depth``. A unit
+that needs fewer stages than its budget pads the difference with beat-gated registers.
+
+=======================  ==========  =====  ===========================================
+Unit                     Rows        Depth  Output after beat ``k``
+=======================  ==========  =====  ===========================================
+line buffers and FPR     1 and 2     8      window column, ``P`` at rows ``r - 5`` to
+                                            ``r - 1``, column ``c``
+filter                   2           24     ``F``, ``eh`` and ``ev`` at row ``r - 3``,
+                                            column ``c``
+hole fill                2           31     ``O`` at row ``r - 5``, column ``c``
+output                   0           32     output registers
+=======================  ==========  =====  ===========================================
+
+Here ``(r, c)`` is the row and column of item ``k - depth``. The window column leaves
+the line buffers eight items after its input, the filter adds 16 (two columns of
+look-ahead, the weight stage, the multipliers, two adder stages, six divider stages and
+its output), and hole fill adds 7.
+
+Memories
+--------
+
+Eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros (784.48 by 191.34 um, single port,
+one-cycle access, all pins on one long edge, Metal1 to Metal4 blocked) stand behind
+``dpf_sram``. Their BIST inputs are tied inactive, ``A_BM`` and ``A_DLY`` high. A read
+drives ``A_DOUT`` after the edge that ends the read cycle, about 6.5 ns later at the
+slow corner, and ``A_DOUT`` holds until the next read. Read data is therefore captured
+by a register that loads at the end of the cycle after the read, whether that cycle is
+a beat or not, with no logic between ``A_DOUT`` and that register.
+
+======  ==================================  =============  =====  =======================
+Memory  Holds                               Packing        Words  Accesses
+======  ==================================  =============  =====  =======================
+W0      input row, FPR centre row           8 pixels of    480    3 reads and 3 writes
+                                            24 bits in 3          in each group of 8
+                                            words                 beats
+W1      FPR output, window row ``y + 1``    as W0          480    as W0
+W2-W4   window rows ``y`` to ``y - 2``      as W0          480    as W0
+H0      filter output and left-to-right     3 pixels a     427    read then write of one
+        candidate, reversed in place        word                  word, 2 in 3 beats
+H1      merged horizontal result,           as H0          427    as H0
+        reversed back in place
+C       top-down state of each column       4 columns of   320    read then write, 2 in
+                                            16 bits               4 beats
+======  ==================================  =============  =====  =======================
+
+Every access is issued on a beat, so the schedules follow the beats and need no idle
+cycles. Because the width is a multiple of 8, a row is a whole number of W groups, and
+groups run on across row ends.
+
+W0 to W4 run in step on one address schedule. In the group of beats ``8g`` to
+``8g + 7`` the memories read the three words of group ``g + 1`` in slots 0 to 2 and
+write in slots 3 to 5. W0 and W1 write the group that their pack registers completed
+last. W2 to W4 each write, at the address just read, the word that the memory before
+them returned, so a window row moves down one memory per row with no group held in
+flops.
+
+H0 and H1 are reversed in place. Within a row the slots are visited in one direction,
+and each word is read before its first pixel is needed and written after its last
+pixel is known, at the same address. The next row visits the slots in the other
+direction, so it reads the row just written in reverse order. The first words read in
+a row are the last written in the row before. They are forwarded from the write
+registers rather than read back from the SRAM: every read whose word has a write that
+would not yet be visible to the read takes that write's data instead. Depending on
+the width modulo 3, the last word of a row holds one, two or three pixels, so up to two
+words are forwarded at each turnaround.
+
+C is read and written in raster order once a row.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``. Stage data registers are clock-gated on ``beat`` through
+``dpf_clock_gate``, which wraps ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+The configuration shadow banks are gated on their write strobes, and the active set on
+its frame-start load. ``m_axis_tvalid``, ``frame_error``, ``s_axis_tready``, the input
+registers, the SRAM read-data capture and frame control load on every cycle.
+
+``rst_n`` resets every flop asynchronously. ``dpf_reset_sync`` releases the internal
+reset two rising edges after ``rst_n`` rises, and with ``test_mode`` at 1 passes
+``rst_n`` straight through, so that scan controls every reset.
+
+Every flop is scanned, in eight chains of equal length within one flop. The scan ports
+stand in the RTL, with ``scan_out`` tied low until the chains are stitched after
+placement.
