@@ -275,5 +275,5 @@ Throughput
 
 One pixel a clock in and out. At the mission's frame timing the output rows 0 to 794
 leave at the input's line rate and rows 795 to 799 at the flush's, so a frame's
-1,024,000 output beats span 1,151,199 cycles, 9.69 ms at 118.8 MHz, which is 105.7
+1,024,000 output beats span 1,151,231 cycles, 9.69 ms at 118.8 MHz, which is 105.7
 Mpixel/s.

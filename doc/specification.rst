@@ -154,3 +154,61 @@ reset two rising edges after ``rst_n`` rises, and with ``test_mode`` at 1 passes
 Every flop is scanned, in eight chains of equal length within one flop. The scan ports
 stand in the RTL, with ``scan_out`` tied low until the chains are stitched after
 placement.
+
+The minimum ``rst_n`` pulse is one clock period. Reset acts on every flop at once and
+asynchronously, so the pulse only has to exceed the flops' own minimum reset width,
+which is well below a period. Nothing in the block needs clock edges during reset, and
+the SRAMs are not reset.
+
+Frame budgets
+-------------
+
+The flush must carry the last ``L`` output pixels of the frame out of the pipeline, so
+it is five rows of ``width`` beats followed by ``L`` beats, with 32 idle cycles before
+each run (Interface, "Frame timing"). For a frame whose last pixel has its beat
+in cycle ``b``, the last flush beat is in cycle ``b + 5 * width + 192 + L``.
+
+=================================  =====================  ================
+Margin                             Rule                   At 1280 x 800
+=================================  =====================  ================
+horizontal blanking                none needed            160 cycles given
+vertical blanking, last pixel to   ``5 * width + 193 +    6,625 cycles;
+next frame start                   L`` cycles at least    36,160 given
+in-row latency ``L``               32 beats               32 beats
+frame, first to last output beat                          1,151,231 cycles
+=================================  =====================  ================
+
+The mission's vertical blanking of 25 lines and 160 cycles leaves 29,535 cycles of
+margin over the flush.
+
+Timing budgets
+--------------
+
+Every path is a register-to-register path in one cycle of 8.417 ns at the slow corner,
+with 250 ps setup uncertainty and 5% derates on cells and nets.
+
+======================================  ===========  =======================================
+Path                                    Estimate     Arrangement
+======================================  ===========  =======================================
+SRAM read, ``A_CLK`` to ``A_DOUT`` to   6.42 to      no logic after ``A_DOUT``, capture flop
+capture flop                            6.73 ns      beside the pins, about 1 ns left for
+                                                     wire, setup and skew after derating
+SRAM input hold at slow                 up to        delay cells on every ``A_DIN``,
+                                        1.05 ns      ``A_ADDR`` and control input
+weight stage, window register to tap    about 6 ns   one cycle: difference, absolute value,
+weight register                                      shift and clamp, 16:1 read of 6 bits
+horizontal fill recurrence              about        one cycle, a loop that pipelining
+                                        2.5 ns       cannot shorten
+6 by 12 multiply                        about 5 ns   own stage
+adder tree over the taps and centre     about 9 ns   two stages, carry-save then
+                                                     carry-propagate
+divider, 23 by 11 bits                  about 3 ns   two quotient bits a stage, six stages
+                                        per bit
+input ports                             3.4 ns       registered at the west edge
+                                        outside
+output ports                            4.2 ns       driven from registers at the east edge
+                                        outside
+======================================  ===========  =======================================
+
+The SRAM clock-to-output figures are those of the kit's slow Liberty view, at the
+slew and load range of its tables.
