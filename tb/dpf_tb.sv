@@ -3,10 +3,11 @@
 module dpf_tb;
 
     // must equal the default KERNEL_TAPS of dpf
-    localparam int KERNEL_TAPS = 21;
+    localparam int KERNEL_TAPS = 25;
 
     localparam int RESET_CYCLES = 5;
     localparam int RELEASE_CYCLES = 3;
+    localparam int POWER_UP_CYCLES = 4;
     localparam int TAIL_CYCLES = 200;
     localparam int ERROR_LIMIT = 20;
     localparam int REPORT_LIMIT = 10;
@@ -591,6 +592,13 @@ module dpf_tb;
         cycle = -1;
     endtask
 
+    // rst_n stays high for a few edges before the first reset, so that the synchronizer
+    // output falls with it and every flop sees a reset edge in a two-state simulator
+    task automatic power_up();
+        repeat (POWER_UP_CYCLES)
+            next_cycle();
+    endtask
+
     task automatic run_case();
         int index;
         int segments;
@@ -610,6 +618,7 @@ module dpf_tb;
         end
 
         index = 0;
+        power_up();
         apply_reset(RESET_CYCLES, index);
 
         while (index < stim_count && stim_kind[index] != "E") begin
@@ -671,6 +680,7 @@ module dpf_tb;
         end
 
         index = 0;
+        power_up();
         apply_reset(RESET_CYCLES, index);
 
         for (int f = 0; f < WORKLOAD_FRAMES; f++) begin
