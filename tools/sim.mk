@@ -1,0 +1,82 @@
+BUILD ?= build
+SIM_DIR ?= $(BUILD)/sim
+SIM_THREADS ?= 3
+VERILATOR ?= verilator
+VERILATOR_FLAGS ?= --binary --timing -Wno-fatal -DFUNCTIONAL --build-jobs $(SIM_THREADS)
+
+SRAM_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_RTL ?= $(wildcard rtl/*.v) $(wildcard tb/cells/*.v) $(SRAM_MODELS)
+BENCH_TB ?= tb/dpf_tb.sv
+BENCH_ROOT ?= .
+
+BENCH_RUNS = workload dr1_idle dr2_borders dr3_frames dr4_weights dr6_gaps config bypass malformed reset random_1 random_2
+
+# bench_build(variant, rtl files, bench file)
+define bench_build
+$(SIM_DIR)/$1/obj/dpf_tb: $2 $3
+	mkdir -p $(SIM_DIR)/$1
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module dpf_tb --Mdir $(SIM_DIR)/$1/obj -o dpf_tb $2 $3 > $(SIM_DIR)/$1/build.log 2>&1 || (tail -30 $(SIM_DIR)/$1/build.log; exit 1)
+endef
+
+# bench_runs(variants)
+define bench_runs
+	@status=0; \
+	for variant in $1; do \
+	    mkdir -p $(SIM_DIR)/$$variant/runs; \
+	    for run in $(BENCH_RUNS); do \
+	        case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \
+	        log=$(abspath $(SIM_DIR))/$$variant/runs/$$run.log; \
+	        start=$$(date +%s.%N); \
+	        (cd $(BENCH_ROOT) && $(abspath $(SIM_DIR))/$$variant/obj/dpf_tb $$args > $$log 2>&1); \
+	        end=$$(date +%s.%N); \
+	        last=$$(grep -v '^- ' $$log | tail -n 1); \
+	        printf '%-7s %-24s %6.1f s  %s\n' $$variant "$$args" $$(awk "BEGIN { print $$end - $$start }") "$$last"; \
+	        if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
+	    done; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: bench bench-taps
+
+$(eval $(call bench_build,taps25,$(BENCH_RTL),$(BENCH_TB)))
+
+bench: $(SIM_DIR)/taps25/obj/dpf_tb
+	$(call bench_runs,taps25)
+
+# other kernel sizes: copies of dpf.v and the bench with their defaults changed
+TAPS_RTL = $(filter-out rtl/dpf.v,$(BENCH_RTL))
+
+$(SIM_DIR)/taps%/dpf.v: rtl/dpf.v
+	mkdir -p $(@D)
+	sed -E 's/(parameter[[:space:]]+(integer[[:space:]]+)?KERNEL_TAPS[[:space:]]*=[[:space:]]*)[0-9]+/\1$*/' $< > $@
+	grep -Eq 'KERNEL_TAPS[[:space:]]*=[[:space:]]*$*' $@
+
+$(SIM_DIR)/taps%/dpf_tb.sv: $(BENCH_TB)
+	mkdir -p $(@D)
+	sed -E 's/(localparam int KERNEL_TAPS = )[0-9]+/\1$*/' $< > $@
+	grep -q 'localparam int KERNEL_TAPS = $*;' $@
+
+$(eval $(call bench_build,taps13,$(TAPS_RTL) $(SIM_DIR)/taps13/dpf.v,$(SIM_DIR)/taps13/dpf_tb.sv))
+$(eval $(call bench_build,taps21,$(TAPS_RTL) $(SIM_DIR)/taps21/dpf.v,$(SIM_DIR)/taps21/dpf_tb.sv))
+
+bench-taps: $(SIM_DIR)/taps13/obj/dpf_tb $(SIM_DIR)/taps21/obj/dpf_tb
+	$(call bench_runs,taps13 taps21)
+
+# four-state runs, in which the bench's assertions also catch unknown outputs after reset
+POPPY ?= poppy
+BENCH_4STATE_RUNS ?= reset dr1_idle
+
+.PHONY: bench-4state
+bench-4state:
+	@mkdir -p $(SIM_DIR)/4state
+	@status=0; \
+	for run in $(BENCH_4STATE_RUNS); do \
+	    log=$(abspath $(SIM_DIR))/4state/$$run.log; \
+	    (cd $(BENCH_ROOT) && $(POPPY) sim -DFUNCTIONAL $(abspath $(BENCH_RTL) $(BENCH_TB)) --top dpf_tb +test=$$run > $$log 2>&1) || status=1; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    printf '%-7s %-24s %s\n' 4state "+test=$$run" "$$last"; \
+	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
+	done; \
+	exit $$status
