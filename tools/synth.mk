@@ -1,0 +1,48 @@
+SHELL := /bin/bash
+BUILD ?= build
+KERNEL_TAPS ?= 25
+THREADS ?= 4
+
+# the default shape builds in build/synth, the others beside it
+SYNTH_TAPS ?= 13 21 25
+synth_dir = $(BUILD)/synth$(if $(filter $(KERNEL_TAPS),$(1)),,$(1))
+SYNTH_DIR := $(call synth_dir,$(KERNEL_TAPS))
+SYNTH_NETLIST := $(SYNTH_DIR)/dpf.v
+
+SYNTH_RTL := $(sort $(wildcard rtl/*.v))
+SYNTH_INPUTS := $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
+
+NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_DIR ?= $(dir $(NETLIST))eqcheck
+EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
+# inputs held at a value in both jobs, such as "scan_en: 0" for a scan-inserted netlist
+EQCHECK_CONSTANTS ?=
+
+.PHONY: synth cells equiv FORCE
+
+synth: $(SYNTH_NETLIST)
+
+# a stage reruns when the content of its inputs changes, not their dates
+$(sort $(foreach taps,$(SYNTH_TAPS) $(KERNEL_TAPS),$(call synth_dir,$(taps))/inputs.sha256)): FORCE
+	mkdir -p $(@D)
+	sha256sum $(SYNTH_INPUTS) > $@.new
+	echo "KERNEL_TAPS $(or $(patsubst synth%,%,$(notdir $(@D))),$(KERNEL_TAPS))" >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+define run_synth
+	rm -rf $(@D)/stages && mkdir -p $(@D)
+	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $(@D) $(1) 2>&1 | tee $(@D)/synth.log
+endef
+
+$(BUILD)/synth/dpf.v: $(BUILD)/synth/inputs.sha256
+	$(call run_synth,$(KERNEL_TAPS))
+
+$(foreach taps,$(sort $(filter-out $(KERNEL_TAPS),$(SYNTH_TAPS))),$(BUILD)/synth$(taps)/dpf.v): $(BUILD)/synth%/dpf.v: $(BUILD)/synth%/inputs.sha256
+	$(call run_synth,$*)
+
+# per-unit counts at every accepted kernel size
+cells: $(foreach taps,$(SYNTH_TAPS),$(call synth_dir,$(taps))/dpf.v)
+	cat $(foreach taps,$(SYNTH_TAPS),$(call synth_dir,$(taps))/units.rpt) | tee $(BUILD)/synth/cells.rpt
+
+equiv: $(NETLIST)
+	THREADS=$(THREADS) EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" tools/eqcheck.sh $(NETLIST) $(EQCHECK_DIR) $(KERNEL_TAPS) $(EQCHECK_HINTS) -- $(SYNTH_RTL)
