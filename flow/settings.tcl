@@ -1,0 +1,88 @@
+# design and views
+set design dpf
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set rc_script $platform/setRC.tcl
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set threads 4
+
+# floorplan
+set site CoreSite
+set utilization 0.56
+set aspect_target 1.43
+set aspect_min 1.2
+set aspect_max 1.6
+
+# margins of whole sites and rows, so that the rows keep the cells' track grid
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_gap 10.0
+set macro_halo 5.0
+set central_column_min 400.0
+
+# Channel heights in microns. B and D are wider than their first estimate after
+# the placement trial: B overflowed at its mouth, and D had no room left for the
+# SRAM input hold cells.
+set channel_a 150.0
+set channel_b 150.0
+set channel_c 80.0
+set channel_d 130.0
+set channel_e 80.0
+set channel_density_max 0.60
+
+# macros by instance name, west column bottom to top, then east column
+set sram_regex {^u_([a-z]+)[./]u_([a-z0-9]+)[./]u_macro$}
+set west_column {u_linebuf.u_w0 u_linebuf.u_w1 u_linebuf.u_w2 u_linebuf.u_w3 u_linebuf.u_w4}
+set east_column {u_holefill.u_h0 u_holefill.u_h1 u_holefill.u_c}
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set west_pins {s_axis_*}
+set east_pins {m_axis_* frame_error}
+set south_pins {clk rst_n test_mode scan_*}
+set south_pin_span 300.0
+
+# tracks: the cells' own grid on the lower layers
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set m5_core_width 1.2
+set m5_core_pitch 75.6
+set m5_sram_width 2.0
+set m5_sram_pitch 18.9
+set tm1_width 4.0
+set tm1_pitch 75.6
+set tm1_offset 20.0
+
+# routing
+set signal_layer_min Metal1
+set signal_layer_max TopMetal1
+set clock_layer_min Metal2
+set clock_layer_max Metal5
+
+# Metal1 holds the rails and the cells' pins, so the router counts only a fifth of its tracks
+set grt_adjustment {Metal1 0.8 Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.2 TopMetal1 0.2}
+
+# scan
+set scan_pairs {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+
+# placement
+set place_density 0.60
+set tie_separation 2.0
