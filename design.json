@@ -44,7 +44,7 @@
   "model": "model/dpf_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/dpf_func.sdc", "constraints/dpf_shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/dpf_func.sdc"]},
   "goal": {"figure": "bench_mpixels_per_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,42 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+export TMPDIR ?= /tmp
+
+include tools/sim.mk
+include tools/synth.mk
+include tools/pnr.mk
+include model/cases.mk
+
+.PHONY: help ci lint bench-signoff mutants early check-floorplan
+
+help:
+	@echo "make ci            the landing checks (README, Tests)"
+	@echo "make bench         testbench runs in the simulator"
+	@echo "make synth         synthesis to build/synth/dpf.v"
+	@echo "make place         floorplan, power grid, scan swap and global placement"
+	@echo "make equiv         equivalence of the placed netlist with the RTL"
+	@echo "make early         early sign-off on the placed DEF"
+	@echo "make cases         regenerate tests/cases from the reference model"
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -DFUNCTIONAL --top-module dpf \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	    tb/cells/sg13g2_slgcp_1.v \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+bench-signoff:
+	signoff run signoff/dpf.toml --only lock,design,bench --out $(BUILD)/signoff_bench
+
+mutants:
+	signoff run signoff/dpf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_mutants
+
+early: place
+	signoff run signoff/dpf.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+check-floorplan: place
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
+
+ci: cases-check mutants place equiv-placed early check-floorplan
