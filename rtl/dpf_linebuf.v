@@ -24,6 +24,7 @@ module dpf_linebuf (
     wire read_slot = (phase == 3'd2) | (phase == 3'd3) | (phase == 3'd4);
     wire write_slot = (phase == 3'd5) | (phase == 3'd6) | (phase == 3'd7);
     wire access = beat & (read_slot | write_slot);
+    wire write_access = beat & write_slot;
 
     reg [1:0] word;
     always @(*) begin
@@ -55,10 +56,10 @@ module dpf_linebuf (
     reg  [4:0]   launch_enable;
     reg  [4:0]   launch_write;
     reg  [44:0]  launch_address;
-    reg  [319:0] launch_data;
+    wire [319:0] launch_data;
     reg  [14:0]  read_issued;
     reg  [14:0]  capture_select;
-    reg  [959:0] capture;
+    wire [959:0] capture;
     wire [319:0] read_data;
 
     // word w is written in phase 5 + w, when its pixels stand at fixed places in the input
@@ -88,7 +89,6 @@ module dpf_linebuf (
                     launch_enable[m] <= 1'b0;
                     launch_write[m] <= 1'b0;
                     launch_address[9*m +: 9] <= 9'd0;
-                    launch_data[64*m +: 64] <= 64'd0;
                     read_issued[3*m +: 3] <= 3'b000;
                     capture_select[3*m +: 3] <= 3'b000;
                 end else begin
@@ -99,23 +99,54 @@ module dpf_linebuf (
                     end else begin
                         launch_address[9*m +: 9] <= address;
                     end
-                    if (access & write_slot) begin
-                        launch_data[64*m +: 64] <= write_word[64*m +: 64];
-                    end
                     read_issued[3*m +: 3] <= read_word;
                     capture_select[3*m +: 3] <= read_issued[3*m +: 3];
                 end
             end
 
-            // capture, one register per word
+            // write data
+            wire launch_clk;
+            reg  [63:0] launch_word;
+
+            dpf_clock_gate u_launch_gate (
+                .clk       (clk),
+                .enable    (write_access),
+                .scan_en   (scan_en),
+                .gated_clk (launch_clk)
+            );
+
+            always @(posedge launch_clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    launch_word <= 64'd0;
+                end else begin
+                    launch_word <= write_word[64*m +: 64];
+                end
+            end
+
+            assign launch_data[64*m +: 64] = launch_word;
+
+            // capture, a gated clock per word rather than a hold mux, to keep logic off
+            // the path from A_DOUT
             for (w = 0; w < 3; w = w + 1) begin : word_capture
-                always @(posedge clk or negedge reset_n) begin
+                wire capture_clk;
+                reg  [63:0] captured;
+
+                dpf_clock_gate u_capture_gate (
+                    .clk       (clk),
+                    .enable    (capture_select[3*m + w]),
+                    .scan_en   (scan_en),
+                    .gated_clk (capture_clk)
+                );
+
+                always @(posedge capture_clk or negedge reset_n) begin
                     if (!reset_n) begin
-                        capture[192*m + 64*w +: 64] <= 64'd0;
-                    end else if (capture_select[3*m + w]) begin
-                        capture[192*m + 64*w +: 64] <= read_data[64*m +: 64];
+                        captured <= 64'd0;
+                    end else begin
+                        captured <= read_data[64*m +: 64];
                     end
                 end
+
+                assign capture[192*m + 64*w +: 64] = captured;
             end
 
         end
