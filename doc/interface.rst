@@ -265,8 +265,9 @@ Reset
 held at 0 for at least one clock period. The block leaves reset in step with ``clk``:
 ``s_axis_tready`` is 0 while ``rst_n`` is 0 and rises after the third rising edge of
 ``clk`` after ``rst_n`` rises. With ``test_mode`` at 1 it rises after the first. During
-reset and after it, ``m_axis_tvalid`` and ``frame_error`` are 0 until output is due.
-Reset returns every register to its reset value and abandons any frame without output.
+reset and after it, ``m_axis_tvalid`` and ``frame_error`` are 0 until output is due, and
+``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` are 0 from the assertion of
+``rst_n`` until the first output beat after it. Reset returns every register to its reset value and abandons any frame without output.
 The SRAM contents are not reset, and no output depends on them before they are
 written in the frame.
 
