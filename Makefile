@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 BUILD ?= build
 export TMPDIR ?= /tmp
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/sim.mk
 include tools/synth.mk
