@@ -212,3 +212,69 @@ output ports                            4.2 ns       driven from registers at th
 
 The SRAM clock-to-output figures are those of the kit's slow Liberty view, at the
 slew and load range of its tables.
+
+Floorplan
+---------
+
+The block is a rectangle with three columns. The west column holds the line buffers
+W0 (bottom) to W4 (top), the east column hole fill's H0, H1 and C, and the central
+column the filter. Each memory turns its pin edge toward a channel that holds its
+capture, launch, hold-delay and tie cells.
+
+.. image:: figures/layout.png
+   :width: 600
+
+=========  ==================  ============  ===========================================
+Channel    Between             Height (um)   Contents
+=========  ==================  ============  ===========================================
+A          W0 and W1           150 + spare   input registers, flying-pixel removal, W0
+                                             and W1 capture and launch
+B          W2 and W3           150           W2 and W3 capture and launch
+C          W4 and the top      80            W4 capture and launch
+D          H0 and H1           130           horizontal passes, H0 and H1 capture
+E          C and the top       80            top-down pass, output registers
+=========  ==================  ============  ===========================================
+
+Each channel is sized so that its cells, SRAM input hold cells included, stay below
+60% of its row area. The placed trial (``runs/placement_trial.rst``) widened B from
+110 um, where the wires turning from W2 and W3 into the central column overflowed, and
+D from 80 um, which the hold cells of two pin edges would have filled to 67%. Facing
+macro edges are 10 um apart, rounded up to whole rows (12.78 um), and every macro has a
+5 um halo without cells.
+
+Outline
+~~~~~~~
+
+The outline follows from 56% utilization, standard-cell area of the scan-swapped netlist
+plus macro area over the core area, at a width to height of 1.43 within the limits of
+1.2 to 1.6. The height must hold the west stack, five macros and channels A, B and C
+(1,356.7 um), and the width two macro columns and a central column of at least 400 um.
+From the placed trial at 25 taps (commit ``3f8159c``):
+
+===================================  =====================
+Figure                               Value
+===================================  =====================
+standard cells, scan-swapped         547,691 um2
+macros, 8 x 784.48 x 191.34 um       1,200,819 um2
+core area at 56%                     3,122,340 um2
+core, width x height                 2,112.48 x 1,477.98 um
+width to height                      1.429
+die, with the core margins           2,132.64 x 1,500.66 um
+central column                       533.5 um
+===================================  =====================
+
+The height left above the west stack (102 um) is given to channel A. The outline is
+fixed at RTL freeze from the frozen netlist.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+``s_axis_*`` leave on the west edge beside channel A, ``m_axis_*`` and ``frame_error``
+on the east edge beside channel E, and ``clk``, ``rst_n``, ``test_mode`` and ``scan_*``
+within 300 um of the middle of the south edge.
+
+The supply grid has Metal1 rails along the rows, horizontal Metal5 straps across the
+core (1.2 um at a 75.6 um pitch) and over every macro (2 um at 18.9 um), where they
+contact the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and vertical
+TopMetal1 straps (4 um at 75.6 um), which are the block's supply pins. Nothing is
+drawn on TopMetal2. Signals route on Metal1 to TopMetal1.
