@@ -195,3 +195,11 @@ Nothing here was placed, so wire loads, the clock tree and hold repair are estim
 absent. The fast corner was not timed. The netlists are from the RTL as it stood at the
 run. The equivalence of a scan-stitched netlist, which also needs ``scan_out`` taken off
 both designs, was not tried.
+
+Later count
+-----------
+
+After the line buffers moved their SRAM capture and write-data registers onto clock
+gates (commit ``3f8159c``, ``placement_25_taps.rst``), synthesis at 25 taps gives 27,525
+cells with 5,346 registers. That is 17% below the planned 33,000 at the largest shape
+that the specification accepts. The design is neither padded nor cut to reach the plan.
