@@ -339,9 +339,12 @@ class Stream:
             self.events.extend(self.frame.outputs(cutoff, self.taps))
         self.frame = None
 
-    def end_segment(self, cutoff):
+    def end_segment(self, cutoff, shown=None):
+        # beats before cutoff still count, and events before shown are still seen
         self.close_frame(cutoff)
-        events = sorted(event for event in self.events if event[0] < cutoff)
+        if shown is None:
+            shown = cutoff
+        events = sorted(event for event in self.events if event[0] < shown)
         for event in events:
             if event[1] == 0:
                 self.expect.append(("O", event[0], event[2], event[3], event[4]))
@@ -392,7 +395,10 @@ class Stream:
             elif kind == "I":
                 self.cycle += record[1]
             elif kind == "R":
-                self.end_segment(self.cycle)
+                # a reset with the clock stopped falls after the cycle's sample, so that
+                # cycle's outputs are seen but its beat never loads
+                stopped = len(record) > 3 and record[3]
+                self.end_segment(self.cycle, self.cycle + 1 if stopped else None)
                 self.expect.append(("S",))
                 self.start_segment()
             elif kind == "E":
@@ -415,7 +421,7 @@ def format_stim(record):
     if kind in ("B", "V"):
         return "%s %d %x %d %08x" % record
     if kind in ("R", "I"):
-        return "%s %d" % record
+        return " ".join([kind] + ["%d" % field for field in record[1:]])
     return kind
 
 

@@ -20,6 +20,7 @@ REGISTER_OF = {
 }
 
 RELEASE_CYCLES = 3
+TEST_MODE_RELEASE_CYCLES = 1
 
 
 def pixel(d, c, g):
@@ -91,14 +92,21 @@ class Stim:
         self.idle(self.last_pixel + 5 * width + 6 * model.FLUSH_GAP + model.L + extra
                   - self.cycle)
 
-    def reset(self, cycles, offers=()):
-        # reset for cycles periods, offering (gap, user, last, data) beats inside it
-        self.records.append(("R", cycles))
+    def reset(self, cycles, offers=(), test_mode=0, clock_stopped=0):
+        # reset for cycles periods, offering (gap, user, last, data) beats inside it; with the
+        # clock stopped there is no edge until rst_n has risen, so offers fit only the release
+        if test_mode or clock_stopped:
+            self.records.append(("R", cycles, test_mode, clock_stopped))
+        else:
+            self.records.append(("R", cycles))
+        window = TEST_MODE_RELEASE_CYCLES if test_mode else RELEASE_CYCLES
+        if not clock_stopped:
+            window += cycles
         used = 0
         for gap, user, last, data in offers:
             self.records.append(("V", gap, user, last, data))
             used += gap + 1
-        if used > cycles + RELEASE_CYCLES:
+        if used > window:
             raise ValueError("offers do not fit in the reset window")
         self.cycle = 0
         self.last_pixel = None
@@ -219,6 +227,15 @@ def case_dr3_frames(taps):
     stim.idle(5 * width + 6 * model.FLUSH_GAP + model.L - 1)
     stim.frame(scene(rng, width, 8))
     stim.idle(5 * width + 6 * model.FLUSH_GAP + model.L)
+    stim.frame(scene(rng, width, 8))
+    stim.settle(width)
+
+    # frame starts whose beat falls in the 31st of the 32 idle cycles before flush run 0,
+    # then before run 1
+    stim.frame(scene(rng, width, 8))
+    stim.idle(model.FLUSH_GAP - 2)
+    stim.frame(scene(rng, width, 8))
+    stim.idle(width + 2 * model.FLUSH_GAP - 2)
     stim.frame(scene(rng, width, 8))
     stim.settle(width)
     return stim.end()
@@ -530,6 +547,39 @@ def case_reset(taps):
     # the frame after a reset is filtered as if the block had been idle
     stim.configure(width=width, height=6)
     stim.frame(scene(rng, width, 6))
+    stim.settle(width)
+
+    # test mode from mid-frame, with output data leaving, and a full frame in it
+    stim.configure(width=width, height=8)
+    rows = scene(rng, width, 8, confidence=(12, 15))
+    stim.frame(rows[:6] + [rows[6][:17]])
+    stim.reset(3, test_mode=1, offers=[(0, 1, 0, pixel(600, 15, 200))])
+    stim.configure(width=width, height=8)
+    rows = scene(rng, width, 8, holes=0.2, confidence=(0, 3))
+    stim.frame(rows)
+    stim.settle(width)
+
+    # clock stopped in reset right after a beat in mid-frame, still in test mode, then a
+    # frame start in the only release cycle, which is ignored, and a write in the first cycle
+    rows = scene(rng, width, 8, holes=0.2, confidence=(12, 15))
+    stim.configure(width=width, height=8)
+    stim.frame(rows[:6] + [rows[6][:23]])
+    stim.reset(4, test_mode=1, clock_stopped=1, offers=[(0, 1, 0, pixel(600, 15, 200))])
+    stim.write(0x00, width)
+    stim.write(0x01, 8)
+    stim.frame(scene(rng, width, 8, holes=0.25, confidence=(0, 3)))
+
+    # clock stopped in reset in the flush, back to functional mode
+    stim.idle(70)
+    stim.reset(2, clock_stopped=1, offers=[(1, 1, 0, pixel(700, 3, 3)), (0, 0, 1, pixel(700, 3, 3))])
+    stim.configure(width=width, height=8)
+    rows = scene(rng, width, 8, holes=0.2, confidence=(12, 15))
+    stim.frame(rows[:7] + [rows[7][:9]])
+
+    # clock stopped right after a beat in mid-frame, then the same frame again
+    stim.reset(1, clock_stopped=1)
+    stim.configure(width=width, height=8)
+    stim.frame(rows)
     stim.settle(width)
     return stim.end()
 

@@ -124,6 +124,23 @@ def stream_timing():
     assert model.run_stream(records, 21) == [("F", 7)]
 
 
+def reset_cutoff():
+    # the 32-pixel frame of stream_timing leaves in cycles 388 to 419; a reset in cycle 400
+    # hides that cycle's beat, unless the clock stopped after the cycle's sample
+    row = [pixel(100 + x, 15, 50) for x in range(32)]
+    records = [("B", 0, 2, 0, 0x00000020), ("B", 0, 2, 0, 0x01000001)]
+    records += [("B", 0, 1 if x == 0 else 0, 1 if x == 31 else 0, row[x]) for x in range(32)]
+    records += [("I", 366)]
+    for reset, last in ((("R", 2), 400), (("R", 2, 1, 0), 400), (("R", 2, 0, 1), 401),
+                        (("R", 2, 1, 1), 401)):
+        expect = model.run_stream(records + [reset, ("E",)], 21)
+        assert expect[-1] == ("S",), expect[-1]
+        cycles = [record[1] for record in expect[:-1]]
+        assert cycles == list(range(388, last)), (reset, cycles[-2:])
+    assert model.format_stim(("R", 4)) == "R 4"
+    assert model.format_stim(("R", 4, 1, 1)) == "R 4 1 1"
+
+
 def bilateral_matches_window():
     settings = config(width=32, height=6, guide_shift=1, center_weight=45, bypass_fpr=1,
                       bypass_fill=1)
@@ -161,7 +178,7 @@ def crc():
 
 
 CHECKS = (flying_pixel, window_3x3, rounding, hole_fill, bilateral_matches_window,
-          stream_timing, crc)
+          stream_timing, reset_cutoff, crc)
 
 
 def main():
