@@ -79,10 +79,14 @@ module dpf_tb;
     real high_ns = $floor(period_ns * 500.0) / 1000.0;
     real low_ns = period_ns - high_ns;
 
+    // rising edges are dropped while clock_held is 1, so the clock stays low on its grid
+    bit clock_held = 1'b0;
+
     initial begin
         forever begin
             #(low_ns);
-            clk = 1'b1;
+            if (!clock_held)
+                clk = 1'b1;
             #(high_ns);
             clk = 1'b0;
         end
@@ -127,6 +131,8 @@ module dpf_tb;
     int stim_user[$];
     int stim_last[$];
     logic [31:0] stim_data[$];
+    bit stim_test_mode[$];
+    bit stim_clock_stopped[$];
 
     int out_count = 0;
     int out_segment[$];
@@ -149,6 +155,22 @@ module dpf_tb;
         return 1'b0;
     endfunction
 
+    function automatic int count_fields(string line);
+        int count;
+        bit space;
+        count = 0;
+        space = 1'b1;
+        for (int i = 0; i < line.len(); i++) begin
+            if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r")
+                space = 1'b1;
+            else if (space) begin
+                count++;
+                space = 1'b0;
+            end
+        end
+        return count;
+    endfunction
+
     function automatic int open_case(string name);
         int fd;
         fd = $fopen({case_dir, name}, "r");
@@ -168,8 +190,11 @@ module dpf_tb;
         int user;
         int last;
         logic [31:0] data;
+        int test;
+        int stopped;
         bit understood;
         int line_number;
+        int fields;
 
         fd = open_case(name);
         line_number = 0;
@@ -182,9 +207,20 @@ module dpf_tb;
             user = 0;
             last = 0;
             data = 32'h0;
+            test = 0;
+            stopped = 0;
             case (kind)
                 "B", "V": understood = $sscanf(line, "%c %d %h %d %h", kind, gap, user, last, data) == 5;
-                "R", "I": understood = $sscanf(line, "%c %d", kind, gap) == 2;
+                "I": understood = $sscanf(line, "%c %d", kind, gap) == 2;
+                "R": begin
+                    // R cycles [test_mode clock_stopped]
+                    fields = count_fields(line);
+                    if (fields == 4)
+                        understood = $sscanf(line, "%c %d %d %d", kind, gap, test, stopped) == 4;
+                    else
+                        understood = fields == 2 && $sscanf(line, "%c %d", kind, gap) == 2;
+                    understood = understood && test inside {0, 1} && stopped inside {0, 1};
+                end
                 "E": understood = 1'b1;
                 default: understood = 1'b0;
             endcase
@@ -198,6 +234,8 @@ module dpf_tb;
             stim_user.push_back(user);
             stim_last.push_back(last);
             stim_data.push_back(data);
+            stim_test_mode.push_back(test[0]);
+            stim_clock_stopped.push_back(stopped[0]);
         end
         $fclose(fd);
         stim_count = stim_kind.size();
@@ -457,6 +495,30 @@ module dpf_tb;
     int out_next = 0;
     int error_next = 0;
 
+    // output data must read 0 from each assertion of rst_n up to the first output beat
+    bit cleared_due = 1'b0;
+    int resets_seen = 0;
+
+    task automatic check_cleared(string when);
+        if (cleared_due && {m_axis_tdata, m_axis_tuser, m_axis_tlast} !== 18'd0)
+            fail_note($sformatf("%s: m_axis_tdata %04h tuser %b tlast %b, expected 0 until the first output beat after reset", when, m_axis_tdata, m_axis_tuser, m_axis_tlast));
+    endtask
+
+    task automatic check_in_reset(string when);
+        if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || frame_error !== 1'b0)
+            fail_note($sformatf("%s: tready %b tvalid %b frame_error %b, expected 0 in reset", when, s_axis_tready, m_axis_tvalid, frame_error));
+        check_cleared(when);
+    endtask
+
+    // rst_n acts at once, so every output is checked an eighth of a period after it falls
+    always @(negedge rst_n) begin
+        resets_seen++;
+        cleared_due = 1'b1;
+        #(period_ns / 8.0);
+        if (!rst_n && !finished)
+            check_in_reset("just after rst_n fell");
+    end
+
     task automatic drop_records_before(int new_segment);
         while (out_next < out_count && out_segment[out_next] < new_segment) begin
             fail_note($sformatf("expected beat (segment %0d cycle %0d user %0d last %0d data %04h) not seen before reset", out_segment[out_next], out_cycle[out_next], out_user[out_next], out_last[out_next], out_data[out_next]));
@@ -496,6 +558,10 @@ module dpf_tb;
 
     always @(negedge clk) begin
         if (checking && !finished) begin
+            if (m_axis_tvalid === 1'b1)
+                cleared_due = 1'b0;
+            else
+                check_cleared("output idle since reset");
             case (phase)
                 PHASE_RESET, PHASE_RELEASE: begin
                     if (s_axis_tready !== 1'b0)
@@ -507,7 +573,7 @@ module dpf_tb;
                 end
                 PHASE_RUN: begin
                     if (s_axis_tready !== 1'b1)
-                        fail_note($sformatf("s_axis_tready %b, expected 1 from the third rising edge after reset", s_axis_tready));
+                        fail_note($sformatf("s_axis_tready %b, expected 1 from the %s rising edge after reset", s_axis_tready, test_mode ? "first" : "third"));
                     if (workload) begin
                         if (m_axis_tvalid === 1'b1)
                             workload_beat();
@@ -547,29 +613,61 @@ module dpf_tb;
         drive(valid, user, last, data);
     endtask
 
-    // reset for `length` cycles, with the V records from `index` offered inside the reset and its release
-    task automatic apply_reset(int length, ref int index);
-        int window;
+    // reset with the clock held low: the current cycle still runs to its falling edge and
+    // is checked in the old segment, then rst_n falls, stays low for `length` periods
+    // without an edge, and rises before the clock resumes
+    task automatic stopped_clock_reset(int length, bit test);
+        clock_held = 1'b1;
+        phase = PHASE_RUN;
+        cycle++;
+        drive(1'b0, 2'b00, 1'b0, 32'h0);
+        @(negedge clk);
+        #(period_ns / 4.0);
+        segment++;
+        drop_records_before(segment);
+        test_mode = test;
+        rst_n = 1'b0;
+        phase = PHASE_RESET;
+        for (int i = 0; i < length; i++) begin
+            #(period_ns / 2.0);
+            check_in_reset($sformatf("clock stopped, period %0d of the reset", i));
+            #(period_ns / 2.0);
+        end
+        rst_n = 1'b1;
+        #(period_ns / 8.0);
+        check_in_reset("clock stopped, rst_n just released");
+        clock_held = 1'b0;
+    endtask
+
+    // reset for `length` cycles, with the V records from `index` offered inside the reset and
+    // its release; with the clock stopped, only the release cycles take offers
+    task automatic apply_reset(int length, bit test, bit stopped, ref int index);
+        int held;
+        int release_cycles;
         int gap;
 
-        window = length + RELEASE_CYCLES;
+        held = stopped ? 0 : length;
+        release_cycles = test ? 1 : RELEASE_CYCLES;
         gap = -1;
-        for (int i = 0; i < window; i++) begin
+        for (int i = 0; i < held + release_cycles; i++) begin
             next_cycle();
-            if (i == 0) begin
+            if (i == 0 && stopped)
+                stopped_clock_reset(length, test);
+            else if (i == 0) begin
                 segment = segment + (checking ? 1 : 0);
                 drop_records_before(segment);
             end
-            if (i < length) begin
+            if (i < held) begin
+                test_mode = test;
                 rst_n = 1'b0;
                 phase = PHASE_RESET;
             end
             else begin
                 rst_n = 1'b1;
                 phase = PHASE_RELEASE;
-                release_index = i - length;
+                release_index = i - held;
             end
-            checking = checking || i > 0;
+            checking = checking || i > 0 || stopped;
 
             if (gap < 0 && index < stim_count && stim_kind[index] == "V")
                 gap = stim_gap[index];
@@ -619,7 +717,7 @@ module dpf_tb;
 
         index = 0;
         power_up();
-        apply_reset(RESET_CYCLES, index);
+        apply_reset(RESET_CYCLES, 1'b0, 1'b0, index);
 
         while (index < stim_count && stim_kind[index] != "E") begin
             case (stim_kind[index])
@@ -636,9 +734,13 @@ module dpf_tb;
                 end
                 "R": begin
                     int length;
+                    bit test;
+                    bit stopped;
                     length = stim_gap[index];
+                    test = stim_test_mode[index];
+                    stopped = stim_clock_stopped[index];
                     index++;
-                    apply_reset(length, index);
+                    apply_reset(length, test, stopped, index);
                 end
                 "V": begin
                     $display("stimulus: V record %0d outside a reset", index);
@@ -681,7 +783,7 @@ module dpf_tb;
 
         index = 0;
         power_up();
-        apply_reset(RESET_CYCLES, index);
+        apply_reset(RESET_CYCLES, 1'b0, 1'b0, index);
 
         for (int f = 0; f < WORKLOAD_FRAMES; f++) begin
             for (int y = 0; y < WORKLOAD_FRAME / WORKLOAD_LINE; y++) begin
@@ -776,8 +878,9 @@ module dpf_tb;
         !rst_n |-> !s_axis_tready)
     else fail_note("s_axis_tready high while rst_n is low");
 
+    // a reset between two edges clears the data without an edge, so that pair is left out
     hold_while_idle: assert property (@(posedge clk) disable iff (!rules_on || !rst_n)
-        !m_axis_tvalid |-> $stable({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
+        (!m_axis_tvalid && $stable(resets_seen)) |-> $stable({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
     else fail_note("m_axis_tdata, tuser or tlast changed while tvalid was 0");
 
     no_unknown_outputs: assert property (@(posedge clk) disable iff (!rules_on)
