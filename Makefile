@@ -33,7 +33,7 @@ bench-signoff:
 	signoff run signoff/dpf.toml --only lock,design,bench --out $(BUILD)/signoff_bench
 
 mutants:
-	signoff run signoff/dpf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_mutants
+	signoff run signoff/dpf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants
 
 early: place
 	signoff run signoff/dpf.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
