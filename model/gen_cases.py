@@ -289,6 +289,36 @@ def apart(position, chosen):
     return all(max(abs(position[0] - y), abs(position[1] - x)) >= 5 for y, x in chosen)
 
 
+def zero_weight_frame(rng, width, height, windows):
+    # windows: (y, x, centre class, W, taps as (dy, dx, class, guide step)); other pixels
+    # are invalid, and a guide step of 60 puts a tap in bin 15
+    rows = [[pixel(0, 15, 100) for _ in range(width)] for _ in range(height)]
+    for y, x, centre, _, taps in windows:
+        rows[y][x] = pixel(rng.randrange(1000, 1600), 4 * centre + rng.randrange(4), 100)
+        for dy, dx, tap, step in taps:
+            rows[y + dy][x + dx] = pixel(rng.randrange(2400, 3000), 4 * tap + 3, 100 + step)
+    return rows
+
+
+def full_block(y, x, height, width, tap, step):
+    return [(dy, dx, tap, step) for dy in range(-2, 3) for dx in range(-2, 3)
+            if (dy or dx) and 0 <= y + dy < height and 0 <= x + dx < width]
+
+
+def check_zero_weights(config, rows, taps, windows):
+    out = model.filter_frame(config, rows, taps)
+    for y, x, _, expected, _ in windows:
+        total, weights = model.window_sums(config, rows, taps, y, x)
+        assert weights == expected, (y, x, weights, expected)
+        centre = rows[y][x] & 0xFFF
+        centre_weight = config["center_weight"] >> (3 - ((rows[y][x] >> 14) & 3))
+        if weights == 0:
+            assert out[y][x] == rows[y][x] & 0xFFFF, (y, x)
+        elif weights > centre_weight:
+            # a tap that weighs moves the result, so a wrong pass-through shows
+            assert out[y][x] & 0xFFF == (total + weights // 2) // weights != centre, (y, x)
+
+
 def case_dr4_weights(taps):
     rng = random.Random(104)
     stim = Stim()
@@ -361,6 +391,59 @@ def case_dr4_weights(taps):
     stim.frame(rows)
     stim.settle(width)
     frames.append((config, rows))
+
+    # valid centres with a weight sum of 0, beside windows where W is 1 or 2
+    width, height = 32, 6
+
+    # bins 0 to 7 weigh 8, so a near tap of class 0 weighs 1 and of class 1 weighs 2
+    step_table = [8 if entry % 16 < 8 else 0 for entry in range(64)]
+    far = lambda y, x: full_block(y, x, height, width, 3, 60)
+    zero_frames = (
+        (0, step_table, [
+            (0, 0, 3, 0, []),
+            (0, 5, 0, 0, far(0, 5)),
+            (0, 10, 3, 1, [(0, 1, 0, 0)]),
+            (0, 15, 2, 2, [(1, 0, 0, 0), (0, -1, 0, 7)]),
+            (0, 20, 1, 2, [(0, 2, 1, 0)]),
+            (0, 25, 0, 1, [(1, 1, 0, 3)] + far(0, 25)[:4]),
+            (0, 31, 3, 0, []),
+            (5, 0, 0, 0, far(5, 0)),
+            (5, 5, 3, 0, [(-1, 0, 0, 8)]),
+            (5, 10, 1, 1, [(-2, 0, 0, 0)]),
+            (5, 15, 3, 2, [(-1, -1, 0, 1), (0, 1, 0, 2)]),
+            (5, 31, 2, 0, []),
+        ]),
+        (7, [0] * 64, [
+            (0, 0, 0, 0, []),
+            (0, 5, 0, 0, full_block(0, 5, height, width, 3, 0)),
+            (0, 10, 1, 1, full_block(0, 10, height, width, 3, 0)),
+            (0, 15, 0, 0, full_block(0, 15, height, width, 0, 0)),
+            (5, 0, 0, 0, full_block(5, 0, height, width, 3, 0)),
+            (5, 10, 2, 3, full_block(5, 10, height, width, 3, 0)),
+            (5, 31, 0, 0, []),
+        ]),
+        (7, step_table, [
+            (0, 0, 0, 0, far(0, 0)),
+            (0, 5, 0, 1, [(0, 1, 0, 7)]),
+            (0, 10, 0, 0, [(0, 1, 0, 8)]),
+            (0, 15, 1, 2, [(1, 0, 0, 0)]),
+            (0, 20, 0, 2, [(0, -1, 1, 0)]),
+            (5, 0, 1, 1, far(5, 0)),
+            (5, 5, 0, 0, [(-1, 0, 0, 15), (-2, 0, 3, 60)]),
+            (5, 10, 0, 2, [(-1, 0, 0, 0), (0, 1, 0, 5)]),
+        ]),
+    )
+    for center_weight, table, windows in zero_frames:
+        config = model.reset_config()
+        config.update(width=width, height=height, fpr_threshold=4095, guide_shift=0,
+                      center_weight=center_weight)
+        config["table"] = list(table)
+        rows = zero_weight_frame(rng, width, height, windows)
+        check_zero_weights(config, rows, taps, windows)
+        stim.configure(width=width, height=height, fpr_threshold=4095, guide_shift=0,
+                       center_weight=center_weight, table=table)
+        stim.frame(rows)
+        stim.settle(width)
 
     # the tuned windows must still hold in the frames as sent
     parities = set()
