@@ -34,8 +34,9 @@ then times only accesses for rows before row 0, whose reads are masked (Specific
 The run that followed (``signoff run signoff/dpf.toml --only
 lock,design,bench,mutants``) caught 48 mutants, found 3 equivalent and left the 2 above.
 
-Coverage over all twelve runs is 100% of lines and 99.5% of branches
-(``--only coverage``). The one branch not taken is the filter's lone centre (``u_jbf``,
-``center_product`` when every weight, the centre's included, is 0). No case of the bench
-has a valid centre with a weight sum of 0, which the Interface document says passes
-unchanged, so that rule is not yet checked at the top level.
+Coverage over all twelve runs was 100% of lines and 99.5% of branches (``--only
+coverage``). The one branch not taken was the filter's lone centre (``u_jbf``,
+``center_product`` when every weight, the centre's included, is 0): no case had a
+valid centre with a weight sum of 0, which the Interface document says passes
+unchanged. The ``dr4_weights`` case now holds such windows beside windows with weight
+sums of 1 and 2, and coverage is 100% of lines and branches.
