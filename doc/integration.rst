@@ -58,10 +58,13 @@ Interface                    Mode           Budget outside the block
 ``s_axis_*`` inputs          func           3.4 ns after the clock edge
 ``s_axis_tready``, ``m_axis_*``,  func      4.2 ns before the next edge
 ``frame_error`` outputs
-scan ports                   shift          timed at 20 ns
+``scan_in``                  func, shift    3.4 ns after the clock edge
+``scan_out``                 func, shift    4.2 ns before the next edge
 ===========================  =============  ==============================
 
-Every input is driven as by ``sg13g2_buf_4``. Output loads are 20 fF on ``m_axis_*``
+The scan ports take the stream ports' budgets, because the specification gives them
+none. In shift mode they are timed at 20 ns, so the tester has far more room than the
+budgets leave. Every input is driven as by ``sg13g2_buf_4``. Output loads are 20 fF on ``m_axis_*``
 and ``frame_error`` and 10 fF elsewhere. Setup uncertainty is 250 ps and hold
 uncertainty 50 ps, with 5% on-chip variation.
 

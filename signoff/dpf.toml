@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dpf.v"
-odb = "build/pnr/final.odb"
+def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
 [[mode]]
@@ -36,3 +36,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "with test_mode at 1 the tester drives every reset straight from rst_n, and holds it inactive while the chains shift"
+
+# scan ports: the tester's budgets, the same in both modes as the stream ports' in func
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.2]
