@@ -5,7 +5,9 @@ module dpf #(
     input  wire        rst_n,
     input  wire        test_mode,
     input  wire        scan_en,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [7:0]  scan_in,
+    // verilator lint_on UNUSEDSIGNAL
     output wire [7:0]  scan_out,
     input  wire        s_axis_tvalid,
     output wire        s_axis_tready,

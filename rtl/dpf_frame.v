@@ -3,7 +3,10 @@ module dpf_frame (
     input  wire        reset_n,
     input  wire        scan_en,
     input  wire        in_valid,
+    // the address byte is for the configuration registers
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [31:0] in_data,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [1:0]  in_user,
     input  wire        in_last,
     input  wire [10:0] cfg_width,

@@ -1,7 +1,9 @@
 module dpf_input (
     input  wire        clk,
     input  wire        reset_n,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire        scan_en,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire        s_axis_tvalid,
     output reg         s_axis_tready,
     input  wire [31:0] s_axis_tdata,

@@ -17,7 +17,7 @@ module dpf_output (
     output reg         frame_error
 );
 
-    // item k-32 lies 31 items behind stage 0, at most one row back
+    // stage 0 holds item k-1 in the cycle of beat k, so item k-32 is 31 columns back
     wire borrow = (f_col < 11'd31);
     wire [10:0] column = borrow ? f_col + cfg_width - 11'd31 : f_col - 11'd31;
     wire [11:0] row = {1'b0, f_row} - {11'd0, borrow};
@@ -25,7 +25,7 @@ module dpf_output (
     // output row is row - 5, and row -1 wraps to 4095
     wire in_image = (row >= 12'd5) & (row < {2'b00, cfg_height} + 12'd5);
 
-    // f_row and f_col still hold the old frame on a frame-start beat, whose item is in row -1
+    // on a frame-start beat f_row and f_col still hold the old frame, but the item due out lies before the new one
     wire show = beat & ~frame_start & in_image;
 
     always @(posedge clk or negedge reset_n) begin
