@@ -265,34 +265,75 @@ def main():
     flops = {n: c[0] for n, c in design["components"].items() if re.match(r"sg13g2_s?dfrbp", c[0])}
     plain = [n for n, m in flops.items() if not m.startswith("sg13g2_sdf")]
     checker.check(flops and not plain, f"{len(flops)} registers, all scan flops {plain[:3]}")
+
+    # Chains are traced through buffers, inverters, delay cells and lockup latches,
+    # from each scan_in port to the scan_out port of the same index. Repair may put
+    # inverter pairs on a chain, but every flop must take the chain's data uninverted.
+    through = {}
+    for name, (master, *_) in design["components"].items():
+        if master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            through[name] = ("A", "X", 0)
+        elif master.startswith("sg13g2_inv"):
+            through[name] = ("A", "Y", 1)
+        elif master.startswith("sg13g2_dllrq"):
+            through[name] = ("D", "Q", 0)
+    drives = {}
     loads = {}
     for net, pins in design["nets"].items():
         for inst, pin in pins:
             loads.setdefault(net, []).append((inst, pin))
-    output_net = {}
-    for net, pins in design["nets"].items():
-        for inst, pin in pins:
-            if pin in ("Q", "X") and (inst in flops or design["components"].get(inst, ("",))[0].startswith("sg13g2_buf")):
-                output_net[inst] = net
-    chains = []
-    for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
-        length, net, seen = 0, port, set()
-        while net and net not in seen:
-            seen.add(net)
-            step = [(i, p) for i, p in loads.get(net, []) if p == "SCD" and i in flops]
-            step += [(i, p) for i, p in loads.get(net, []) if p == "A" and i in output_net]
-            if not step:
+            if (inst in flops and pin == "Q") or (inst in through and pin == through[inst][1]):
+                drives[inst] = net
+
+    def next_hops(net):
+        found, seen, pending = [], {net}, [(net, 0)]
+        while pending:
+            current, inverted = pending.pop()
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    found.append(("PIN", pin, inverted))
+                elif pin == "SCD" and inst in flops:
+                    found.append((inst, pin, inverted))
+                elif inst in through and pin == through[inst][0] and drives.get(inst) not in seen:
+                    seen.add(drives[inst])
+                    pending.append((drives[inst], inverted ^ through[inst][2]))
+        return found
+
+    chains = {}
+    inverted_hops = []
+    for port in sorted(p for p in design["pins"] if p.startswith(settings["scan_in_port"] + "[")):
+        index = port[port.index("[") + 1:-1]
+        length, net, end = 0, next((n for n, pins in design["nets"].items() if ("PIN", port) in pins), None), None
+        visited = set()
+        while net and net not in visited:
+            visited.add(net)
+            hops = next_hops(net)
+            scan_data = [(inst, inverted) for inst, pin, inverted in hops if pin == "SCD"]
+            outputs = [(pin, inverted) for inst, pin, inverted in hops
+                       if inst == "PIN" and pin.startswith(settings["scan_out_port"] + "[")]
+            if len(scan_data) == 1:
+                length += 1
+                if scan_data[0][1]:
+                    inverted_hops.append(scan_data[0][0])
+                net = drives.get(scan_data[0][0])
+            else:
+                if len(scan_data) == 0 and len(outputs) == 1:
+                    end = outputs[0][0]
+                    if outputs[0][1]:
+                        inverted_hops.append(end)
                 break
-            inst, pin = step[0]
-            length += pin == "SCD"
-            net = output_net.get(inst)
         if length:
-            chains.append(length)
+            chains[port] = (length, end, index)
     if args.chains:
-        lengths = ", ".join(str(n) for n in chains)
+        lengths = [length for length, end, index in chains.values()]
         checker.check(len(chains) == SCAN_CHAINS, f"{len(chains)} chains from the scan inputs, want {SCAN_CHAINS}")
-        checker.check(sum(chains) == len(flops), f"chains hold {sum(chains)} of {len(flops)} flops ({lengths})")
-        checker.check(chains and max(chains) - min(chains) <= 1, "chains equal within one flop")
+        checker.check(sum(lengths) == len(flops),
+                      f"chains hold {sum(lengths)} of {len(flops)} flops ({', '.join(str(n) for n in lengths)})")
+        checker.check(lengths and max(lengths) - min(lengths) <= 1, "chains equal within one flop")
+        wrong_end = [port for port, (length, end, index) in chains.items()
+                     if end != f"{settings['scan_out_port']}[{index}]"]
+        checker.check(not wrong_end, f"each chain ends on the scan_out port of its index {wrong_end}")
+        checker.check(not inverted_hops, f"no chain data inverted on the way {inverted_hops[:3]}")
     else:
         print(f"note  chains not required yet: {len(chains)} stitched")
 

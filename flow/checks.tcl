@@ -92,3 +92,94 @@ proc check_supplies {nets} {
         fail "$open supply pins are not on $nets"
     }
 }
+
+# slack, area and utilization of a stage
+proc write_stage_report {path corners {notes {}}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cell_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![string match sg13g2_fill_* [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cell_count
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+
+    set report [open $path w]
+    foreach corner $corners {
+        set setup [sta::worst_slack -max -corner $corner]
+        set hold [sta::worst_slack -min -corner $corner]
+        puts $report [format "%-8s setup WNS %8.3f ns   TNS %9.3f ns   hold WNS %8.3f ns   TNS %9.3f ns" $corner \
+            [expr {min(0.0, $setup)}] [sta::total_negative_slack -max -corner $corner] \
+            [expr {min(0.0, $hold)}] [sta::total_negative_slack -min -corner $corner]]
+        puts $report [format "%-8s worst setup slack %.3f ns, worst hold slack %.3f ns" $corner $setup $hold]
+    }
+    puts $report [format "cells, without fill       %d" $cell_count]
+    puts $report [format "cell area                 %.0f um2" $cell_area]
+    puts $report [format "utilization               %.4f" [expr {($cell_area + $macro_area) / $core_area}]]
+    foreach {label value} $notes {
+        puts $report [format "%-25s %s" $label $value]
+    }
+    close $report
+}
+
+# global routing overflow
+proc routing_overflow {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set columns [llength [$grid getGridX]]
+    set rows [llength [$grid getGridY]]
+    set overflow 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        for {set i 0} {$i < $columns} {incr i} {
+            for {set j 0} {$j < $rows} {incr j} {
+                set excess [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
+                if {$excess > 0} {
+                    incr overflow [expr {int($excess)}]
+                }
+            }
+        }
+    }
+    return $overflow
+}
+
+# Extraction to STEM.spef, with STEM_slow.spef and STEM_fast.spef beside it. The kit's
+# rules are nominal, so the slow and fast corners take 1.12 and 0.88 times nominal
+# capacitance (the spread of its other rule sets), set by the unit in the header.
+proc write_extracted_spef {stem} {
+    global rcx_rules capacitance_spread
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $stem.spef
+    foreach {corner scale} $capacitance_spread {
+        set source [open $stem.spef]
+        set target [open ${stem}_$corner.spef w]
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT 1 PF} $line]} {
+                puts $target "*C_UNIT $scale PF"
+                break
+            }
+            puts $target $line
+        }
+        fcopy $source $target
+        close $source
+        close $target
+    }
+}
+
+# extraction read for the slow and fast corners
+proc read_extracted_spef {stem} {
+    write_extracted_spef $stem
+    read_spef -corner slow ${stem}_slow.spef
+    read_spef -corner fast ${stem}_fast.spef
+}

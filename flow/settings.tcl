@@ -8,9 +8,17 @@ set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram_master.l
 set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set typical_libs [list \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
+set fast_libs [list \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set rcx_rules $platform/rcx_patterns.rules
+set capacitance_spread {slow 1.12 fast 0.88}
 set rc_script $platform/setRC.tcl
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set threads 4
+set threads 8
 
 # floorplan
 set site CoreSite
@@ -86,3 +94,42 @@ set scan_enable_port scan_en
 # placement
 set place_density 0.60
 set tie_separation 2.0
+
+# scan stitching after placement
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_count 8
+set scan_out_buffer sg13g2_buf_2
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+set sync_first_stage {u_reset_sync.stage1*}
+set sync_second_stage {u_reset_sync.stage2*}
+
+# scan enable tree, fanout within the kit's limit of 8
+set scan_enable_fanout 8
+set scan_enable_leaf_buffer sg13g2_buf_2
+set scan_enable_trunk_buffer sg13g2_buf_4
+
+# clock tree
+set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# repair
+set setup_margin 0.05
+set hold_margin 0.1
+set hold_buffer_percent 10
+
+# antennas, fill and detailed routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed 1
+
+# routed ECO: the slack that it asks for, its rounds, and the delay cells that it
+# puts before late inputs (the longer one above a deficit of 0.1 ns)
+set eco_setup_target 0.0
+set eco_hold_target 0.05
+set eco_rounds 3
+set eco_delay_cell sg13g2_dlygate4sd1_1
+set eco_long_delay_cell sg13g2_dlygate4sd3_1
+set eco_long_delay_above 0.1

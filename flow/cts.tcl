@@ -1,0 +1,51 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/checks.tcl
+set out $::env(PNR_OUT)
+set_thread_count $threads
+
+# The tree is built for the first corner (slow). The fast corner is loaded for its
+# hold report.
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $out/5_stitch.odb
+read_constraints $::env(PNR_SDC)
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+
+# Clusters of eight keep every tree buffer within the kit's fanout limit. No buffer
+# distance is given: a distance of 160 um padded every branch to a depth of 30 and a
+# latency of 4.5 ns. The make include may add options of the tree builder in use.
+set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : {}}]
+clock_tree_synthesis -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size {*}$tree_options
+set_propagated_clock [all_clocks]
+
+# port budgets from the mean register arrival
+set ::clock_tree_built 1
+read_constraints $::env(PNR_SDC)
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {violation|not placed|overlap} $placement_log]} {
+    fail "placement is not legal"
+}
+
+estimate_parasitics -placement
+report_cts -out_file $out/reports/cts_tree.rpt
+report_clock_skew -digits 3 > $out/reports/cts_skew.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 -corner slow \
+    > $out/reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast > $out/reports/cts_hold.rpt
+write_stage_report $out/reports/cts.rpt {slow fast}
+
+write_db $out/6_cts.odb
+write_def $out/6_cts.def

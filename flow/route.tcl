@@ -1,0 +1,36 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/checks.tcl
+set out $::env(PNR_OUT)
+set_thread_count $threads
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $out/8_grt.odb
+set ::clock_tree_built 1
+read_constraints $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+source $rc_script
+
+detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -or_seed $route_seed -output_drc $out/reports/route_drc.rpt -verbose 1
+
+set antenna_count [check_antennas -report_file $out/reports/route_antenna.rpt]
+set violations 0
+if {[file exists $out/reports/route_drc.rpt]} {
+    set drc_file [open $out/reports/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+    close $drc_file
+}
+
+# Extraction drops the router's patches, so the layout is written first.
+write_db $out/9_route.odb
+write_def $out/9_route.def
+read_extracted_spef $out/9_route
+write_stage_report $out/reports/route.rpt {slow fast} [list \
+    "router violations" $violations \
+    "antenna violations" $antenna_count]
