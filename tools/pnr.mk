@@ -1,5 +1,5 @@
 BUILD ?= build
-THREADS ?= 4
+PNR_THREADS ?= 8
 PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/dpf.v
 PNR_SDC ?= constraints/dpf_func.sdc
@@ -10,21 +10,39 @@ PLACED_NETLIST := $(PNR_DIR)/4_place.v
 
 # laypnr stops on a dropped connection or a guessed default (--no-guess), and
 # then ends with the result of its own end checks. Those would fail the report
-# stage on the SRAM input hold that is repaired after the clock tree, so the
-# report stage runs without them and makes its own checks.
+# stage and the clock tree stage on the SRAM input hold that is repaired after
+# the clock tree, so these two run without them and make their own checks.
+# Stages that load the slow and the fast corner name the corner in every report,
+# but the end checks time without one (STA-1556). The router holds none of the
+# LEF's density, current and preferred-enclosure rules (DRT-9890): density and
+# current are judged on the GDS and the grid. Both are let pass.
 LAYPNR ?= laypnr
-LAYPNR_STAGE = $(LAYPNR) -threads $(THREADS) -no_init --no-guess -exit
-LAYPNR_REPORT = $(LAYPNR) -threads $(THREADS) -no_init -exit
+LAYPNR_ALLOW = STA-1556,DRT-9890
+LAYPNR_STAGE = $(LAYPNR) -threads $(PNR_THREADS) -no_init $(if $(filter 6_cts,$*),,--no-guess --allow $(LAYPNR_ALLOW)) -exit
+LAYPNR_REPORT = $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit
 
-pnr_env = PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)"
+# laypnr's tree builder trades skew for slack unless a bound is given, which the SRAM
+# read paths and the port registers cannot afford
+PNR_CTS_OPTIONS ?= -max_skew 0.15
+
+pnr_env = PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)" PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
 pnr_common := flow/settings.tcl flow/checks.tcl tools/pnr.mk
 pnr_inputs_1_floorplan := flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC)
 pnr_inputs_2_scan := flow/scan.tcl $(PNR_DIR)/1_floorplan.odb
 pnr_inputs_3_pdn := flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 pnr_inputs_4_place := flow/place.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC)
+pnr_inputs_5_stitch := flow/stitch.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC)
+pnr_inputs_6_cts := flow/cts.tcl $(PNR_DIR)/5_stitch.odb $(PNR_SDC)
+pnr_inputs_7_repair := flow/repair.tcl $(PNR_DIR)/6_cts.odb $(PNR_SDC)
+pnr_inputs_8_grt := flow/grt.tcl $(PNR_DIR)/7_repair.odb $(PNR_SDC)
+pnr_inputs_9_route := flow/route.tcl $(PNR_DIR)/8_grt.odb $(PNR_SDC)
+pnr_inputs_10_eco := flow/eco.tcl $(PNR_DIR)/9_route.odb $(PNR_SDC)
+pnr_inputs_final := flow/finish.tcl $(PNR_DIR)/10_eco.odb
+pnr_inputs_timing := flow/timing.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef constraints/dpf_func.sdc constraints/dpf_shift.sdc constraints/dpf_common.sdc
+pnr_inputs_gds := flow/gds.py $(PNR_DIR)/final.def
 pnr_inputs_report := flow/report.tcl $(PNR_DIR)/4_place.odb $(PNR_DIR)/channels.tcl $(PNR_SDC)
 
-.PHONY: place floorplan equiv-placed layout-picture FORCE
+.PHONY: place floorplan route gds timing chains check-chains check-final equiv-placed layout-picture FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(PNR_DIR)/%.stamp $(PNR_DIR)/%.odb
 
@@ -57,6 +75,60 @@ $(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_pdn.odb
 $(PNR_DIR)/report.stamp: $(PNR_DIR)/4_place.odb
 $(PNR_DIR)/channels.tcl $(PNR_DIR)/reports/floorplan.rpt: $(PNR_DIR)/1_floorplan.odb
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/5_stitch.stamp: $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/views/scan_chains.txt $(PNR_DIR)/views/scan_chains.def: $(PNR_DIR)/5_stitch.odb
+$(PNR_DIR)/6_cts.stamp: $(PNR_DIR)/5_stitch.odb
+$(PNR_DIR)/7_repair.stamp: $(PNR_DIR)/6_cts.odb
+$(PNR_DIR)/8_grt.stamp: $(PNR_DIR)/7_repair.odb
+$(PNR_DIR)/9_route.stamp: $(PNR_DIR)/8_grt.odb
+$(PNR_DIR)/10_eco.stamp: $(PNR_DIR)/9_route.odb
+$(PNR_DIR)/final.stamp: $(PNR_DIR)/10_eco.odb
+$(PNR_DIR)/timing.stamp: $(PNR_DIR)/final.odb
+$(PNR_DIR)/gds.stamp: $(PNR_DIR)/final.def
+
+# routed layout, its timing at each corner and mode, the GDS and the chain definitions
+route: $(PNR_DIR)/final.def
+chains: $(PNR_DIR)/views/scan_chains.txt $(PNR_DIR)/views/scan_chains.def
+timing: $(PNR_DIR)/reports/final_func.rpt
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.stamp
+	rm -f $@
+	$(pnr_env) $(LAYPNR_STAGE) -log $(PNR_DIR)/logs/final.log flow/finish.tcl > /dev/null 2>&1 \
+	    || (grep -E 'FLOW-FAIL|ERROR|Error|ends: fail' $(PNR_DIR)/logs/final.log | tail -20; exit 1)
+	cat $(PNR_DIR)/reports/final.rpt
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef: $(PNR_DIR)/final.odb
+
+$(PNR_DIR)/reports/final_func.rpt: $(PNR_DIR)/timing.stamp
+	rm -f $@
+	for mode in shift func; do \
+	    $(pnr_env) PNR_MODE=$$mode $(LAYPNR_REPORT) -log $(PNR_DIR)/logs/timing_$$mode.log flow/timing.tcl > /dev/null 2>&1 \
+	        || { grep -E 'FLOW-FAIL|ERROR|Error' $(PNR_DIR)/logs/timing_$$mode.log | tail -20; exit 1; }; \
+	done
+	cat $(PNR_DIR)/reports/final_shift.rpt $@
+
+PDK_CELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+PDK_SRAM_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+# TopVia2 (133) and TopMetal2 (134) belong to the chip's grid
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.stamp
+	rm -f $@
+	$(PYTHON_EXE) flow/gds.py --def $(PNR_DIR)/final.def --top dpf --out $@ \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    --gds $(PDK_CELL_GDS) --gds $(PDK_SRAM_GDS) --empty-layer 133 --empty-layer 134 > $(PNR_DIR)/logs/gds.log 2>&1 \
+	    || (tail -20 $(PNR_DIR)/logs/gds.log; exit 1)
+	cat $(PNR_DIR)/logs/gds.log
+
+check-chains: $(PNR_DIR)/5_stitch.odb
+	python3 flow/check_floorplan.py --def $(PNR_DIR)/5_stitch.def --settings flow/settings.tcl --chains
+
+check-final: $(PNR_DIR)/final.def
+	python3 flow/check_floorplan.py --def $(PNR_DIR)/final.def --settings flow/settings.tcl --chains
 
 layout-picture: $(PNR_DIR)/layout.png
 
