@@ -1,0 +1,176 @@
+source flow/settings.tcl
+set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
+set out $::env(CLOCK_OUT)
+
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib] \
+    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]]
+
+# The sign-off limit on clock pin slew, where the constraints set none on clock paths
+set typical_limit_ns 0.150
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+read_spef $::env(CLOCK_SPEF)
+set ::clock_tree_built 1
+
+# a limit that the constraints set on clock paths binds at every corner
+set limit ""
+rename set_max_transition constrained_max_transition
+proc set_max_transition {args} {
+    if {[lsearch -exact $args -clock_path] >= 0} {
+        foreach word $args {
+            if {[string is double -strict $word]} {
+                set ::limit $word
+            }
+        }
+    }
+    uplevel 1 [list constrained_max_transition {*}$args]
+}
+foreach sdc $::env(CLOCK_SDC) {
+    source $sdc
+}
+set_propagated_clock [all_clocks]
+
+if {$limit ne ""} {
+    set source "set_max_transition -clock_path"
+} elseif {$corner eq "typ"} {
+    set limit $typical_limit_ns
+    set source "typical clock pin slew"
+} else {
+    set source "sign-off limits the typical corner only"
+}
+
+# the clock network from the port: clock gates pass it from CLK to GCLK, other
+# combinational cells to all their outputs, and the clock pins of registers,
+# latches and SRAMs end it
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL"} {
+    puts "CLOCK-FAIL: no clock port"
+    exit 1
+}
+set pending [list [$clock_port getNet]]
+set seen_nets {}
+set tree_pins {clk}
+set sinks {}
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen_nets [$net getName]]} {
+        continue
+    }
+    dict set seen_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        lappend tree_pins $name
+        if {[$master isBlock]} {
+            lappend sinks [list sram $name]
+            continue
+        }
+        set master_name [$master getName]
+        if {[string match *lgcp* $master_name]} {
+            set passes [list GCLK]
+        } elseif {[get_property [get_pins $name] is_register_clock]} {
+            lappend sinks [list [expr {[regexp {^sg13g2_dl} $master_name] ? "latch" : "register"}] $name]
+            continue
+        } else {
+            set passes {}
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend passes [[$output getMTerm] getName]
+                }
+            }
+        }
+        foreach pin $passes {
+            set output [$inst findITerm $pin]
+            lappend tree_pins [$inst getName]/$pin
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+
+# every clock net must carry the parasitics of the layout
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare {}
+foreach line [split $annotation "\n"] {
+    if {[regexp {^ (\S+)$} $line -> driver] && [lsearch -exact $tree_pins $driver] >= 0} {
+        lappend bare $driver
+    }
+}
+if {[llength $bare] > 0} {
+    puts "CLOCK-FAIL: [llength $bare] clock nets without parasitics, driven by [lrange $bare 0 4]"
+    exit 1
+}
+
+# insertion delay and skew of the rising edge, late arrivals with the derates of the constraints
+set report [open $out/${mode}_$corner.txt w]
+puts $report "mode $mode, corner $corner, [expr {$limit eq {} ? {no slew limit} : [format {slew limit %.0f ps} [expr {$limit * 1000}]]}] ($source)"
+set all_arrivals {}
+foreach group {register sram} {
+    set arrivals {}
+    set unclocked {}
+    foreach sink $sinks {
+        lassign $sink kind name
+        if {$kind eq $group} {
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                lappend arrivals $arrival
+            } else {
+                lappend unclocked $name
+            }
+        }
+    }
+    if {[llength $arrivals] == 0 || [llength $unclocked] > 0} {
+        puts "CLOCK-FAIL: [llength $unclocked] ${group}s with no clock arrival, such as [lrange $unclocked 0 2]"
+        exit 1
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $report [format "%-9s %5d sinks  insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+        ${group}s [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+    lappend all_arrivals {*}$arrivals
+}
+puts $report [format "all sinks            skew %.3f ns" \
+    [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]]
+
+# slew at every pin of the tree
+set worst 0.0
+set worst_pin ""
+set over 0
+set table [open $out/${mode}_${corner}_slews.txt w]
+foreach name [lsort -unique $tree_pins] {
+    set pin [expr {$name eq "clk" ? [get_ports clk] : [get_pins $name]}]
+    set slew [get_property $pin slew_max]
+    puts $table [format "%8.1f ps  %s" [expr {$slew * 1000}] $name]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+    }
+    if {$limit ne "" && $slew > $limit} {
+        incr over
+    }
+}
+close $table
+puts $report [format "slew      %5d pins   worst %.1f ps at %s, %d over the limit" \
+    [llength [lsort -unique $tree_pins]] [expr {$worst * 1000}] $worst_pin $over]
+close $report
+if {$over > 0} {
+    puts "CLOCK-FAIL: $over clock tree pins over [expr {$limit * 1000}] ps at $corner in $mode"
+    exit 1
+}
