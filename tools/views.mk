@@ -1,0 +1,156 @@
+BUILD ?= build
+THREADS ?= 4
+PNR_DIR ?= $(BUILD)/pnr
+VIEWS_DIR ?= $(BUILD)/views
+CHECKS_DIR ?= $(BUILD)/checks
+LAYPNR ?= laypnr
+POPPY ?= poppy
+STA_SHELL ?= openroad
+PYTHON_EXE ?= python3
+
+# the routed layout and its chain definitions, from the flow
+FINAL_ODB ?= $(PNR_DIR)/final.odb
+FINAL_DEF ?= $(PNR_DIR)/final.def
+FINAL_GDS ?= $(PNR_DIR)/final.gds
+FINAL_CHAINS ?= $(PNR_DIR)/views/scan_chains.txt
+FINAL_CHAINS_DEF ?= $(PNR_DIR)/views/scan_chains.def
+FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
+
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+LIBERTY_CORNERS := slow fast
+
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+XCHECK_RTL := $(sort $(wildcard rtl/*.v))
+
+views_spef := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/dpf_$(corner).spef)
+views_liberty := $(foreach corner,$(LIBERTY_CORNERS),$(VIEWS_DIR)/lib/dpf_$(corner).lib)
+views_sdc := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/dpf_$(mode).sdc)
+views_timing := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/reports/$(mode)_$(corner).rpt))
+views_all := $(VIEWS_DIR)/dpf.gds $(VIEWS_DIR)/dpf.lef $(VIEWS_DIR)/dpf.v $(VIEWS_DIR)/scan_chains.txt \
+             $(VIEWS_DIR)/scan_chains.def $(views_spef) $(views_liberty) $(views_sdc) $(views_timing)
+
+view_env = VIEWS_DB=$(FINAL_ODB) VIEWS_OUT=$(VIEWS_DIR)
+
+# view_session(view, log, corner, mode, sdc files)
+define view_session
+	mkdir -p $(VIEWS_DIR)/logs
+	$(view_env) VIEW=$1 VIEW_CORNER=$3 VIEW_MODE=$4 VIEW_SDC="$5" \
+	    $(LAYPNR) -threads $(THREADS) -no_init -exit -log $(VIEWS_DIR)/logs/$2.log flow/views.tcl > /dev/null 2>&1 \
+	    || (grep -E 'FLOW-FAIL|ERROR|Error' $(VIEWS_DIR)/logs/$2.log | tail -20; exit 1)
+endef
+
+.PHONY: views signoff checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2
+
+views: $(views_all)
+
+$(VIEWS_DIR)/dpf.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# the chain definitions are written when the chains are stitched, ahead of the final database
+$(FINAL_CHAINS) $(FINAL_CHAINS_DEF): $(FINAL_ODB)
+
+$(VIEWS_DIR)/scan_chains.txt: $(FINAL_CHAINS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/scan_chains.def: $(FINAL_CHAINS_DEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/dpf.lef $(VIEWS_DIR)/dpf.v &: $(FINAL_ODB) flow/views.tcl
+	$(call view_session,abstract,abstract)
+
+$(views_spef) &: $(FINAL_ODB) flow/views.tcl
+	$(call view_session,spef,spef)
+
+# The Liberty views are timed without the input drivers, which name the slow library.
+$(VIEWS_DIR)/model_sdc/dpf_func.sdc: constraints/dpf_func.sdc constraints/dpf_common.sdc
+	mkdir -p $(@D)
+	for file in dpf_func.sdc dpf_common.sdc; do grep -v '^[[:space:]]*set_driving_cell' constraints/$$file > $(@D)/$$file; done
+	! grep -q set_driving_cell $(@D)/*.sdc
+
+$(VIEWS_DIR)/lib/dpf_%.lib: $(VIEWS_DIR)/spef/dpf_%.spef $(VIEWS_DIR)/model_sdc/dpf_func.sdc flow/views.tcl
+	$(call view_session,liberty,liberty_$*,$*,func,$(VIEWS_DIR)/model_sdc/dpf_func.sdc)
+
+$(VIEWS_DIR)/sdc/dpf_%.sdc: $(VIEWS_DIR)/spef/dpf_slow.spef constraints/dpf_%.sdc constraints/dpf_common.sdc flow/views.tcl
+	$(call view_session,sdc,sdc_$*,slow,$*,constraints/dpf_$*.sdc)
+
+define timing_report
+$(VIEWS_DIR)/reports/$1_$2.rpt: $(VIEWS_DIR)/spef/dpf_$2.spef constraints/dpf_$1.sdc constraints/dpf_common.sdc flow/views.tcl
+	$$(call view_session,timing,timing_$1_$2,$2,$1,constraints/dpf_$1.sdc)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+
+# checks of the final layout and netlist
+
+# simulate(log, pass line, arguments): the run must end well, on the pass line
+define simulate
+	mkdir -p $(dir $1)
+	@$(POPPY) sim --threads $(THREADS) $3 > $1 2>&1; status=$$?; \
+	last=$$(grep -v '^poppy: warning' $1 | tail -n 1); echo "$$last"; \
+	[ $$status = 0 ] && [ "$$last" = "$2" ]
+endef
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(XCHECK_RTL) tb/dpf_xcheck_tb.sv
+	$(call simulate,$(CHECKS_DIR)/xcheck/rtl.log,XCHECK PASS,-DFUNCTIONAL $(XCHECK_RTL) $(KIT_MODELS) \
+	    tb/dpf_xcheck_tb.sv --top dpf_xcheck_tb --seed 1)
+
+xcheck-netlist: $(VIEWS_DIR)/dpf.v tb/dpf_xcheck_tb.sv
+	$(call simulate,$(CHECKS_DIR)/xcheck/netlist.log,XCHECK PASS,-nospecify $(KIT_MODELS) $(VIEWS_DIR)/dpf.v \
+	    tb/dpf_xcheck_tb.sv --top dpf_xcheck_tb --seed 1)
+
+scan-shift: $(VIEWS_DIR)/dpf.v $(VIEWS_DIR)/scan_chains.txt tb/dpf_scan_tb.sv scripts/scan_chains.py
+	mkdir -p $(CHECKS_DIR)/scan
+	$(PYTHON_EXE) scripts/scan_chains.py $(VIEWS_DIR)/scan_chains.txt --plusargs $(CHECKS_DIR)/scan/lengths.f
+	$(call simulate,$(CHECKS_DIR)/scan/shift.log,SCAN PASS,-nospecify -f $(CHECKS_DIR)/scan/lengths.f $(KIT_MODELS) \
+	    $(VIEWS_DIR)/dpf.v tb/dpf_scan_tb.sv --top dpf_scan_tb --seed 1)
+
+clock-tree: $(FINAL_DEF) $(views_spef) scripts/clock_tree.tcl
+	mkdir -p $(CHECKS_DIR)/clock
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        rm -f $(CHECKS_DIR)/clock/$${mode}_$$corner.txt; \
+	        CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_OUT=$(CHECKS_DIR)/clock CLOCK_DEF=$(FINAL_DEF) \
+	        CLOCK_SPEF=$(VIEWS_DIR)/spef/dpf_$$corner.spef CLOCK_SDC=constraints/dpf_$$mode.sdc \
+	            $(STA_SHELL) -no_init -exit scripts/clock_tree.tcl > $(CHECKS_DIR)/clock/$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep 'CLOCK-FAIL' $(CHECKS_DIR)/clock/$${mode}_$$corner.log; \
+	        cat $(CHECKS_DIR)/clock/$${mode}_$$corner.txt || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+outline: $(FINAL_DEF) $(FLOORPLAN_DEF) scripts/check_outline.py
+	$(PYTHON_EXE) scripts/check_outline.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --settings flow/settings.tcl
+
+topmetal2: $(FINAL_GDS) scripts/check_topmetal2.py
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --top dpf
+
+OWN_CHECKS := xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2
+
+# every own check runs, and the target fails if any of them failed
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1 || { status=1; failed="$$failed $$check"; }; \
+	    printf '%-16s %s\n' $$check "$$(grep -v '^make' $(CHECKS_DIR)/$$check.log | tail -n 1)"; \
+	done; \
+	[ $$status = 0 ] || echo "failed:$$failed"; \
+	exit $$status
+
+SIGNOFF_FLAGS ?=
+
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_ODB)
+	@status=0; \
+	signoff run signoff/dpf.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
