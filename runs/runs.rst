@@ -18,7 +18,24 @@ Commit     Run                   Stage      WNS (ns)   TNS (ns)  Hold (ns)  Over
                                  placement                                              run
 3f8159c    placement, 25 taps,   global     0          0         -0.692     17          not    3.122        ``placement_25_taps.rst``
            gated SRAM capture    placement                                              run
+3a12536    clock tree, buffers   clock      0          0         -0.771     n/a         n/a    3.122        ``clock_tree.rst``
+           160 um apart          tree
+3a12536    clock tree, builder   clock      0          0         -0.706     n/a         n/a    3.122        ``clock_tree.rst``
+           spaces buffers        tree
+3a12536    first route           detailed   0          0         -0.007     15          0      3.122        ``first_route.rst``
+                                 route                           (fast)
+3a12536    route with port       detailed   0          0         0.059      6           0      3.122        ``first_route.rst``,
+           buffers               route                           (fast)                                     ``scan_chains.rst``
+3a12536    clock tree for both   detailed   0          0         0.021      5           0      3.122        ``eco.rst``
+           corners, routed       route                           (fast)
+3a12536    ECO, hold target      routed     0          0         0.054      n/a         0      3.122        ``eco.rst``
+           0.05 ns               ECO                             (fast)
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
 
-Hold is the worst hold slack before any hold repair. Every hold miss so far lies at the
-SRAM data, address and control inputs, which are repaired after the clock tree.
+Up to the clock tree, hold is the worst hold slack before any hold repair, and every
+hold miss lies at the SRAM data, address and control inputs, which are repaired after
+the clock tree. Routed runs give the worst hold slack over the slow and fast corners,
+timed on the extracted layout, and their overflow is the global router's count of
+tracks over the adjusted capacity, each with free tracks left. DRC is the detailed
+router's count of violations. The kit's DRC deck and LVS also passed on the GDS of
+the route with port buffers and of the ECO's layout, without the density rules.

@@ -31,12 +31,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous chip reset, released by the two-stage synchronizer u_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "with test_mode at 1 the tester drives every reset straight from rst_n, and holds it inactive while the chains shift"
-
 # scan ports: the tester's budgets, the same in both modes as the stream ports' in func
 [[timing.port]]
 name = ["scan_in*"]
@@ -45,3 +39,9 @@ input_ns = [0.0, 3.4]
 [[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 4.2]
+
+# a chain that passes from one clock-gate branch to another goes through a lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the clock is low, hold the last flop of one clock-gate branch for the first of the next"
