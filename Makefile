@@ -9,6 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/views.mk
 include model/cases.mk
 
 .PHONY: help ci lint bench-signoff mutants early check-floorplan
@@ -18,6 +19,11 @@ help:
 	@echo "make bench         testbench runs in the simulator"
 	@echo "make synth         synthesis to build/synth/dpf.v"
 	@echo "make place         floorplan, power grid, scan swap and global placement"
+	@echo "make route         scan chains, clock tree, repair, routing and ECO to build/pnr/final.def"
+	@echo "make gds           the GDS merged with the SRAMs"
+	@echo "make views         hand-off views in build/views"
+	@echo "make checks        the block's own checks on the final layout"
+	@echo "make signoff       rebuild to GDS, run the sign-off command and the own checks"
 	@echo "make equiv         equivalence of the placed netlist with the RTL"
 	@echo "make early         early sign-off on the placed DEF"
 	@echo "make cases         regenerate tests/cases from the reference model"
@@ -41,4 +47,4 @@ early: place
 check-floorplan: place
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
 
-ci: cases-check mutants place equiv-placed early check-floorplan
+ci: cases-check mutants place equiv-placed early check-floorplan check-chains
