@@ -249,7 +249,8 @@ The outline follows from 56% utilization, standard-cell area of the scan-swapped
 plus macro area over the core area, at a width to height of 1.43 within the limits of
 1.2 to 1.6. The height must hold the west stack, five macros and channels A, B and C
 (1,356.7 um), and the width two macro columns and a central column of at least 400 um.
-From the placed trial at 25 taps (commit ``3f8159c``):
+The RTL is frozen at commit ``63f075c``, whose logic equals that of ``3f8159c``, and
+the outline below is fixed from its scan-swapped netlist at 25 taps:
 
 ===================================  =====================
 Figure                               Value
@@ -263,8 +264,9 @@ die, with the core margins           2,132.64 x 1,500.66 um
 central column                       533.5 um
 ===================================  =====================
 
-The height left above the west stack (102 um) is given to channel A. The outline is
-fixed at RTL freeze from the frozen netlist.
+The height left above the west stack (102 um) is given to channel A. After the freeze
+an RTL change needs a reason from a report, a review or a failing test, recorded in its
+commit, and the floorplan keeps this outline.
 
 Pins and supply
 ~~~~~~~~~~~~~~~
