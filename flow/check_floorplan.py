@@ -19,6 +19,9 @@ TOP_SIGNAL_LAYER = "TopMetal1"
 FORBIDDEN_LAYERS = {"TopMetal2"}
 SCAN_CHAINS = 8
 
+# scan_out must be known from reset on, so chains end on registers that reset to constants
+CHAIN_END_FLOPS = ["u_config.shadow_*", "u_config.active_*", "u_config.table_word*"]
+
 # side of the core that each macro's pin edge faces
 PIN_EDGE_FACES = {
     "u_linebuf.u_w0": "north",
@@ -303,7 +306,7 @@ def main():
     inverted_hops = []
     for port in sorted(p for p in design["pins"] if p.startswith(settings["scan_in_port"] + "[")):
         index = port[port.index("[") + 1:-1]
-        length, net, end = 0, next((n for n, pins in design["nets"].items() if ("PIN", port) in pins), None), None
+        length, net, end, last = 0, next((n for n, pins in design["nets"].items() if ("PIN", port) in pins), None), None, None
         visited = set()
         while net and net not in visited:
             visited.add(net)
@@ -313,6 +316,7 @@ def main():
                        if inst == "PIN" and pin.startswith(settings["scan_out_port"] + "[")]
             if len(scan_data) == 1:
                 length += 1
+                last = scan_data[0][0]
                 if scan_data[0][1]:
                     inverted_hops.append(scan_data[0][0])
                 net = drives.get(scan_data[0][0])
@@ -323,16 +327,19 @@ def main():
                         inverted_hops.append(end)
                 break
         if length:
-            chains[port] = (length, end, index)
+            chains[port] = (length, end, index, last)
     if args.chains:
-        lengths = [length for length, end, index in chains.values()]
+        lengths = [length for length, end, index, last in chains.values()]
         checker.check(len(chains) == SCAN_CHAINS, f"{len(chains)} chains from the scan inputs, want {SCAN_CHAINS}")
         checker.check(sum(lengths) == len(flops),
                       f"chains hold {sum(lengths)} of {len(flops)} flops ({', '.join(str(n) for n in lengths)})")
         checker.check(lengths and max(lengths) - min(lengths) <= 1, "chains equal within one flop")
-        wrong_end = [port for port, (length, end, index) in chains.items()
+        wrong_end = [port for port, (length, end, index, last) in chains.items()
                      if end != f"{settings['scan_out_port']}[{index}]"]
         checker.check(not wrong_end, f"each chain ends on the scan_out port of its index {wrong_end}")
+        wrong_last = [last for length, end, index, last in chains.values()
+                      if not any(fnmatch.fnmatchcase(last or "", pattern) for pattern in CHAIN_END_FLOPS)]
+        checker.check(not wrong_last, f"each chain ends on a configuration register {wrong_last[:3]}")
         checker.check(not inverted_hops, f"no chain data inverted on the way {inverted_hops[:3]}")
     else:
         print(f"note  chains not required yet: {len(chains)} stitched")

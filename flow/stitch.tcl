@@ -174,15 +174,48 @@ while {[llength $branches_left] > 0} {
     }
 }
 
-# equal chain lengths
-set total [llength $order]
+# Every chain ends on the configuration register nearest its scan_out pin, because a
+# cut can otherwise land on a line-buffer flop that holds SRAM read data, and that is
+# unknown after reset until the memories are written.
+set chain_end_flops {u_config.shadow_* u_config.active_* u_config.table_word*}
+set end_candidates {}
+foreach inst $order {
+    foreach pattern $chain_end_flops {
+        if {[string match $pattern [$inst getName]]} {
+            lappend end_candidates $inst
+            break
+        }
+    }
+}
+if {[llength $end_candidates] < $scan_chain_count} {
+    fail "[llength $end_candidates] flops match $chain_end_flops, want $scan_chain_count"
+}
+set chain_end {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set pin_box [[$block findBTerm ${scan_out_port}\[$chain\]] getBBox]
+    set pin [list [$pin_box xMin] [$pin_box yMin]]
+    set nearest ""
+    foreach inst $end_candidates {
+        set gap [distance $pin $location($inst)]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+            set nearest $inst
+            set nearest_gap $gap
+        }
+    }
+    lappend chain_end $nearest
+    set end_candidates [lsearch -all -inline -not -exact $end_candidates $nearest]
+    set order [lsearch -all -inline -not -exact $order $nearest]
+}
+
+# equal chain lengths, less the end flop of each
+set total [expr {[llength $order] + $scan_chain_count}]
 set base [expr {$total / $scan_chain_count}]
 set extra [expr {$total % $scan_chain_count}]
 set starts {}
 set ends {}
 set first 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set length [expr {$base + ($chain < $extra ? 1 : 0) - 1}]
     lappend starts $first
     lappend ends [expr {$first + $length - 1}]
     incr first $length
@@ -193,7 +226,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set index [lsearch -exact $order $sync_first]
 while {[lsearch -exact $starts $index] >= 0 || [lsearch -exact $ends $index] >= 0
         || [lsearch -exact $ends [expr {$index + 1}]] >= 0} {
-    if {$index + 3 >= $total} {
+    if {$index + 3 >= [llength $order]} {
         fail "no place for the reset synchronizer inside a chain"
     }
     set order [lreplace $order $index [expr {$index + 3}] \
@@ -208,6 +241,7 @@ set lockups 0
 set chain_order {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set members_of_chain [lrange $order [lindex $starts $chain] [lindex $ends $chain]]
+    lappend members_of_chain [lindex $chain_end $chain]
     set in_term [$block findBTerm ${scan_in_port}\[$chain\]]
     set out_term [$block findBTerm ${scan_out_port}\[$chain\]]
     if {$in_term eq "NULL" || $out_term eq "NULL"} {
@@ -415,6 +449,9 @@ puts $report "scan flops          $total"
 puts $report "chains              $scan_chain_count"
 puts $report "chain lengths       [join $chain_lengths {, }]"
 puts $report "clock branches      [array size members]"
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    puts $report "chain $chain end         [string map {\\ {}} [[lindex $chain_end $chain] getName]]"
+}
 puts $report "lockup latches      $lockups"
 puts $report "scan enable loads   [llength $sinks]"
 puts $report "scan enable tree    $tree_buffers buffers in $level levels ($removed_buffers removed)"

@@ -70,3 +70,86 @@ Not checked here
 ----------------
 
 The chains were not shifted in simulation by this run.
+
+Chain ends
+----------
+
+In the functional mode each ``scan_out`` pin follows the last flop of its chain. With
+the cut placed only by length, chains 2, 6 and 7 ended on line-buffer flops that hold
+SRAM read data (``u_linebuf.port[4].launch_word[55]``, ``u_linebuf.column_centre[29]``
+and ``u_linebuf.port[0].word_capture[0].captured[28]``). These stay unknown after reset
+until the memories have been written, so the four-state check on the routed netlist
+(``make xcheck-netlist``) failed::
+
+    checked 1462 cycles after reset, 117 with an unknown output
+    scan_out bits unknown at some time: 11000100
+    XCHECK FAIL
+
+The stage now takes one configuration register out of the order for each chain and
+places it last: the shadow or active settings and weight table words of ``u_config``,
+which reset to constants and load only from the input stream. Each chain takes the
+nearest one to its own ``scan_out`` pin that is still free, so all eight end on weight
+table bits of words 0 and 1 within 72 um of the south edge. The rest of the order is cut
+into chains one flop shorter, so the lengths are unchanged, and the reset
+synchronizer moved to flops 464 and 465 of chain 2. ``flow/check_floorplan.py
+--chains`` now also fails unless each chain ends on such a register.
+
+=====  =================================================
+Chain  End flop
+=====  =================================================
+0      ``u_config.table_word[1].active_word[18]``
+1      ``u_config.table_word[0].shadow_word[18]``
+2      ``u_config.table_word[1].active_word[19]``
+3      ``u_config.table_word[0].shadow_word[14]``
+4      ``u_config.table_word[0].active_word[14]``
+5      ``u_config.table_word[1].shadow_word[19]``
+6      ``u_config.table_word[1].shadow_word[18]``
+7      ``u_config.table_word[1].active_word[14]``
+=====  =================================================
+
+Every end flop is on another clock branch than the flop before it, so the change adds
+eight lockup latches (58 in all). The hop into the end flop is now the long wire of
+the chain, between 322 and 1,385 um, where the wire to ``scan_out`` used to be. It
+is a shift path at 50 MHz. The routed layout has 234 more cells than before (34,320
+without fill).
+
+=====================================  ====================  ====================
+Figure (flow timing, routed)           Before                After
+=====================================  ====================  ====================
+chain lengths                          669, 669, 6 x 668     669, 669, 6 x 668
+lockup latches                         50                    58
+func setup, slow / typical / fast      0.970 / 2.763 /       1.051 / 2.777 /
+                                       3.236 ns              3.259 ns
+func hold, slow / typical / fast       0.214 / 0.120 /       0.222 / 0.107 /
+                                       0.054 ns              0.057 ns
+shift setup, slow / typical / fast     8.214 / 8.801 /       8.047 / 8.695 /
+                                       9.169 ns              9.109 ns
+shift hold, slow / typical / fast      0.214 / 0.120 /       0.237 / 0.126 /
+                                       0.054 ns              0.068 ns
+cycles with an unknown control output  117                   0
+=====================================  ====================  ====================
+
+The clock tree, repair and routing were run again after the new stitch, so the
+small changes in functional slack are those of a new layout and are not traced to
+the chain ends.
+
+The sign-off command, run with ``slack``, ``electrical``, ``structure``, ``crossings``
+and ``equiv`` only, passed all five on the new layout:
+
+==========  =============  =============
+Mode        Setup (ns)     Hold (ns)
+==========  =============  =============
+func slow   1.048          0.230
+func typ    2.913          0.140
+func fast   3.332          0.080
+shift slow  8.038          0.230
+shift typ   8.723          0.140
+shift fast  9.132          0.080
+==========  =============  =============
+
+The block's own checks (``make checks``) passed: both four-state checks, the shift
+of every chain (512 bits compared per chain, none wrong), the clock tree slew, the
+outline and TopMetal2. The other sign-off checks (DRC, LVS, IR drop, antennas, the
+testbench and the rest) were not run on this layout. Equivalence compares the
+functional mode only and leaves ``scan_out`` out, so the chain ends are covered by
+the shift simulation and the chain check alone.
