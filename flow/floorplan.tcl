@@ -54,6 +54,11 @@ set core_height [expr {sqrt($core_area / $aspect_target)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+
+# the outline is kept from RTL freeze on, and the utilization is reported against it
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set aspect [expr {$core_width / $core_height}]
 if {$aspect < $aspect_min || $aspect > $aspect_max} {
     fail "core aspect $aspect is outside $aspect_min to $aspect_max"

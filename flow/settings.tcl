@@ -27,6 +27,9 @@ set aspect_target 1.43
 set aspect_min 1.2
 set aspect_max 1.6
 
+# core width and height fixed at RTL freeze (commit 63f075c)
+set frozen_core {2112.48 1477.98}
+
 # margins of whole sites and rows, so that the rows keep the cells' track grid
 set core_margin_x 10.08
 set core_margin_y 11.34
