@@ -152,8 +152,41 @@ reset two rising edges after ``rst_n`` rises, and with ``test_mode`` at 1 passes
 ``rst_n`` straight through, so that scan controls every reset.
 
 Every flop is scanned, in eight chains of equal length within one flop. The scan ports
-stand in the RTL, with ``scan_out`` tied low until the chains are stitched after
-placement.
+stand in the RTL, with ``scan_out`` tied low, and the layout flow swaps every flop for
+its scan twin after the floorplan and stitches the chains by location after global
+placement. A lockup latch (``sg13g2_dllrq_1``, open while the clock is low) joins two
+flops of one chain wherever the chain passes from one clock-gate branch to another.
+Each chain ends on a configuration register near its ``scan_out`` pin, so that
+``scan_out`` is defined from reset on in the functional mode, and no chain ends on the
+reset synchronizer's first stage. ``scan_en`` has its own buffer tree, with at most
+eight loads a buffer.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built for the slow corner, with at most eight sinks a buffer (the kit's
+fanout limit), and the constraints are read again once it exists, so that port delays
+count from the mean clock arrival at the registers. Its figures on the final layout,
+from ``make clock-tree``:
+
+=======================  ===============  ===============  ===============
+Figure (func mode)       slow             typical          fast
+=======================  ===============  ===============  ===============
+insertion, registers     1.64 to 1.95 ns  1.03 to 1.22 ns  0.69 to 0.81 ns
+skew at the registers    0.31 ns          0.19 ns          0.12 ns
+skew at the SRAM clocks  0.22 ns          0.14 ns          0.09 ns
+worst clock-pin slew     182 ps           117 ps           85 ps
+=======================  ===============  ===============  ===============
+
+The capture flops of every SRAM are clocked after the SRAM itself (0.02 to 0.29 ns),
+which lengthens the SRAM read path by that much and never shortens its hold.
+
+Test
+~~~~
+
+The chain definitions (flop order, ``scan_in`` and ``scan_out`` of each chain) are
+written with the netlist (``make views``). A shift simulation of the routed netlist
+(``make scan-shift``) passes a pattern through every chain.
 
 The minimum ``rst_n`` pulse is one clock period. Reset acts on every flop at once and
 asynchronously, so the pulse only has to exceed the flops' own minimum reset width,
