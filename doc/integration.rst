@@ -52,15 +52,15 @@ stages, so ``s_axis_tready`` rises after the third rising edge of ``clk`` after
 Timing budgets
 --------------
 
-===========================  =============  ==============================
-Interface                    Mode           Budget outside the block
-===========================  =============  ==============================
-``s_axis_*`` inputs          func           3.4 ns after the clock edge
-``s_axis_tready``, ``m_axis_*``,  func      4.2 ns before the next edge
+=================================  =============  ==============================
+Interface                          Mode           Budget outside the block
+=================================  =============  ==============================
+``s_axis_*`` inputs                func           3.4 ns after the clock edge
+``s_axis_tready``, ``m_axis_*``,   func           4.2 ns before the next edge
 ``frame_error`` outputs
-``scan_in``                  func, shift    3.4 ns after the clock edge
-``scan_out``                 func, shift    4.2 ns before the next edge
-===========================  =============  ==============================
+``scan_in``                        func, shift    3.4 ns after the clock edge
+``scan_out``                       func, shift    4.2 ns before the next edge
+=================================  =============  ==============================
 
 The scan ports take the stream ports' budgets, because the specification gives them
 none. In shift mode they are timed at 20 ns, so the tester has far more room than the

@@ -50,14 +50,14 @@ tuser[1:0]      Kind    Meaning
 
 A pixel beat carries:
 
-=========  ====  =============================================================
-Field      Bits  Meaning
-=========  ====  =============================================================
-disparity  11:0  unsigned, four fraction bits; 0 marks an invalid pixel
-confidence 15:12 unsigned
-guide      23:16 infrared intensity of the guide image
-(unused)   31:24 ignored
-=========  ====  =============================================================
+==========  =====  ===========================================================
+Field       Bits   Meaning
+==========  =====  ===========================================================
+disparity   11:0   unsigned, four fraction bits; 0 marks an invalid pixel
+confidence  15:12  unsigned
+guide       23:16  infrared intensity of the guide image
+(unused)    31:24  ignored
+==========  =====  ===========================================================
 
 A configuration beat carries the register address in ``tdata[31:24]`` and the write
 data in ``tdata[23:0]``. Every configuration beat is a complete write, so a

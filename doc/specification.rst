@@ -201,15 +201,15 @@ it is five rows of ``width`` beats followed by ``L`` beats, with 32 idle cycles 
 each run (Interface, "Frame timing"). For a frame whose last pixel has its beat
 in cycle ``b``, the last flush beat is in cycle ``b + 5 * width + 192 + L``.
 
-=================================  =====================  ================
-Margin                             Rule                   At 1280 x 800
-=================================  =====================  ================
-horizontal blanking                none needed            160 cycles given
-vertical blanking, last pixel to   ``5 * width + 193 +    6,625 cycles;
-next frame start                   L`` cycles at least    36,160 given
-in-row latency ``L``               32 beats               32 beats
-frame, first to last output beat                          1,151,231 cycles
-=================================  =====================  ================
+=================================  ========================  ================
+Margin                             Rule                      At 1280 x 800
+=================================  ========================  ================
+horizontal blanking                none needed               160 cycles given
+vertical blanking, last pixel to   at least ``5 * width``    6,625 cycles;
+next frame start                   ``+ 193 + L`` cycles      36,160 given
+in-row latency ``L``               32 beats                  32 beats
+frame, first to last output beat                             1,151,231 cycles
+=================================  ========================  ================
 
 The mission's vertical blanking of 25 lines and 160 cycles leaves 29,535 cycles of
 margin over the flush.

@@ -39,3 +39,16 @@ timed on the extracted layout, and their overflow is the global router's count o
 tracks over the adjusted capacity, each with free tracks left. DRC is the detailed
 router's count of violations. The kit's DRC deck and LVS also passed on the GDS of
 the route with port buffers and of the ECO's layout, without the density rules.
+
+Later rows
+----------
+
+=========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
+Commit     Run                   Stage      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    DRC    Area (mm2)   Record
+=========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
+03db146    chains end on         routed     0          0         0.057      5           0      3.122        ``scan_chains.rst``
+           configuration                                         (fast)
+           registers
+e70355e    sign-off, outline     sign-off   0          0         0.080      n/a         0      3.122        ``signoff.rst``
+           fixed at freeze                                       (fast)
+=========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

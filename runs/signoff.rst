@@ -1,0 +1,89 @@
+Sign-off
+========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit ``e70355e`` (RTL frozen at
+``63f075c``). It rebuilt nothing that was current, ran the sign-off command on the
+routed layout (``build/pnr/final.def``, ``final.gds``) and the synthesized netlist, then
+the hand-off views and the block's own checks. The whole run took 37 minutes with four
+threads for the views, most of it in the kit's DRC deck (34 minutes, the extra rules on
+one core).
+
+Verdict::
+
+    SIGNOFF PASS dpf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` is not applicable in a recording run. It wrote ``runs/signoff.csv``, which
+later runs are held to.
+
+Report lines
+------------
+
+From ``build/signoff/report.json`` and the command's own output::
+
+    PASS  slack        36 of 36 items passed
+      setup/func/slow_1p08V_125C   1.0478 ns, u_holefill.u_h0.u_macro/A_DOUT[46] to u_holefill.h0_capture[46]/D
+      hold/func/slow_1p08V_125C    0.23038 ns, u_linebuf.port[2].launch_word[34]/Q to u_linebuf.u_w2.u_macro/A_DIN[34]
+      hold/func/fast_1p32V_m40C    0.079782 ns, u_linebuf.port[4].launch_word[0]/Q to u_linebuf.u_w4.u_macro/A_DIN[0]
+      setup/shift/slow_1p08V_125C  8.0382 ns, scan_lockup_5_39/Q to u_config.table_word[1].shadow_word[19]/SCD
+    PASS  clocks       10 of 10 items passed
+      port_skew/func/slow_1p08V_125C/clk  0.15095 ns (at most 0.5); 0 of 73 port registers over
+      slew/func/typ_1p20V_25C             53.348 ps (at most 150); 0 of 5404 pins over
+    PASS  ir           2 of 2 items passed
+      drop/VDD  0.044333 % (at most 3)
+      drop/VSS  0.084667 % (at most 3)
+    PASS  power        3 of 3 items passed
+      total  78.01 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    PASS  drc          3 of 3 items passed
+      note: density was not checked
+    PASS  lvs          10 of 10 items passed
+      note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+    PASS  rtl          7 of 7 items passed
+      note: not a full proof: 369 of 18331 compare points rest on 20000 random cycles
+    PASS  size         2 of 2 items passed
+      cells  26697 cells (at most 99000), buffers and ties aside; 66000 planned
+
+Own checks, from ``make checks``::
+
+    xcheck-rtl       XCHECK PASS
+    xcheck-netlist   XCHECK PASS
+    scan-shift       SCAN PASS
+    clock-tree       slew       7935 pins   worst 85.2 ps at clkbuf_5_4_0_clk/A, 0 over the limit
+    outline          outline unchanged and floorplan targets met on the final layout
+    topmetal2        TopMetal2 clear
+
+Earlier runs
+------------
+
+The first whole run on a routed layout failed in ten checks, all from three causes.
+The scan-enable buffers and lockup latches shared their names with their output nets,
+so the netlist could not be read and every check that reads it (gatesim, equiv, rtl,
+structure, crossings, power, ir, parasitics) failed; the stitching now names them
+apart. The scan ports had delays but no budget, and ``signoff/dpf.toml`` now gives
+them the stream ports' budgets (Integration, "Timing budgets"). ``record`` had no
+figures yet. The second run then failed only in ``structure`` (the 50 lockup latches
+were not listed under ``[[allow]]``) and in ``crossings`` (an entry for the shift mode,
+which is not searched, matched nothing). Both were configuration. On that layout the
+four-state check of the routed netlist also failed, because three chains ended on
+registers that hold SRAM read data (``scan_chains.rst``); every chain now ends on a
+configuration register.
+
+=================  ============  ============  ============
+Check              first run     second run    final run
+=================  ============  ============  ============
+netlist readable   no            yes           yes
+sdc                fail          pass          pass
+structure          error         fail          pass
+crossings          error         fail          pass
+slack              pass          pass          pass
+drc, lvs           pass          pass          pass
+own checks         xcheck fail   xcheck fail   pass
+=================  ============  ============  ============
+
+Not checked
+-----------
+
+Metal density rules were not run, and the layout has no metal fill. The SRAMs are
+black boxes to DRC and LVS. The static drop feeds every TopMetal1 strap as an ideal
+supply. The ``rtl`` check rests 369 of its compare points, all in hole fill, on random
+simulation rather than proof; the ``equiv`` check against the synthesized netlist
+proved every point.
