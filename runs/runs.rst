@@ -46,9 +46,9 @@ Later rows
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
 Commit     Run                   Stage      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    DRC    Area (mm2)   Record
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
-03db146    chains end on         routed     0          0         0.057      5           0      3.122        ``scan_chains.rst``
+03db146    chains end on         routed     0          0         0.057      8           0      3.122        ``scan_chains.rst``
            configuration                                         (fast)
            registers
-e70355e    sign-off, outline     sign-off   0          0         0.080      n/a         0      3.122        ``signoff.rst``
+e70355e    sign-off, outline     sign-off   0          0         0.080      8           0      3.122        ``signoff.rst``
            fixed at freeze                                       (fast)
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
