@@ -3,18 +3,8 @@ source [file dirname [info script]]/checks.tcl
 set out $::env(PNR_OUT)
 set_thread_count $threads
 
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
-read_db $out/7_repair.odb
-set ::clock_tree_built 1
-read_constraints $::env(PNR_SDC)
-set_propagated_clock [all_clocks]
-source $rc_script
+set stage_input 7_repair
+source [file dirname [info script]]/open_timed.tcl
 set_dont_use $dont_use
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max

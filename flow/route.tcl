@@ -3,18 +3,8 @@ source [file dirname [info script]]/checks.tcl
 set out $::env(PNR_OUT)
 set_thread_count $threads
 
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
-read_db $out/8_grt.odb
-set ::clock_tree_built 1
-read_constraints $::env(PNR_SDC)
-set_propagated_clock [all_clocks]
-source $rc_script
+set stage_input 8_grt
+source [file dirname [info script]]/open_timed.tcl
 
 detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
     -or_seed $route_seed -output_drc $out/reports/route_drc.rpt -verbose 1
