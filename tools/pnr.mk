@@ -26,7 +26,7 @@ LAYPNR_REPORT = $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit
 PNR_CTS_OPTIONS ?= -max_skew 0.15
 
 pnr_env = PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)" PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
-pnr_common := flow/settings.tcl flow/checks.tcl tools/pnr.mk
+pnr_common := flow/settings.tcl flow/checks.tcl flow/open_timed.tcl tools/pnr.mk
 pnr_inputs_1_floorplan := flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC)
 pnr_inputs_2_scan := flow/scan.tcl $(PNR_DIR)/1_floorplan.odb
 pnr_inputs_3_pdn := flow/pdn.tcl $(PNR_DIR)/2_scan.odb
