@@ -125,7 +125,8 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.stamp
 	cat $(PNR_DIR)/logs/gds.log
 
 check-chains: $(PNR_DIR)/5_stitch.odb
-	python3 flow/check_floorplan.py --def $(PNR_DIR)/5_stitch.def --settings flow/settings.tcl --chains
+	set -o pipefail; python3 flow/check_floorplan.py --def $(PNR_DIR)/5_stitch.def --settings flow/settings.tcl --chains \
+	    | tee $(PNR_DIR)/reports/check_chains.txt
 
 check-final: $(PNR_DIR)/final.def
 	python3 flow/check_floorplan.py --def $(PNR_DIR)/final.def --settings flow/settings.tcl --chains
@@ -136,6 +137,9 @@ $(PNR_DIR)/layout.png: $(PLACED_DEF) flow/picture.py
 	$(PYTHON_EXE) flow/picture.py --def $(PLACED_DEF) --out $@ --width 800 \
 	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# the equivalence reports of the placed netlist, one per test_mode value
+PLACED_EQUIV_REPORTS = $(PNR_DIR)/eqcheck/report_test_mode_0.json $(PNR_DIR)/eqcheck/report_test_mode_1.json
 
 # the placed netlist is up to date here, so the inner make must not chase its inputs again
 equiv-placed: $(PLACED_NETLIST)

@@ -61,6 +61,8 @@ $(SIM_DIR)/taps%/dpf_tb.sv: $(BENCH_TB)
 $(eval $(call bench_build,taps13,$(TAPS_RTL) $(SIM_DIR)/taps13/dpf.v,$(SIM_DIR)/taps13/dpf_tb.sv))
 $(eval $(call bench_build,taps21,$(TAPS_RTL) $(SIM_DIR)/taps21/dpf.v,$(SIM_DIR)/taps21/dpf_tb.sv))
 
+BENCH_TAPS_LOGS = $(foreach variant,taps13 taps21,$(foreach run,$(BENCH_RUNS),$(SIM_DIR)/$(variant)/runs/$(run).log))
+
 bench-taps: $(SIM_DIR)/taps13/obj/dpf_tb $(SIM_DIR)/taps21/obj/dpf_tb
 	$(call bench_runs,taps13 taps21)
 
