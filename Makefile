@@ -45,6 +45,11 @@ early: place
 	signoff run signoff/dpf.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 check-floorplan: place
-	python3 flow/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
+	set -o pipefail; python3 flow/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
+	    | tee $(PNR_DIR)/reports/check_floorplan.txt
 
-ci: cases-check mutants place equiv-placed early check-floorplan check-chains
+ci: cases-check mutants bench-taps place equiv-placed early check-floorplan check-chains
+	python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
+	    --signoff $(BUILD)/signoff_mutants/report.json --early $(BUILD)/signoff_early/report.json \
+	    $(addprefix --bench-log ,$(BENCH_TAPS_LOGS)) $(addprefix --equiv ,$(PLACED_EQUIV_REPORTS)) \
+	    --floorplan $(PNR_DIR)/reports/check_floorplan.txt --floorplan $(PNR_DIR)/reports/check_chains.txt

@@ -5,7 +5,8 @@ CASES_CHECK_DIR := $(BUILD)/model/cases-check
 .PHONY: cases cases-check model-test
 
 model-test:
-	python3 model/test_model.py
+	mkdir -p $(BUILD)/model
+	set -o pipefail; python3 model/test_model.py | tee $(BUILD)/model/test.txt
 
 cases: model-test
 	rm -rf $(CASES_DIR)/taps13 $(CASES_DIR)/taps21 $(CASES_DIR)/taps25
