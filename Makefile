@@ -26,6 +26,7 @@ help:
 	@echo "make signoff       rebuild to GDS, run the sign-off command and the own checks"
 	@echo "make equiv         equivalence of the placed netlist with the RTL"
 	@echo "make early         early sign-off on the placed DEF"
+	@echo "make feeds         signoff/dpf_feeds.toml from the final layout's supply straps"
 	@echo "make cases         regenerate tests/cases from the reference model"
 
 lint:
@@ -47,6 +48,19 @@ early: place
 check-floorplan: place
 	set -o pipefail; python3 flow/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
 	    | tee $(PNR_DIR)/reports/check_floorplan.txt
+
+# supply feed points for sign-off's IR drop: the chip's TopMetal2 straps over the block
+FEEDS_PITCH = 151.2
+FEEDS_FIRST = 37.8
+FEEDS_ARGS = --def $(FINAL_DEF) --source-name build/pnr/final.def --pitch $(FEEDS_PITCH) --first $(FEEDS_FIRST) \
+    --out signoff/dpf_feeds.toml
+
+.PHONY: feeds feeds-check
+feeds: $(FINAL_DEF)
+	python3 scripts/supply_feeds.py $(FEEDS_ARGS)
+
+feeds-check: $(FINAL_DEF)
+	python3 scripts/supply_feeds.py $(FEEDS_ARGS) --check
 
 ci: cases-check mutants bench-taps place equiv-placed early check-floorplan check-chains
 	python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \

@@ -1,4 +1,4 @@
-include = "signoff/dpf.limits.toml"
+include = ["signoff/dpf.limits.toml", "signoff/dpf_feeds.toml"]
 design = "design.json"
 
 [files]
