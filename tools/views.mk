@@ -43,7 +43,7 @@ define view_session
 	    || (grep -E 'FLOW-FAIL|ERROR|Error' $(VIEWS_DIR)/logs/$2.log | tail -20; exit 1)
 endef
 
-.PHONY: views signoff checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2
+.PHONY: views signoff checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2 antenna-strict antenna-case
 
 views: $(views_all)
 
@@ -133,7 +133,16 @@ outline: $(FINAL_DEF) $(FLOORPLAN_DEF) scripts/check_outline.py
 topmetal2: $(FINAL_GDS) scripts/check_topmetal2.py
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --top dpf
 
-OWN_CHECKS := xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2
+antenna-strict: $(FINAL_GDS) scripts/antenna_strict.sh
+	THREADS=$(THREADS) scripts/antenna_strict.sh $(FINAL_GDS) dpf $(CHECKS_DIR)/antenna
+
+# the bad input of antenna-strict: this target passes only when the check flags it
+antenna-case: scripts/antenna_case.py scripts/antenna_strict.sh
+	mkdir -p $(CHECKS_DIR)/antenna_case
+	$(PYTHON_EXE) scripts/antenna_case.py --cells $(PDK_CELL_GDS) --out $(CHECKS_DIR)/antenna_case/case.gds
+	! THREADS=$(THREADS) scripts/antenna_strict.sh $(CHECKS_DIR)/antenna_case/case.gds antenna_case $(CHECKS_DIR)/antenna_case/check
+
+OWN_CHECKS := xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2 antenna-strict feeds-check
 
 # every own check runs, and the target fails if any of them failed
 checks:
