@@ -26,6 +26,7 @@ help:
 	@echo "make signoff       rebuild to GDS, run the sign-off command and the own checks"
 	@echo "make equiv         equivalence of the placed netlist with the RTL"
 	@echo "make early         early sign-off on the placed DEF"
+	@echo "make density       the kit's density rules on the unfilled layout (fails by design)"
 	@echo "make feeds         signoff/dpf_feeds.toml from the final layout's supply straps"
 	@echo "make cases         regenerate tests/cases from the reference model"
 
@@ -54,6 +55,12 @@ FEEDS_PITCH = 151.2
 FEEDS_FIRST = 37.8
 FEEDS_ARGS = --def $(FINAL_DEF) --source-name build/pnr/final.def --pitch $(FEEDS_PITCH) --first $(FEEDS_FIRST) \
     --out signoff/dpf_feeds.toml
+
+# densities of the unfilled layout by the kit's rules; expected to fail on the minimum
+# densities, which the chip's fill meets
+.PHONY: density
+density: $(FINAL_GDS) $(FINAL_DEF)
+	signoff run signoff/dpf_density.toml --only drc --out $(BUILD)/signoff_density
 
 .PHONY: feeds feeds-check
 feeds: $(FINAL_DEF)
