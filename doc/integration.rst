@@ -36,6 +36,32 @@ to ``VDD`` inside the block. The static drop limit of 3% of the supply on each r
 applies inside the block, so the chip's own drop up to the straps must be budgeted
 separately.
 
+The block's drop is computed with the chip's grid taken as horizontal TopMetal2
+straps, one ``VDD`` and one ``VSS`` strap in every 151.2 um, with the ``VSS`` strap half
+a pitch above the ``VDD`` strap. Each crossing with a TopMetal1 strap of the same net
+is a feed point, 280 for each net (``signoff/dpf_feeds.toml``). The chip's grid must
+therefore contact every TopMetal1 strap of each net at least once in every 151.2 um
+of its length. With 78 mW at the typical corner, the drop inside the block is then
+0.047% of the supply on ``VDD`` and 0.086% on ``VSS``.
+
+The block carries no metal or active fill. As drawn, its layers stand below the kit's
+minimum densities, so the chip's fill must cover the block's area. No fill keep-out is
+needed inside the block. Densities over the die, by the kit's density rules:
+
+==========  ========  =============
+Layer       Density   Kit's range
+==========  ========  =============
+Activ       32.3%     35% to 55%
+GatPoly     24.1%     at least 15%
+Metal1      27.2%     35% to 60%
+Metal2      17.8%     35% to 60%
+Metal3      20.5%     35% to 60%
+Metal4      20.6%     35% to 60%
+Metal5      12.8%     35% to 60%
+TopMetal1   15.2%     25% to 70%
+TopMetal2   0         25% to 70%
+==========  ========  =============
+
 Clock and reset
 ---------------
 

@@ -1,19 +1,22 @@
 Sign-off
 ========
 
-``make signoff SIGNOFF_FLAGS=--record`` ran on commit ``e70355e`` (RTL frozen at
-``63f075c``). It rebuilt nothing that was current, ran the sign-off command on the
-routed layout (``build/pnr/final.def``, ``final.gds``) and the synthesized netlist, then
-the hand-off views and the block's own checks. The whole run took 37 minutes with four
-threads for the views, most of it in the kit's DRC deck (34 minutes, the extra rules on
-one core).
+``make signoff`` ran on commit ``8899fa6`` (RTL frozen at ``63f075c``). It rebuilt
+only the GDS, ran the sign-off command on the routed layout (``build/pnr/final.def``,
+``final.gds``) and the synthesized netlist, then the hand-off views and the block's own
+checks. The whole run took 34 minutes with four threads for the views, most of it in
+the kit's DRC deck (23 minutes) and the stricter antenna check.
 
 Verdict::
 
-    SIGNOFF PASS dpf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS dpf: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``record`` is not applicable in a recording run. It wrote ``runs/signoff.csv``, which
-later runs are held to.
+``record`` held the run's main figures to ``runs/signoff.csv`` and passed on all 16.
+That file was written by the recording run on commit ``e70355e``
+(``make signoff SIGNOFF_FLAGS=--record``, 29 passed, ``record`` not applicable), which
+built the same ``final.def``. Between the two runs the static drop changed from feeding
+every TopMetal1 strap to 280 feed points a net (``runs/antenna_density_ir.rst``), and
+the own checks gained the stricter antenna check and the feed point check.
 
 Report lines
 ------------
@@ -29,8 +32,9 @@ From ``build/signoff/report.json`` and the command's own output::
       port_skew/func/slow_1p08V_125C/clk  0.15095 ns (at most 0.5); 0 of 73 port registers over
       slew/func/typ_1p20V_25C             53.348 ps (at most 150); 0 of 5404 pins over
     PASS  ir           2 of 2 items passed
-      drop/VDD  0.044333 % (at most 3)
-      drop/VSS  0.084667 % (at most 3)
+      note: static, with ideal supplies: VDD at the 280 points of power.sources; VSS at the 280 points of power.sources
+      drop/VDD  0.0465 % (at most 3), 0.558 mV at rebuffer5014 (802.05, 846.552)
+      drop/VSS  0.086083 % (at most 3), 1.03 mV at u_jbf.lane_row[3].lane_column[1].lane.u_tap.product[13]$_DFF_PP0_ (1321.38, 714.117)
     PASS  power        3 of 3 items passed
       total  78.01 mW on the run test=workload, mode func, corner typ_1p20V_25C
     PASS  drc          3 of 3 items passed
@@ -50,6 +54,8 @@ Own checks, from ``make checks``::
     clock-tree       slew       7935 pins   worst 85.2 ps at clkbuf_5_4_0_clk/A, 0 over the limit
     outline          outline unchanged and floorplan targets met on the final layout
     topmetal2        TopMetal2 clear
+    antenna-strict   antenna: 0 markers under the strict antenna rules on dpf
+    feeds-check      feeds: signoff/dpf_feeds.toml matches the layout (VDD 280, VSS 280)
 
 Earlier runs
 ------------
