@@ -51,4 +51,6 @@ Commit     Run                   Stage      WNS (ns)   TNS (ns)  Hold (ns)  Over
            registers
 e70355e    sign-off, outline     sign-off   0          0         0.080      8           0      3.122        ``signoff.rst``
            fixed at freeze                                       (fast)
+8899fa6    sign-off, supply fed  sign-off   0          0         0.080      8           0      3.122        ``signoff.rst``,
+           at 280 points a net                                   (fast)                                     ``antenna_density_ir.rst``
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
