@@ -18,14 +18,14 @@ whose layers reach it, and fails on any marker. The flow repairs antennas after
 global routing by OpenROAD's own check, and the SRAM's LEF states antenna areas for
 every pin, so the nets into the SRAMs are judged there too.
 
-=====================================  ===========  ====================================
-Layout                                 Markers      Run
-=====================================  ===========  ====================================
-routed block (``make antenna-strict``)  0           9 min 22 s for the rebuild and the
-                                                    check, most of it in the deck
-one inverter with 800 um of Metal1 on  14           ``make antenna-case``, the check's
-its input (``make antenna-case``)                   bad input
-=====================================  ===========  ====================================
+======================================  =======  ====================================
+Layout                                  Markers  Run
+======================================  =======  ====================================
+routed block (``make antenna-strict``)  0        9 min 22 s for the rebuild and the
+                                                 check, most of it in the deck
+one inverter with 800 um of Metal1 on   14       ``make antenna-case``, the check's
+its input                                        bad input
+======================================  =======  ====================================
 
 The bad input breaks the Metal1 ratio (about 530 against 200), and the cumulative
 ratios of every layer above follow (``Ant.b`` on Metal1 to TopMetal2, two markers each).
