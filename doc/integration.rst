@@ -33,8 +33,8 @@ Supply
 The supply pins are the vertical TopMetal1 straps of ``VDD`` and ``VSS``, which the
 chip's TopMetal2 grid contacts from above. The SRAM array supply ``VDDARRAY!`` is joined
 to ``VDD`` inside the block. The static drop limit of 3% of the supply on each rail
-applies inside the block, so the chip's own drop up to the straps must be budgeted
-separately.
+is shared between the chip and the block, since their drops add. The block takes 0.1%
+of it on each rail, which leaves the chip's grid 2.9% up to the straps.
 
 The block's drop is computed with the chip's grid taken as horizontal TopMetal2
 straps, one ``VDD`` and one ``VSS`` strap in every 151.2 um, with the ``VSS`` strap half
