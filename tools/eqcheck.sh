@@ -18,9 +18,31 @@ rm -rf "$work"
 mkdir -p "$work/in"
 work=$(realpath "$work")
 
+# outputs that the RTL ties off and layout drives (the scan outputs after stitching) are
+# taken off the reference and made internal wires in a copy of the netlist
+removed=()
+for port in ${EQCHECK_REMOVE_PORTS:-}; do
+    removed+=(--remove-port "$port")
+done
+
 gatesyn ref --top dpf --lib "$cell_lib" --lib "$sram_lib" -G "KERNEL_TAPS=$taps" \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
-cp "$netlist" "$work/in/netlist.v"
+    --findings "$work/in/findings.txt" "${removed[@]}" -o "$work/in/ref.v" "$@"
+python3 - "$netlist" "$work/in/netlist.v" ${EQCHECK_REMOVE_PORTS:-} <<'PY'
+import re
+import sys
+
+source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+header_end = text.index(");") + 2
+header, body = text[:header_end], text[header_end:]
+for port in ports:
+    header, count = re.subn(r",\s*%s\b" % re.escape(port), "", header)
+    body, declared = re.subn(r"^(\s*)output(\s+(\[[^]]*\]\s*)?%s\s*;)" % re.escape(port), r"\1wire\2", body,
+                             count=1, flags=re.M)
+    if count != 1 or declared != 1:
+        sys.exit("cannot take port %s off the netlist (%d in the header, %d declared)" % (port, count, declared))
+open(target, "w").write(header + body)
+PY
 
 # scan flops are compared in functional mode
 held=${EQCHECK_CONSTANTS:-}
@@ -37,6 +59,12 @@ fi
 # test_mode is static, and the reset bypass mux that it selects is a plain mux2 cell,
 # which the checker takes as able to pulse on a change of select. Prove each of its two
 # values in a job of its own instead of turning the pulse rule off for the whole design.
+# the lockup latches of stitched chains have no partner in the RTL, which the control
+# rule refuses; EQCHECK_CONTROL_RULE=off drops it for a routed netlist, whose controls the
+# placed netlist's proof has covered with the rule on
+control=""
+[ "${EQCHECK_CONTROL_RULE:-on}" = off ] && control="control_rule: off"
+
 status=0
 for mode in 0 1; do
     cat > "$work/job_test_mode_$mode.yaml" <<JOB
@@ -56,6 +84,7 @@ budget_wall_s: ${EQCHECK_BUDGET_S:-3600}
 report_json: report_test_mode_$mode.json
 log_file: eqcheck_test_mode_$mode.log
 $hints
+$control
 JOB
     (cd "$work" && eqcheck --config "job_test_mode_$mode.yaml") || status=$?
     [ "$status" -eq 0 ] || break

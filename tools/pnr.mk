@@ -42,7 +42,7 @@ pnr_inputs_timing := flow/timing.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef 
 pnr_inputs_gds := flow/gds.py $(PNR_DIR)/final.def
 pnr_inputs_report := flow/report.tcl $(PNR_DIR)/4_place.odb $(PNR_DIR)/channels.tcl $(PNR_SDC)
 
-.PHONY: place floorplan route gds timing chains check-chains check-final equiv-placed layout-picture FORCE
+.PHONY: place floorplan route gds timing chains check-chains check-final equiv-placed equiv-final layout-picture FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(PNR_DIR)/%.stamp $(PNR_DIR)/%.odb
 
@@ -140,6 +140,12 @@ $(PNR_DIR)/layout.png: $(PLACED_DEF) flow/picture.py
 
 # the equivalence reports of the placed netlist, one per test_mode value
 PLACED_EQUIV_REPORTS = $(PNR_DIR)/eqcheck/report_test_mode_0.json $(PNR_DIR)/eqcheck/report_test_mode_1.json
+
+# the routed netlist against the RTL: the stitched scan outputs are taken off both, and
+# the control rule is dropped for the lockup latches (tools/eqcheck.sh)
+equiv-final: $(PNR_DIR)/final.v
+	$(MAKE) -o $(PNR_DIR)/final.v equiv NETLIST=$(PNR_DIR)/final.v EQCHECK_REMOVE_PORTS=scan_out \
+	    EQCHECK_CONTROL_RULE=off EQCHECK_DIR=$(PNR_DIR)/eqcheck_final
 
 # the placed netlist is up to date here, so the inner make must not chase its inputs again
 equiv-placed: $(PLACED_NETLIST)

@@ -17,6 +17,8 @@ EQCHECK_DIR ?= $(dir $(NETLIST))eqcheck
 EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
 # inputs held at a value in both jobs, such as "scan_en: 0" for a scan-inserted netlist
 EQCHECK_CONSTANTS ?=
+EQCHECK_REMOVE_PORTS ?=
+EQCHECK_CONTROL_RULE ?= on
 
 .PHONY: synth cells equiv FORCE
 
@@ -45,4 +47,4 @@ cells: $(foreach taps,$(SYNTH_TAPS),$(call synth_dir,$(taps))/dpf.v)
 	cat $(foreach taps,$(SYNTH_TAPS),$(call synth_dir,$(taps))/units.rpt) | tee $(BUILD)/synth/cells.rpt
 
 equiv: $(NETLIST)
-	THREADS=$(THREADS) EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" tools/eqcheck.sh $(NETLIST) $(EQCHECK_DIR) $(KERNEL_TAPS) $(EQCHECK_HINTS) -- $(SYNTH_RTL)
+	THREADS=$(THREADS) EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" EQCHECK_REMOVE_PORTS="$(EQCHECK_REMOVE_PORTS)" EQCHECK_CONTROL_RULE="$(EQCHECK_CONTROL_RULE)" tools/eqcheck.sh $(NETLIST) $(EQCHECK_DIR) $(KERNEL_TAPS) $(EQCHECK_HINTS) -- $(SYNTH_RTL)

@@ -142,7 +142,8 @@ antenna-case: scripts/antenna_case.py scripts/antenna_strict.sh
 	$(PYTHON_EXE) scripts/antenna_case.py --cells $(PDK_CELL_GDS) --out $(CHECKS_DIR)/antenna_case/case.gds
 	! THREADS=$(THREADS) scripts/antenna_strict.sh $(CHECKS_DIR)/antenna_case/case.gds antenna_case $(CHECKS_DIR)/antenna_case/check
 
-OWN_CHECKS := xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2 antenna-strict feeds-check
+OWN_CHECKS := xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2 antenna-strict feeds-check \
+    equiv-final
 
 # every own check runs, and the target fails if any of them failed
 checks:
