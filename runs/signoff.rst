@@ -57,6 +57,20 @@ Own checks, from ``make checks``::
     antenna-strict   antenna: 0 markers under the strict antenna rules on dpf
     feeds-check      feeds: signoff/dpf_feeds.toml matches the layout (VDD 280, VSS 280)
 
+Routed netlist against the RTL
+------------------------------
+
+The sign-off command's ``rtl`` check proves 17,962 of the 18,331 compare points of the
+routed netlist and rests 369 hole-fill registers on 20,000 random cycles. The own
+check ``equiv-final``, added after the run above, proves them all: on commit
+``de61082`` it gave EQUIVALENT for ``test_mode`` at 0 and at 1 (``scan_en`` held at 0)
+in 15 s. The scan outputs, which the RTL ties low, are taken off both sides, and the
+control rule is off because the 58 lockup latches have no partner in the RTL. The
+placed netlist's proof in the landing checks keeps the rule on. With one NAND gate of
+the filter changed to a NOR, the check reports a difference at
+``u_holefill.u_h0.u_macro.A_DIN[47]`` and fails, and a netlist without a
+``scan_out`` declaration is refused.
+
 Earlier runs
 ------------
 
