@@ -4,7 +4,8 @@
 Reads what each landing check left in the build folder and counts the tests
 that were executed and passed. It fails when a source is missing, cannot be
 read, holds no executed test, or holds a failure, so that a landing run can
-never close green on nothing.
+never close green on nothing. Its last line is the plain closing line
+'ci: N passed, N failed'.
 
 Sources (all given on the command line):
   --model FILE      output of the reference model's self-test ("pass NAME" lines)
@@ -156,7 +157,12 @@ def main():
         print("%-62s %8d %6d  %s" % (source, executed, ok, detail))
     for problem in summary.problems:
         print("FAIL  " + problem)
-    print("ci: %d tests executed, %d passed, %d failed" % (total, passed, total - passed))
+    failed = total - passed
+    if summary.problems and failed == 0:
+        failed = len(summary.problems)
+    # the closing line alone, in the plain form 'N passed, N failed'
+    print("%d tests executed" % total)
+    print("ci: %d passed, %d failed" % (passed, failed))
     return 1 if summary.problems or total == 0 else 0
 
 
