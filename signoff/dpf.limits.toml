@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000
+cells = 55000
 
 [limits]
 ir_drop_pct = 3
@@ -43,3 +43,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_mpixels_per_s"
 min = 102.4
+
+# outline fixed at RTL freeze: 2,132.64 x 1,500.66 um die from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3201000
