@@ -43,7 +43,7 @@ define view_session
 	    || (grep -E 'FLOW-FAIL|ERROR|Error' $(VIEWS_DIR)/logs/$2.log | tail -20; exit 1)
 endef
 
-.PHONY: views signoff checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2 antenna-strict antenna-case
+.PHONY: views signoff checks xcheck xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2 weight-stage weight-stage-case
 
 views: $(views_all)
 
@@ -133,16 +133,33 @@ outline: $(FINAL_DEF) $(FLOORPLAN_DEF) scripts/check_outline.py
 topmetal2: $(FINAL_GDS) scripts/check_topmetal2.py
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --top dpf
 
-antenna-strict: $(FINAL_GDS) scripts/antenna_strict.sh
-	THREADS=$(THREADS) scripts/antenna_strict.sh $(FINAL_GDS) dpf $(CHECKS_DIR)/antenna
+weight-stage: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/weight_stage.tcl
+	mkdir -p $(CHECKS_DIR)/weight_stage
+	WEIGHT_OUT=$(CHECKS_DIR)/weight_stage WEIGHT_DEF=$(FINAL_DEF) WEIGHT_SPEF=$(VIEWS_DIR)/spef/dpf_slow.spef \
+	WEIGHT_SDC=constraints/dpf_func.sdc $(STA_SHELL) -no_init -exit scripts/weight_stage.tcl \
+	    > $(CHECKS_DIR)/weight_stage/check.log 2>&1; status=$$?; \
+	grep -E 'WEIGHT' $(CHECKS_DIR)/weight_stage/check.log; exit $$status
 
-# the bad input of antenna-strict: this target passes only when the check flags it
-antenna-case: scripts/antenna_case.py scripts/antenna_strict.sh
-	mkdir -p $(CHECKS_DIR)/antenna_case
-	$(PYTHON_EXE) scripts/antenna_case.py --cells $(PDK_CELL_GDS) --out $(CHECKS_DIR)/antenna_case/case.gds
-	! THREADS=$(THREADS) scripts/antenna_strict.sh $(CHECKS_DIR)/antenna_case/case.gds antenna_case $(CHECKS_DIR)/antenna_case/check
+# the bad inputs of weight-stage: this target passes only when the check rejects each
+WEIGHT_CASES := $(sort $(wildcard tests/cases/weight_stage/*.sdc))
 
-OWN_CHECKS := xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2 antenna-strict feeds-check \
+weight-stage-case: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/weight_stage.tcl $(WEIGHT_CASES)
+	@mkdir -p $(CHECKS_DIR)/weight_stage_case
+	@[ -n "$(WEIGHT_CASES)" ] || { echo "no bad inputs in tests/cases/weight_stage"; exit 1; }
+	@status=0; \
+	for case in $(WEIGHT_CASES); do \
+	    log=$(CHECKS_DIR)/weight_stage_case/$$(basename $$case .sdc).log; \
+	    WEIGHT_OUT=$(CHECKS_DIR)/weight_stage_case WEIGHT_DEF=$(FINAL_DEF) WEIGHT_SPEF=$(VIEWS_DIR)/spef/dpf_slow.spef \
+	    WEIGHT_SDC=$$case $(STA_SHELL) -no_init -exit scripts/weight_stage.tcl > $$log 2>&1; \
+	    if grep -q 'WEIGHT-FAIL' $$log && ! grep -q 'WEIGHT PASS' $$log; then \
+	        echo "$$case rejected: $$(grep 'WEIGHT-FAIL' $$log)"; \
+	    else \
+	        echo "$$case not rejected"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+OWN_CHECKS := xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2 weight-stage feeds-check \
     equiv-final
 
 # every own check runs, and the target fails if any of them failed
