@@ -58,12 +58,14 @@ if {$clock_port eq "NULL"} {
     puts "CLOCK-FAIL: no clock port"
     exit 1
 }
-set pending [list [$clock_port getNet]]
+set pending [list [list [$clock_port getNet] 0]]
 set seen_nets {}
 set tree_pins {clk}
 set sinks {}
+set gates {}
 while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending entry]
+    lassign $entry net gated
     if {[dict exists $seen_nets [$net getName]]} {
         continue
     }
@@ -77,14 +79,17 @@ while {[llength $pending] > 0} {
         set name [$inst getName]/[[$iterm getMTerm] getName]
         lappend tree_pins $name
         if {[$master isBlock]} {
-            lappend sinks [list sram $name]
+            lappend sinks [list sram $name $gated]
             continue
         }
         set master_name [$master getName]
+        set passes_gated $gated
         if {[string match *lgcp* $master_name]} {
             set passes [list GCLK]
+            set passes_gated 1
+            dict set gates [$inst getName] 1
         } elseif {[get_property [get_pins $name] is_register_clock]} {
-            lappend sinks [list [expr {[regexp {^sg13g2_dl} $master_name] ? "latch" : "register"}] $name]
+            lappend sinks [list [expr {[regexp {^sg13g2_dl} $master_name] ? "latch" : "register"}] $name $gated]
             continue
         } else {
             set passes {}
@@ -98,7 +103,7 @@ while {[llength $pending] > 0} {
             set output [$inst findITerm $pin]
             lappend tree_pins [$inst getName]/$pin
             if {[$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+                lappend pending [list [$output getNet] $passes_gated]
             }
         }
     }
@@ -125,7 +130,7 @@ foreach group {register sram} {
     set arrivals {}
     set unclocked {}
     foreach sink $sinks {
-        lassign $sink kind name
+        lassign $sink kind name gated
         if {$kind eq $group} {
             set arrival [get_property [get_pins $name] arrival_max_rise]
             if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
@@ -148,6 +153,19 @@ foreach group {register sram} {
 }
 puts $report [format "all sinks            skew %.3f ns" \
     [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]]
+
+# clock gating: registers whose clock passes a gate
+set registers 0
+set gated_registers 0
+foreach sink $sinks {
+    lassign $sink kind name gated
+    if {$kind eq "register"} {
+        incr registers
+        incr gated_registers $gated
+    }
+}
+puts $report [format "gating    %5d gates  %d of %d registers behind a gate (%.1f%%)" \
+    [dict size $gates] $gated_registers $registers [expr {100.0 * $gated_registers / $registers}]]
 
 # slew at every pin of the tree
 set worst 0.0
