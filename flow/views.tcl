@@ -91,6 +91,13 @@ if {$view eq "timing"} {
     report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > ${base}_setup.rpt
     report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > ${base}_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > ${base}_electrical.rpt
+
+    # the worst SRAM read path, out of the read data pins of the eight macros
+    set read_pins [get_pins -of_objects [get_cells * -filter "ref_name == $sram_master"] -filter "direction == output"]
+    if {[llength $read_pins] == 0} {
+        fail "no SRAM read pins"
+    }
+    report_checks -path_delay max -through $read_pins -fields {slew cap fanout} -digits 3 > ${base}_sram_read.rpt
     exit
 }
 
