@@ -23,6 +23,7 @@ help:
 	@echo "make gds           the GDS merged with the SRAMs"
 	@echo "make views         hand-off views in build/views"
 	@echo "make checks        the block's own checks on the final layout"
+	@echo "make port-timing   the Liberty models' port timing beside the routed layout's"
 	@echo "make signoff       rebuild to GDS, run the sign-off command and the own checks"
 	@echo "make equiv         equivalence of the placed netlist with the RTL"
 	@echo "make early         early sign-off on the placed DEF"
@@ -68,6 +69,23 @@ feeds: $(FINAL_DEF)
 
 feeds-check: $(FINAL_DEF)
 	python3 scripts/supply_feeds.py $(FEEDS_ARGS) --check
+
+.PHONY: port-timing
+
+# port timing of the Liberty models against the routed layout, one table a Liberty corner
+port-timing: $(FINAL_DEF) $(VIEWS_DIR)/dpf.lef $(views_spef) $(views_liberty) scripts/port_timing.tcl \
+    constraints/dpf_func.sdc constraints/dpf_common.sdc
+	mkdir -p $(CHECKS_DIR)/port_timing
+	@status=0; \
+	for corner in $(LIBERTY_CORNERS); do \
+	    PORT_CORNER=$$corner PORT_OUT=$(CHECKS_DIR)/port_timing PORT_DEF=$(FINAL_DEF) \
+	    PORT_SPEF=$(VIEWS_DIR)/spef/dpf_$$corner.spef PORT_LIB=$(VIEWS_DIR)/lib/dpf_$$corner.lib \
+	    PORT_LEF=$(VIEWS_DIR)/dpf.lef $(STA_SHELL) -threads $(THREADS) -no_init -exit scripts/port_timing.tcl \
+	        > $(CHECKS_DIR)/port_timing/$$corner.log 2>&1 || status=1; \
+	    grep 'PORT-FAIL' $(CHECKS_DIR)/port_timing/$$corner.log; \
+	    cat $(CHECKS_DIR)/port_timing/port_timing_$$corner.txt || status=1; \
+	done; \
+	exit $$status
 
 ci: cases-check mutants bench-taps place equiv-placed early check-floorplan check-chains
 	python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
