@@ -68,14 +68,8 @@ $(VIEWS_DIR)/dpf.lef $(VIEWS_DIR)/dpf.v &: $(FINAL_ODB) flow/views.tcl
 $(views_spef) &: $(FINAL_ODB) flow/views.tcl
 	$(call view_session,spef,spef)
 
-# The Liberty views are timed without the input drivers, which name the slow library.
-$(VIEWS_DIR)/model_sdc/dpf_func.sdc: constraints/dpf_func.sdc constraints/dpf_common.sdc
-	mkdir -p $(@D)
-	for file in dpf_func.sdc dpf_common.sdc; do grep -v '^[[:space:]]*set_driving_cell' constraints/$$file > $(@D)/$$file; done
-	! grep -q set_driving_cell $(@D)/*.sdc
-
-$(VIEWS_DIR)/lib/dpf_%.lib: $(VIEWS_DIR)/spef/dpf_%.spef $(VIEWS_DIR)/model_sdc/dpf_func.sdc flow/views.tcl
-	$(call view_session,liberty,liberty_$*,$*,func,$(VIEWS_DIR)/model_sdc/dpf_func.sdc)
+$(VIEWS_DIR)/lib/dpf_%.lib: $(VIEWS_DIR)/spef/dpf_%.spef constraints/dpf_func.sdc constraints/dpf_common.sdc flow/views.tcl
+	$(call view_session,liberty,liberty_$*,$*,func,constraints/dpf_func.sdc)
 
 $(VIEWS_DIR)/sdc/dpf_%.sdc: $(VIEWS_DIR)/spef/dpf_slow.spef constraints/dpf_%.sdc constraints/dpf_common.sdc flow/views.tcl
 	$(call view_session,sdc,sdc_$*,slow,$*,constraints/dpf_$*.sdc)
@@ -180,4 +174,5 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_ODB)
 	signoff run signoff/dpf.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory port-timing || status=1; \
 	exit $$status
