@@ -98,6 +98,10 @@ if {$view eq "timing"} {
         fail "no SRAM read pins"
     }
     report_checks -path_delay max -through $read_pins -fields {slew cap fanout} -digits 3 > ${base}_sram_read.rpt
+
+    # the worst paths from the input ports and to the output ports, against their budgets
+    report_checks -path_delay min_max -from [all_inputs] -fields {slew cap fanout} -digits 3 > ${base}_inputs.rpt
+    report_checks -path_delay min_max -to [all_outputs] -fields {slew cap fanout} -digits 3 > ${base}_outputs.rpt
     exit
 }
 
