@@ -133,10 +133,9 @@ check-final: $(PNR_DIR)/final.def
 
 layout-picture: $(PNR_DIR)/layout.png
 
-$(PNR_DIR)/layout.png: $(PLACED_DEF) flow/picture.py
-	$(PYTHON_EXE) flow/picture.py --def $(PLACED_DEF) --out $@ --width 800 \
-	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+# the README's picture, from the final GDS
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.gds flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --gds $(PNR_DIR)/final.gds --top dpf --out $@ --width 800
 
 # the equivalence reports of the placed netlist, one per test_mode value
 PLACED_EQUIV_REPORTS = $(PNR_DIR)/eqcheck/report_test_mode_0.json $(PNR_DIR)/eqcheck/report_test_mode_1.json
