@@ -2,51 +2,108 @@ Integration
 ===========
 
 ``dpf`` is delivered as a flat hard block with its own power grid up to TopMetal1. This
-document gives what the chip needs to place, connect, time and test it. Port behaviour
-is specified in the Interface document.
+document gives what the chip needs to place, connect, supply, time and test it. Port
+behaviour is specified in the Interface document.
 
-Placement and pins
-------------------
+Every figure below comes from the release run, ``make signoff`` from an empty build
+folder on the release commit (``runs/signoff.rst``), and names the report or check of
+that run that gave it.
 
-The block is a rectangle whose outline is fixed at RTL freeze (Specification,
-"Floorplan"). The stereo matcher abuts its west edge and the output formatter lies
-across the die to the east.
+Outline and placement
+---------------------
 
-=========  ===================================================================
-Edge       Pins
-=========  ===================================================================
-west       ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[31:0]``,
-           ``s_axis_tuser[1:0]``, ``s_axis_tlast``
-east       ``m_axis_tvalid``, ``m_axis_tdata[15:0]``, ``m_axis_tuser``,
-           ``m_axis_tlast``, ``frame_error``
-south      ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-           ``scan_out[7:0]``, near the middle of the edge
-=========  ===================================================================
+The block is a rectangle whose outline was fixed at RTL freeze (Specification,
+"Floorplan"). It is placed unrotated (orientation N), with the input stream on the west
+edge, where the stereo matcher abuts it, and the output stream on the east edge, towards
+the output formatter across the die.
 
-Signal pins are on the routing layers below TopMetal2. The block uses Metal1 to
-TopMetal1 for signals and supply. TopMetal2 is left to the chip's grid, and nothing of
-the block is drawn on it.
+==========================  ===============================================
+Figure                      Value
+==========================  ===============================================
+die                         2,132.64 x 1,500.66 um (3,200,368 um2),
+                            width to height 1.421
+core                        2,112.48 x 1,477.98 um, inset 10.08 um at the
+                            west and east edges and 11.34 um at the south
+                            and north edges
+placement sites             the kit's ``CoreSite``, 0.48 um by 3.78 um
+==========================  ===============================================
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes
+nothing but TopMetal2 across the block. The inset between core and die holds no cell.
+The chip needs no keep-out outside the outline, except that its own cells and wires
+must leave the pins reachable: a wire leaves each pin on its own layer, straight out
+of the edge.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and 0.72 um deep on the die edge, from the abstract LEF
+(``build/views/dpf.lef``). Budgets count from the mean clock arrival at the block's
+port registers (see "Clock").
+
+=============================  =====  =========  ==================  =============================
+Pins                           Edge   Layer      Position (um)       Budget outside the block
+=============================  =====  =========  ==================  =============================
+``s_axis_tdata[31:0]``,        west   Metal3     y = 207.90 to       input, 3.4 ns after the edge
+``s_axis_tuser[1:0]``,                           452.34
+``s_axis_tvalid``,
+``s_axis_tlast``
+``s_axis_tready``              west   Metal3     y = 413.70          output, 4.2 ns before the
+                                                                     next edge
+``m_axis_tdata[15:0]``,        east   Metal3     y = 1,414.14 to     output, 4.2 ns before the
+``m_axis_tuser``,                                1,437.66            next edge
+``m_axis_tvalid``,
+``m_axis_tlast``,
+``frame_error``
+``clk``                        south  Metal2     x = 1,149.60        clock, see "Clock"
+``rst_n``                      south  Metal2     x = 1,146.72        asynchronous, see "Reset"
+``scan_in[7:0]``               south  Metal2     x = 916.32 to       input, 3.4 ns after the edge
+                                                 1,214.88
+``scan_out[7:0]``              south  Metal2     x = 1,062.24 to     output, 4.2 ns before the
+                                                 1,076.64            next edge
+``scan_en``, ``test_mode``     south  Metal2     x = 922.08,         static in both modes, see
+                                                 1,148.64            "Test"
+=============================  =====  =========  ==================  =============================
+
+The specification gives the stream ports their budgets. It gives none for the scan
+ports, and the block takes the stream ports' budgets for them, in both modes, which
+leaves the tester far more room at the shift clock of 20 ns. Every input is driven as
+by ``sg13g2_buf_4``. Output loads are 20 fF on ``m_axis_*`` and ``frame_error`` and
+10 fF elsewhere. Setup uncertainty is 250 ps and hold uncertainty 50 ps, with 5%
+on-chip variation. The LEF carries the kit's antenna figures for every signal pin.
 
 Supply
 ------
 
 The supply pins are the vertical TopMetal1 straps of ``VDD`` and ``VSS``, which the
 chip's TopMetal2 grid contacts from above. The SRAM array supply ``VDDARRAY!`` is joined
-to ``VDD`` inside the block. The static drop limit of 3% of the supply on each rail
-is shared between the chip and the block, since their drops add. The block takes 0.1%
-of it on each rail, which leaves the chip's grid 2.9% up to the straps.
+to ``VDD`` inside the block. Nothing of the block is drawn on TopMetal2.
 
-The block's drop is computed with the chip's grid taken as horizontal TopMetal2
-straps, one ``VDD`` and one ``VSS`` strap in every 151.2 um, with the ``VSS`` strap half
-a pitch above the ``VDD`` strap. Each crossing with a TopMetal1 strap of the same net
-is a feed point, 280 for each net (``signoff/dpf_feeds.toml``). The chip's grid must
-therefore contact every TopMetal1 strap of each net at least once in every 151.2 um
-of its length. With 78 mW at the typical corner, the drop inside the block is then
-0.047% of the supply on ``VDD`` and 0.086% on ``VSS``.
+The static drop limit of 3% of the supply on each rail is shared between the chip and
+the block, since their drops add. The block takes 0.1% on each rail, which leaves the
+chip's grid 2.9% up to the straps. Its drop is computed with the chip's grid taken as
+horizontal TopMetal2 straps, one ``VDD`` and one ``VSS`` strap in every 151.2 um, with
+the ``VSS`` strap half a pitch above the ``VDD`` strap. Each crossing with a TopMetal1
+strap of the same net is a feed point, 280 for each net (``signoff/dpf_feeds.toml``,
+checked against the layout by ``make feeds-check``). The chip's grid must therefore
+contact every TopMetal1 strap of each net at least once in every 151.2 um of its
+length.
+
+=========  =====================  ===================================
+Rail       Static drop            Run
+=========  =====================  ===================================
+``VDD``    0.047% (0.56 mV)       sign-off ``ir``, 78.0 mW at the
+``VSS``    0.086% (1.03 mV)       typical corner on the workload run
+=========  =====================  ===================================
+
+Fill and density
+----------------
 
 The block carries no metal or active fill. As drawn, its layers stand below the kit's
-minimum densities, so the chip's fill must cover the block's area. No fill keep-out is
-needed inside the block. Densities over the die, by the kit's density rules:
+minimum densities, so the chip's fill must cover the block's area. Fill may go into
+the block's free area on every layer under the chip's own fill rules, and no fill
+keep-out is needed inside the block. Densities over the die, by the kit's density
+rules (``make density``, which fails for this reason, ``runs/antenna_density_ir.rst``):
 
 ==========  ========  =============
 Layer       Density   Kit's range
@@ -62,63 +119,136 @@ TopMetal1   15.2%     25% to 70%
 TopMetal2   0         25% to 70%
 ==========  ========  =============
 
-Clock and reset
----------------
+Activ cannot reach 35% inside the block, since its rows are full of cells and fill
+cells carry no Activ. The chip's fill must make up the difference around the block.
+
+Clock
+-----
 
 ``clk`` is the only clock: 118.8 MHz (8.417 ns) in operation and 50 MHz in scan shift.
-The block builds its own clock tree from the ``clk`` pin, so the chip delivers the clock
-to that pin with its own tree balanced to the pin. Port timing is given against the
-mean clock arrival at the block's port registers.
+The block builds its own tree from the ``clk`` pin, with 50 clock gates, behind which
+5,036 of the 5,346 registers lie (``make clock-tree``). The chip delivers the clock to
+the pin with its own tree balanced to it. Port budgets count from the mean arrival at
+the block's 73 port registers, which the chip's tree should take as the block's
+insertion delay.
+
+==========  =================  ================  =============  =============
+Corner      Mean arrival at    Skew at port      Register       Register
+            port registers     registers         insertion      skew
+==========  =================  ================  =============  =============
+slow        1.771 ns           0.151 ns          1.639 to       0.313 ns
+                                                 1.952 ns
+typical     1.141 ns           0.095 ns          1.029 to       0.191 ns
+                                                 1.220 ns
+fast        0.784 ns           0.066 ns          0.692 to       0.121 ns
+                                                 0.813 ns
+==========  =================  ================  =============  =============
+
+The first two columns are from the sign-off command's ``clocks`` check, the last two
+from ``make clock-tree``, both in the functional mode. The worst slew at any pin of the
+tree is 117.3 ps at the typical corner and 182.1 ps at the slow one (``make
+clock-tree``).
+
+Reset
+-----
 
 ``rst_n`` is asynchronous to ``clk`` and may be driven by any chip reset. It must be
 held low for at least one clock period. The block synchronizes the release in two
 stages, so ``s_axis_tready`` rises after the third rising edge of ``clk`` after
-``rst_n`` rises.
-
-Timing budgets
---------------
-
-=================================  =============  ==============================
-Interface                          Mode           Budget outside the block
-=================================  =============  ==============================
-``s_axis_*`` inputs                func           3.4 ns after the clock edge
-``s_axis_tready``, ``m_axis_*``,   func           4.2 ns before the next edge
-``frame_error`` outputs
-``scan_in``                        func, shift    3.4 ns after the clock edge
-``scan_out``                       func, shift    4.2 ns before the next edge
-=================================  =============  ==============================
-
-The scan ports take the stream ports' budgets, because the specification gives them
-none. In shift mode they are timed at 20 ns, so the tester has far more room than the
-budgets leave. Every input is driven as by ``sg13g2_buf_4``. Output loads are 20 fF on ``m_axis_*``
-and ``frame_error`` and 10 fF elsewhere. Setup uncertainty is 250 ps and hold
-uncertainty 50 ps, with 5% on-chip variation.
+``rst_n`` rises. Inside the block ``rst_n`` reaches only the synchronizer, in 0.773 ns
+including recovery at the slow corner and 0.298 ns at the fast one (``make
+port-timing``). Its assertion is bounded by one clock period, with no port budget.
 
 Test
 ----
 
-The block is fully scanned in eight chains of equal length within one flop. In every
-test mode ``test_mode`` is 1, which takes the internal reset straight from ``rst_n``.
-``scan_en`` at 1 shifts the chains and opens every clock gate. In operation both are 0.
-The SRAMs' built-in test ports are tied inactive inside the block and are not brought
-out. The chain definitions (the order of the flops in each chain, with its ``scan_in``
-and ``scan_out`` ports) are delivered with the netlist.
+The block is fully scanned in eight chains. ``test_mode`` at 1 takes the internal reset
+straight from ``rst_n``, and ``scan_en`` at 1 shifts the chains and opens every clock
+gate. In operation both are 0. The SRAMs' built-in test ports are tied inactive inside
+the block and are not brought out.
+
+====================  =============================================================
+Figure                Value
+====================  =============================================================
+chains                8, from ``scan_in[i]`` to ``scan_out[i]``
+chain lengths         669, 669, 668, 668, 668, 668, 668, 668 flops
+lockup latches        58 (``sg13g2_dllrq_1``), 2 to 15 a chain
+shift clock           20 ns (50 MHz), setup slack 8.038 ns at slow, hold slack
+                      0.080 ns at fast
+scan_out              each chain ends on a configuration register
+====================  =============================================================
+
+The chain lengths, latches and shift figures are from ``make scan-shift``, which
+shifts random data through every chain of the routed netlist, and from the sign-off
+command's ``slack`` check in the mode ``shift``. ``scan_en`` and ``test_mode`` are
+held constant by case analysis in both timed modes, so no path from them is timed.
+They must settle with the clock stopped, or at least one shift period before the next
+rising edge of ``clk``. ``scan_en`` has its own buffer tree with at most eight loads a
+buffer. Capture at speed is not a timed mode of the block.
+
+Timing models
+-------------
+
+The Liberty models at the slow and fast corners carry the block's timing at its ports
+relative to the rising edge of ``clk`` at its pin. ``make port-timing`` times each model
+as one instance under the block's functional constraints and sets its figures beside
+those of the routed layout under the same constraints. In the table, setup and hold
+are the worst requirements of the inputs, and clock to output the latest and earliest
+arrival at the outputs, in ns.
+
+===============  ====================  =========  =========  =========  =========
+Ports            Figure                Slow       Slow       Fast       Fast
+                                       Liberty    layout     Liberty    layout
+===============  ====================  =========  =========  =========  =========
+stream input     setup                 0.100      0.102      -0.093     -0.092
+                 hold                  1.304      1.302      0.562      0.560
+stream output    clock to output, max  3.648      3.645      1.398      1.397
+                 clock to output, min  2.424      2.422      0.992      0.990
+``s_axis_        clock to output, max  2.639      2.635      1.070      1.069
+tready``         clock to output, min  2.345      2.342      0.955      0.954
+``scan_in``      setup                 -0.108     -0.105     -0.182     -0.181
+                 hold                  1.145      1.142      0.545      0.544
+``scan_out``     clock to output, max  2.963      2.957      1.242      1.239
+                 clock to output, min  2.369      2.366      0.995      0.994
+``rst_n``        setup at ``clk``      -0.919     -0.918     -0.406     -0.405
+===============  ====================  =========  =========  =========  =========
+
+The two agree within 5.4 ps at the slow corner and 2.5 ps at the fast one, port by
+port. The rest comes from the ``clk`` pin, which the model takes as one lumped load of
+26.5 fF, so the driving buffer gives a slew 2.5 ps slower than through the block's own
+wiring, and every figure moves as if the clock arrived about 3 ps later.
+
+Two points matter when the chip reads the models. Their setup and hold checks already
+hold the block's 5% on-chip variation, while their clock-to-output arcs are nominal, so
+the chip derates the models' cell delays as its own and adds no derate to their checks.
+``rst_n`` appears as a setup arc to ``clk`` that folds in the synchronizer's clock
+latency, so the chip times it against ``clk``. The block's own bound, a maximum delay
+of one period that ignores clock latency, would read 1.66 ns too optimistic at the
+slow corner on the model and must not be applied to it. ``scan_en`` and ``test_mode``
+have no arcs in the models.
 
 Views
 -----
 
-=====================  ==================================================
-View                   Contents
-=====================  ==================================================
-GDS                    the block with the SRAMs merged
-LEF                    outline, pins, obstructions and supply straps
-Liberty                slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-                       timing models
-netlist                scan-inserted gate-level Verilog
-chain definitions      flop order of each scan chain
-SPEF                   parasitics at each corner
-SDC                    one file for each mode, ``func`` and ``shift``
-timing reports         final setup and hold at each corner and mode
-=====================  ==================================================
+=====================  ==============================================  ==============================
+View                   Contents                                        Built by, in ``build/views/``
+=====================  ==============================================  ==============================
+GDS                    the block with the SRAMs merged                 ``make views``, ``dpf.gds``
+LEF                    outline, signal pins by edge and layer,         ``dpf.lef``
+                       TopMetal1 supply pins, obstructions on Metal1
+                       to TopMetal1
+Liberty                slow (1.08 V, 125 C) and fast (1.32 V,          ``lib/dpf_slow.lib``,
+                       -40 C) timing models                            ``lib/dpf_fast.lib``
+netlist                scan-inserted gate-level Verilog                ``dpf.v``
+chain definitions      a scan DEF, and each chain's flops and          ``scan_chains.def``,
+                       lockup latches in order with its ``scan_in``    ``scan_chains.txt``
+                       and ``scan_out``
+SPEF                   parasitics at the slow, typical and fast        ``spef/dpf_<corner>.spef``
+                       corners
+SDC                    one file for each mode, ``func`` and ``shift``  ``sdc/dpf_<mode>.sdc``
+timing reports         setup and hold, SRAM read, ports and            ``reports/<mode>_<corner>*.rpt``
+                       electrical checks at each corner and mode
+=====================  ==============================================  ==============================
 
-The views are built by ``make views`` from the routed database.
+``make views`` builds them all from the routed database of the flow, which ``make
+route gds`` rebuilds from a clean checkout. Nothing of them is kept in the repository.

@@ -2,33 +2,22 @@ Antennas, density and supply feeds
 ==================================
 
 Three properties of the routed layout were measured beyond the first sign-off
-(``runs/signoff.rst``): antenna ratios under stricter rules than the kit's deck, the
-layers' densities, and the static drop with the supply fed only where the chip's grid
-would reach the block. The layout is the one signed off on commit ``e70355e``. A
+(``runs/signoff.rst``): antennas, the layers' densities, and the static drop with the
+supply fed only where the chip's grid would reach the block. The layout is the one signed off on commit ``e70355e``. A
 rebuild from a clean build folder on commit ``e88780b`` gave the same ``final.def``
 byte for byte, and its GDS was used here.
 
 Antennas
 --------
 
-The kit's antenna deck takes a gate as protected as soon as any diode joins its net,
-even a diode that only a higher metal reaches. ``scripts/antenna_strict.sh`` runs a
-copy of the deck, rewritten at run time so that a diode counts only for the ratios
-whose layers reach it, and fails on any marker. The flow repairs antennas after
-global routing by OpenROAD's own check, and the SRAM's LEF states antenna areas for
-every pin, so the nets into the SRAMs are judged there too.
-
-======================================  =======  ====================================
-Layout                                  Markers  Run
-======================================  =======  ====================================
-routed block (``make antenna-strict``)  0        9 min 22 s for the rebuild and the
-                                                 check, most of it in the deck
-one inverter with 800 um of Metal1 on   14       ``make antenna-case``, the check's
-its input                                        bad input
-======================================  =======  ====================================
-
-The bad input breaks the Metal1 ratio (about 530 against 200), and the cumulative
-ratios of every layer above follow (``Ant.b`` on Metal1 to TopMetal2, two markers each).
+Antennas are judged by the sign-off command's ``antenna`` check, which found no
+violation on the routed wires. The flow repairs antennas after global routing by
+OpenROAD's own check, and the SRAM's LEF states antenna areas for every pin, so the
+nets into the SRAMs are judged there too. An earlier own check ran a rewritten copy of
+the kit's antenna deck, with a diode counted only for the ratios whose layers reach
+it. It found no marker on the routed block and was then removed, since the project
+keeps no copy of a sign-off check, and no layout was drawn that shows the kit's deck
+to be wrong.
 
 Density
 -------

@@ -10,29 +10,31 @@ core area.
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
 Commit     Run                   Stage      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    DRC    Area (mm2)   Record
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
-(RTL of    synthesis 13, 21 and  synthesis  0 (est.)   0         not run    n/a         n/a    n/a          ``synthesis.rst``
-13:54)     25 taps
-(RTL of    placement trial,      global     0          0         -0.687     104         not    3.097        ``placement_trial.rst``
+(RTL of    synthesis 13, 21 and  synthesis  +0.05      0.000     not run    n/a         n/a    n/a          ``synthesis.rst``
+13:54)     25 taps                          (est.)
+(RTL of    placement trial,      global     +0.684     0.000     -0.687     104         not    3.097        ``placement_trial.rst``
 13:54)     21 taps               placement                                              run
-4247ecd    placement, 25 taps    global     0          0         -0.711     49          not    3.158        ``placement_25_taps.rst``
+4247ecd    placement, 25 taps    global     +0.645     0.000     -0.711     49          not    3.158        ``placement_25_taps.rst``
                                  placement                                              run
-3f8159c    placement, 25 taps,   global     0          0         -0.692     17          not    3.122        ``placement_25_taps.rst``
+3f8159c    placement, 25 taps,   global     +0.949     0.000     -0.692     17          not    3.122        ``placement_25_taps.rst``
            gated SRAM capture    placement                                              run
-3a12536    clock tree, buffers   clock      0          0         -0.771     n/a         n/a    3.122        ``clock_tree.rst``
+3a12536    clock tree, buffers   clock      +1.060     0.000     -0.771     n/a         n/a    3.122        ``clock_tree.rst``
            160 um apart          tree
-3a12536    clock tree, builder   clock      0          0         -0.706     n/a         n/a    3.122        ``clock_tree.rst``
+3a12536    clock tree, builder   clock      +0.985     0.000     -0.706     n/a         n/a    3.122        ``clock_tree.rst``
            spaces buffers        tree
-3a12536    first route           detailed   0          0         -0.007     15          0      3.122        ``first_route.rst``
+3a12536    first route           detailed   +0.977     0.000     -0.007     15          0      3.122        ``first_route.rst``
                                  route                           (fast)
-3a12536    route with port       detailed   0          0         0.059      6           0      3.122        ``first_route.rst``,
+3a12536    route with port       detailed   +0.980     0.000     +0.059     6           0      3.122        ``first_route.rst``,
            buffers               route                           (fast)                                     ``scan_chains.rst``
-3a12536    clock tree for both   detailed   0          0         0.021      5           0      3.122        ``eco.rst``
+3a12536    clock tree for both   detailed   +0.970     0.000     +0.021     5           0      3.122        ``eco.rst``
            corners, routed       route                           (fast)
-3a12536    ECO, hold target      routed     0          0         0.054      n/a         0      3.122        ``eco.rst``
+3a12536    ECO, hold target      routed     +0.970     0.000     +0.054     n/a         0      3.122        ``eco.rst``
            0.05 ns               ECO                             (fast)
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
 
-Up to the clock tree, hold is the worst hold slack before any hold repair, and every
+WNS is the worst setup slack, met where it is positive, and TNS the sum of negative
+slacks. The synthesis row gives the estimate of the synthesis tool at 21 taps, the
+worse of 21 and 25 (``synthesis.rst``). Up to the clock tree, hold is the worst hold slack before any hold repair, and every
 hold miss lies at the SRAM data, address and control inputs, which are repaired after
 the clock tree. Routed runs give the worst hold slack over the slow and fast corners,
 timed on the extracted layout, and their overflow is the global router's count of
@@ -46,11 +48,11 @@ Later rows
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
 Commit     Run                   Stage      WNS (ns)   TNS (ns)  Hold (ns)  Overflow    DRC    Area (mm2)   Record
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
-03db146    chains end on         routed     0          0         0.057      8           0      3.122        ``scan_chains.rst``
+03db146    chains end on         routed     +1.051     0.000     +0.057     8           0      3.122        ``scan_chains.rst``
            configuration                                         (fast)
            registers
-e70355e    sign-off, outline     sign-off   0          0         0.080      8           0      3.122        ``signoff.rst``
+e70355e    sign-off, outline     sign-off   +1.048     0.000     +0.080     8           0      3.122        ``signoff.rst``
            fixed at freeze                                       (fast)
-8899fa6    sign-off, supply fed  sign-off   0          0         0.080      8           0      3.122        ``signoff.rst``,
+8899fa6    sign-off, supply fed  sign-off   +1.048     0.000     +0.080     8           0      3.122        ``signoff.rst``,
            at 280 points a net                                   (fast)                                     ``antenna_density_ir.rst``
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
