@@ -196,22 +196,22 @@ those of the routed layout under the same constraints. In the table, setup and h
 are the worst requirements of the inputs, and clock to output the latest and earliest
 arrival at the outputs, in ns.
 
-===============  ====================  =========  =========  =========  =========
-Ports            Figure                Slow       Slow       Fast       Fast
-                                       Liberty    layout     Liberty    layout
-===============  ====================  =========  =========  =========  =========
-stream input     setup                 0.100      0.102      -0.093     -0.092
-                 hold                  1.304      1.302      0.562      0.560
-stream output    clock to output, max  3.648      3.645      1.398      1.397
-                 clock to output, min  2.424      2.422      0.992      0.990
-``s_axis_        clock to output, max  2.639      2.635      1.070      1.069
-tready``         clock to output, min  2.345      2.342      0.955      0.954
-``scan_in``      setup                 -0.108     -0.105     -0.182     -0.181
-                 hold                  1.145      1.142      0.545      0.544
-``scan_out``     clock to output, max  2.963      2.957      1.242      1.239
-                 clock to output, min  2.369      2.366      0.995      0.994
-``rst_n``        setup at ``clk``      -0.919     -0.918     -0.406     -0.405
-===============  ====================  =========  =========  =========  =========
+=================  ====================  =========  =========  =========  =========
+Ports              Figure                Slow       Slow       Fast       Fast
+                                         Liberty    layout     Liberty    layout
+=================  ====================  =========  =========  =========  =========
+stream input       setup                 0.100      0.102      -0.093     -0.092
+\                  hold                  1.304      1.302      0.562      0.560
+stream output      clock to output, max  3.648      3.645      1.398      1.397
+\                  clock to output, min  2.424      2.422      0.992      0.990
+``s_axis_tready``  clock to output, max  2.639      2.635      1.070      1.069
+\                  clock to output, min  2.345      2.342      0.955      0.954
+``scan_in``        setup                 -0.108     -0.105     -0.182     -0.181
+\                  hold                  1.145      1.142      0.545      0.544
+``scan_out``       clock to output, max  2.963      2.957      1.242      1.239
+\                  clock to output, min  2.369      2.366      0.995      0.994
+``rst_n``          setup at ``clk``      -0.919     -0.918     -0.406     -0.405
+=================  ====================  =========  =========  =========  =========
 
 The two agree within 5.4 ps at the slow corner and 2.5 ps at the fast one, port by
 port. The rest comes from the ``clk`` pin, which the model takes as one lumped load of
