@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/routed_layout.tcl
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set out $::env(CLOCK_OUT)
@@ -12,15 +13,7 @@ set corner_libs [dict create \
 # The sign-off limit on clock pin slew, where the constraints set none on clock paths
 set typical_limit_ns 0.150
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-}
-read_def $::env(CLOCK_DEF)
-read_spef $::env(CLOCK_SPEF)
-set ::clock_tree_built 1
+read_routed_layout $::env(CLOCK_DEF) $::env(CLOCK_SPEF) [dict get $corner_libs $corner]
 
 # a limit that the constraints set on clock paths binds at every corner
 set limit ""

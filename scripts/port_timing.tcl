@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/routed_layout.tcl
 
 proc fail {message} {
     puts "PORT-FAIL: $message"
@@ -231,15 +232,7 @@ if {[catch {dict keys $liberty} groups_found] || [lsort $groups_found] ne [lsort
 }
 
 # routed side: the layout with its extraction, as in the timing views
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-}
-read_def $::env(PORT_DEF)
-read_spef $::env(PORT_SPEF)
-set ::clock_tree_built 1
+read_routed_layout $::env(PORT_DEF) $::env(PORT_SPEF) [dict get $corner_libs $corner]
 source $sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation

@@ -1,17 +1,10 @@
 source flow/settings.tcl
+source scripts/routed_layout.tcl
 set out $::env(WEIGHT_OUT)
 set period 8.417
 set setup_uncertainty 0.250
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-foreach lib $slow_libs {
-    read_liberty $lib
-}
-read_def $::env(WEIGHT_DEF)
-read_spef $::env(WEIGHT_SPEF)
-set ::clock_tree_built 1
+read_routed_layout $::env(WEIGHT_DEF) $::env(WEIGHT_SPEF) $slow_libs
 
 proc fail {message} {
     puts "WEIGHT-FAIL: $message"

@@ -1,0 +1,12 @@
+# the routed layout with its extraction, read for timing at one corner
+proc read_routed_layout {def spef libs} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    read_lef $::sram_lef
+    foreach lib $libs {
+        read_liberty $lib
+    }
+    read_def $def
+    read_spef $spef
+    set ::clock_tree_built 1
+}
