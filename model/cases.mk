@@ -1,4 +1,5 @@
 CASES_DIR := tests/cases
+CASES_SETS := taps13 taps21 taps25
 CASES_JOBS ?= 3
 CASES_CHECK_DIR := $(BUILD)/model/cases-check
 
@@ -9,10 +10,11 @@ model-test:
 	set -o pipefail; python3 model/test_model.py | tee $(BUILD)/model/test.txt
 
 cases: model-test
-	rm -rf $(CASES_DIR)/taps13 $(CASES_DIR)/taps21 $(CASES_DIR)/taps25
+	rm -rf $(addprefix $(CASES_DIR)/,$(CASES_SETS))
 	python3 model/gen_cases.py --out $(CASES_DIR) --jobs $(CASES_JOBS)
 
 cases-check: model-test
 	rm -rf $(CASES_CHECK_DIR)
 	python3 model/gen_cases.py --out $(CASES_CHECK_DIR) --jobs $(CASES_JOBS)
-	diff -r -q $(CASES_DIR) $(CASES_CHECK_DIR)
+	diff -q <(ls $(CASES_CHECK_DIR)) <(printf '%s\n' $(CASES_SETS))
+	for set in $(CASES_SETS); do diff -r -q $(CASES_DIR)/$$set $(CASES_CHECK_DIR)/$$set || exit 1; done
