@@ -9,8 +9,9 @@ and added the checks that the sign-off command does not make.
 Recording run
 -------------
 
-``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder, with the
-review faults already in the configuration. Synthesis gave the same netlist as before,
+``make signoff SIGNOFF_FLAGS=--record`` ran from an empty build folder. The flow ran
+on commit ``ab0fa33``, and the sign-off command read the configuration of commit
+``a1c9fe3``, committed meanwhile, which adds the review faults. Synthesis gave the same netlist as before,
 and the flow the same ``final.def``, byte for byte. The run took 28 minutes and wrote
 14 figures to ``runs/signoff.csv``, which came out unchanged::
 

@@ -55,4 +55,8 @@ e70355e    sign-off, outline     sign-off   +1.048     0.000     +0.080     8   
            fixed at freeze                                       (fast)
 8899fa6    sign-off, supply fed  sign-off   +1.048     0.000     +0.080     8           0      3.122        ``signoff.rst``,
            at 280 points a net                                   (fast)                                     ``antenna_density_ir.rst``
+ab0fa33    recording run, die    sign-off   +1.048     0.000     +0.080     8           0      3.122        ``closure.rst``
+           area goal, faults                                     (fast)
+76944ed    release run from an   sign-off   +1.048     0.000     +0.080     8           0      3.122        ``signoff.rst``,
+           empty build folder                                    (fast)                                     ``timing_reports.rst``
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

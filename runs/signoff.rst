@@ -1,22 +1,28 @@
 Sign-off
 ========
 
-``make signoff`` ran on commit ``8899fa6`` (RTL frozen at ``63f075c``). It rebuilt
-only the GDS, ran the sign-off command on the routed layout (``build/pnr/final.def``,
-``final.gds``) and the synthesized netlist, then the hand-off views and the block's own
-checks. The whole run took 34 minutes with four threads for the views, most of it in
-the kit's DRC deck (23 minutes) and the stricter antenna check.
+Release run
+-----------
+
+``make signoff`` ran from an empty build folder on commit ``76944ed`` (RTL frozen at
+``63f075c``). It synthesized the RTL, ran the flow to the routed layout and its GDS,
+ran the sign-off command, built the hand-off views, ran the block's own checks and the
+port timing of the views. The netlist and ``final.def`` came out byte for byte equal to
+those of the recording run (``runs/closure.rst``). The whole run took 32 minutes, most
+of it in the kit's DRC deck (26 minutes), and ended with exit status 0.
 
 Verdict::
 
-    SIGNOFF PASS dpf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
 
-``record`` held the run's main figures to ``runs/signoff.csv`` and passed on all 16.
-That file was written by the recording run on commit ``e70355e``
-(``make signoff SIGNOFF_FLAGS=--record``, 29 passed, ``record`` not applicable), which
-built the same ``final.def``. Between the two runs the static drop changed from feeding
-every TopMetal1 strap to 280 feed points a net (``runs/antenna_density_ir.rst``), and
-the own checks gained the stricter antenna check and the feed point check.
+The release bars then ran on the same build (``signoff run signoff/dpf.toml --release
+--out build/signoff_release``)::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+
+It passed in 12 minutes with nothing open. Its DRC left out the kit's extra rules,
+which it runs only for a release under 10,000 cells, and, as in every run, the density
+rules.
 
 Report lines
 ------------
@@ -27,26 +33,31 @@ From ``build/signoff/report.json`` and the command's own output::
       setup/func/slow_1p08V_125C   1.0478 ns, u_holefill.u_h0.u_macro/A_DOUT[46] to u_holefill.h0_capture[46]/D
       hold/func/slow_1p08V_125C    0.23038 ns, u_linebuf.port[2].launch_word[34]/Q to u_linebuf.u_w2.u_macro/A_DIN[34]
       hold/func/fast_1p32V_m40C    0.079782 ns, u_linebuf.port[4].launch_word[0]/Q to u_linebuf.u_w4.u_macro/A_DIN[0]
+      output_setup/func/slow       2.1534 ns, u_output.frame_error/Q to frame_error
       setup/shift/slow_1p08V_125C  8.0382 ns, scan_lockup_5_39/Q to u_config.table_word[1].shadow_word[19]/SCD
     PASS  clocks       10 of 10 items passed
       port_skew/func/slow_1p08V_125C/clk  0.15095 ns (at most 0.5); 0 of 73 port registers over
       slew/func/typ_1p20V_25C             53.348 ps (at most 150); 0 of 5404 pins over
     PASS  ir           2 of 2 items passed
       note: static, with ideal supplies: VDD at the 280 points of power.sources; VSS at the 280 points of power.sources
-      drop/VDD  0.0465 % (at most 3), 0.558 mV at rebuffer5014 (802.05, 846.552)
-      drop/VSS  0.086083 % (at most 3), 1.03 mV at u_jbf.lane_row[3].lane_column[1].lane.u_tap.product[13]$_DFF_PP0_ (1321.38, 714.117)
+      drop/VDD  0.0465 % (at most 3), 0.558 mV
+      drop/VSS  0.086083 % (at most 3), 1.03 mV
     PASS  power        3 of 3 items passed
       total  78.01 mW on the run test=workload, mode func, corner typ_1p20V_25C
     PASS  drc          3 of 3 items passed
       note: density was not checked
     PASS  lvs          10 of 10 items passed
       note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
-    PASS  rtl          7 of 7 items passed
-      note: not a full proof: 369 of 18331 compare points rest on 20000 random cycles
     PASS  size         2 of 2 items passed
-      cells  26697 cells (at most 99000), buffers and ties aside; 66000 planned
+      cells  26697 cells (at most 82500), buffers and ties aside; 55000 planned
+    PASS  goals        2 of 2 items passed
+      bench_mpixels_per_s  105.68 (at least 102.4)
+      die_area_um2         3.2004e+06 (at most 3.201e+06)
+    PASS  faults       5 of 5 items passed
+    PASS  record       16 of 16 items passed
 
-Own checks, from ``make checks``::
+``record`` held the 14 main figures to ``runs/signoff.csv`` as the recording run wrote
+them, all equal. Own checks, from ``make checks``::
 
     xcheck-rtl       XCHECK PASS
     xcheck-netlist   XCHECK PASS
@@ -54,32 +65,60 @@ Own checks, from ``make checks``::
     clock-tree       slew       7935 pins   worst 85.2 ps at clkbuf_5_4_0_clk/A, 0 over the limit
     outline          outline unchanged and floorplan targets met on the final layout
     topmetal2        TopMetal2 clear
-    antenna-strict   antenna: 0 markers under the strict antenna rules on dpf
+    weight-stage     WEIGHT PASS: 4320 pairs of one cycle, worst slack 1.153 ns
     feeds-check      feeds: signoff/dpf_feeds.toml matches the layout (VDD 280, VSS 280)
+    equiv-final      Verdict: EQUIVALENT (exit 0)
+
+The views' own timing reads the worst output setup slack as 1.991 ns, 0.162 ns below
+the sign-off command's 2.153 ns, with the same budget of 4.2 ns counted from the mean
+clock arrival. Both sessions place that reference on their own, and the difference
+was not traced further.
+
+The hand-off views were then built again from a clean clone, with an empty home
+folder and nothing set in the environment beyond the system's search path, once by
+the Building section's steps (``make synth``, ``make place``, ``make route gds``,
+``make views``) and once by ``make views`` alone. Both built every view, and the
+first gave the same ``final.def``.
 
 Routed netlist against the RTL
 ------------------------------
 
 The sign-off command's ``rtl`` check proves 17,962 of the 18,331 compare points of the
 routed netlist and rests 369 hole-fill registers on 20,000 random cycles. The own
-check ``equiv-final``, added after the run above, proves them all: on commit
-``de61082`` it gave EQUIVALENT for ``test_mode`` at 0 and at 1 (``scan_en`` held at 0)
-in 15 s. The scan outputs, which the RTL ties low, are taken off both sides, and the
+check ``equiv-final`` proves them all: in the release run it gave EQUIVALENT for
+``test_mode`` at 0 and at 1 (``scan_en`` held at 0). The scan outputs, which the RTL ties low, are taken off both sides, and the
 control rule is off because the 58 lockup latches have no partner in the RTL. The
-placed netlist's proof in the landing checks keeps the rule on. With one NAND gate of
-the filter changed to a NOR, the check reports a difference at
-``u_holefill.u_h0.u_macro.A_DIN[47]`` and fails, and a netlist without a
-``scan_out`` declaration is refused.
+placed netlist's proof in the landing checks keeps the rule on. When the check was
+added (commit ``de61082``), a netlist with one NAND gate of the filter changed to a NOR
+was reported with a difference at ``u_holefill.u_h0.u_macro.A_DIN[47]`` and failed,
+and a netlist without a ``scan_out`` declaration was refused.
 
 Earlier runs
 ------------
+
+``make signoff`` ran on commit ``8899fa6`` (RTL frozen at ``63f075c``). It rebuilt
+only the GDS, ran the sign-off command on the routed layout (``build/pnr/final.def``,
+``final.gds``) and the synthesized netlist, then the hand-off views and the block's own
+checks. The whole run took 34 minutes with four threads for the views, most of it in
+the kit's DRC deck (23 minutes) and a stricter antenna check that has since been
+removed (``runs/antenna_density_ir.rst``).
+
+The verdict was ``SIGNOFF PASS dpf: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``.
+
+``record`` held the run's main figures to ``runs/signoff.csv`` and passed on all 16.
+That file was written by the recording run on commit ``e70355e``
+(``make signoff SIGNOFF_FLAGS=--record``, 29 passed, ``record`` not applicable), which
+built the same ``final.def``. Between the two runs the static drop changed from feeding
+every TopMetal1 strap to 280 feed points a net (``runs/antenna_density_ir.rst``), and
+the own checks gained that antenna check and the feed point check.
 
 The first whole run on a routed layout failed in ten checks, all from three causes.
 The scan-enable buffers and lockup latches shared their names with their output nets,
 so the netlist could not be read and every check that reads it (gatesim, equiv, rtl,
 structure, crossings, power, ir, parasitics) failed; the stitching now names them
 apart. The scan ports had delays but no budget, and ``signoff/dpf.toml`` now gives
-them the stream ports' budgets (Integration, "Timing budgets"). ``record`` had no
+them the stream ports' budgets (Integration, "Pins"). ``record`` had no
 figures yet. The second run then failed only in ``structure`` (the 50 lockup latches
 were not listed under ``[[allow]]``) and in ``crossings`` (an entry for the shift mode,
 which is not searched, matched nothing). Both were configuration. On that layout the
@@ -102,8 +141,13 @@ own checks         xcheck fail   xcheck fail   pass
 Not checked
 -----------
 
-Metal density rules were not run, and the layout has no metal fill. The SRAMs are
-black boxes to DRC and LVS. The static drop feeds every TopMetal1 strap as an ideal
-supply. The ``rtl`` check rests 369 of its compare points, all in hole fill, on random
-simulation rather than proof; the ``equiv`` check against the synthesized netlist
-proved every point.
+The kit's density rules were left out of this run, and the layout has no metal or
+active fill (``make density`` runs them and fails on the minimum densities,
+``runs/antenna_density_ir.rst``). The SRAMs are black boxes to DRC and LVS. The static
+drop was fed at the 280 feed points of each net in ``signoff/dpf_feeds.toml``, where a
+chip grid of 151.2 um would cross the TopMetal1 straps, as ideal supplies; the chip's
+own grid up to them was not modelled. The ``rtl`` check rests 369 of its compare
+points, all in hole fill, on random simulation rather than proof, and ``equiv-final``
+proves them. ``scan_en`` and ``test_mode`` are held constant in both timed modes, so
+no path from them was timed. Power rests on activity from a simulation without cell
+delays, so glitch power is left out.
