@@ -102,3 +102,16 @@ carry the block's derates while their clock-to-output arcs are nominal, so the c
 derates the models' cell delays. Keeping the input drivers in the constraints gave the
 same models byte for byte, so the views are now timed with the functional constraints
 as they stand.
+
+Landing checks
+--------------
+
+The landing still read the CI output of the previous commits as running no test,
+although ``make ci`` ended on ``ci: 184 passed, 0 failed``. ``.ci/run`` now sends its
+standard error into its standard output from its first line. On a clean clone, run
+with an empty home folder and ``CI=true``, the first attempt failed in the case check,
+because the weight-stage constraints in ``tests/cases/weight_stage`` were not among
+the generated case sets that it compares. The check now compares only those sets and
+still fails on a changed case file. The second attempt passed in 5 minutes 17 seconds,
+with nothing on standard error and ``ci: 184 passed, 0 failed`` as the last line of
+the output.
