@@ -59,4 +59,6 @@ ab0fa33    recording run, die    sign-off   +1.048     0.000     +0.080     8   
            area goal, faults                                     (fast)
 76944ed    release run from an   sign-off   +1.048     0.000     +0.080     8           0      3.122        ``signoff.rst``,
            empty build folder                                    (fast)                                     ``timing_reports.rst``
+52b294f    release 1.0, the      sign-off   +1.048     0.000     +0.080     8           0      3.122        ``signoff.rst``
+           same from empty                                       (fast)
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

@@ -24,6 +24,14 @@ It passed in 12 minutes with nothing open. Its DRC left out the kit's extra rule
 which it runs only for a release under 10,000 cells, and, as in every run, the density
 rules.
 
+The release commit ``52b294f`` holds the same design files and adds the records of the
+run above. ``make signoff`` from an empty build folder ran again on it, in 31 minutes
+with exit status 0, and gave the same verdict with the same 14 recorded figures, the
+same ``final.def`` byte for byte, the same own-check lines and the same port timing
+tables. The release bars passed on its build as well::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+
 Report lines
 ------------
 
