@@ -313,3 +313,104 @@ core (1.2 um at a 75.6 um pitch) and over every macro (2 um at 18.9 um), where t
 contact the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and vertical
 TopMetal1 straps (4 um at 75.6 um), which are the block's supply pins. Nothing is
 drawn on TopMetal2. Signals route on Metal1 to TopMetal1.
+
+Compact outline
+---------------
+
+Release 2.0 builds the same netlist, constraints and targets in a second outline with
+a die of at most 2,560,000 um2, 80% of the frozen outline's. The frozen outline leaves
+the standard cells about 30% of the core beside the macros, and its west stack of five
+memories (1,356.7 um) is what sets its height. Scaling that arrangement cannot reach the
+goal: the west stack and a 400 um central column need a core of at least 1,979 by
+1,357 um, a die of about 2.75 mm2. The compact outline therefore has its own macro
+arrangement. The make variable ``OUTLINE`` selects it (``frozen`` or ``compact``).
+
+Arrangement
+~~~~~~~~~~~
+
+Both macro columns hold four memories, in two facing pairs each, so that the channels of
+the two columns line up and form two streets across the die at the heights of the data
+that crosses it.
+
+::
+
+                                     north
+        +-----------------------------------------------------------------+
+        | W3  pins down        |                  | W4  pins down         |
+        | B: W2, W3 capture    |  window, 20 tap  | E: top-down pass,     |-> m_axis_*
+        |    and launch   ---- W3 to W4 bus ----> |    W4, output regs    |   frame_error
+        | W2  pins up          |  lanes, weight   | C   pins up           |
+        | W1  pins down        |  table, adder    | H1  pins down         |
+s_axis_*| A: input, FPR, W0   |  trees, divider  | D: horizontal passes, |
+     -> |    and W1            |  ----- filter output to H0 ------->      |
+        | W0  pins up          |                  | H0  pins up           |
+        +-----------------------------------------------------------------+
+                    south: clk, rst_n, test_mode, scan_* at the middle
+
+W0 and W1 face channel A, where the input registers, flying-pixel removal and the two
+memories' capture and launch registers sit beside the west pins. W2 and W3 face channel
+B. The east column pairs H0 and H1 on channel D as before, and C faces channel E with
+W4. W4 moves to the east column because a column of five cannot fit the height. It is
+the memory whose data crosses the die most cheaply: it is written with the 64-bit word
+that W3 returned, captured in channel B at the same height as channel E, and its read
+word joins the window in the central column, which both columns border. The filter
+output enters H0 through channel D, at the height of channel A, and the output leaves
+from channel E on the east edge. Data therefore enters at the lower west, is filtered in
+the middle and leaves at the upper east, and the only buses that cross the central
+column run along the two streets.
+
+Channels and outline
+~~~~~~~~~~~~~~~~~~~~
+
+The channels are sized from their contents at no more than 60% of their row area, with
+the cell areas of the frozen outline's placement per channel and about 4,000 um2 of
+SRAM input hold cells for each memory edge. A channel spans the column's width of
+784.48 um, and its rows lose the two 5 um halos.
+
+=======  ==============================  ============  ===========  ===========  =======
+Channel  Contents                        Cells, um2    Height (um)  Rows, um2    Density
+=======  ==============================  ============  ===========  ===========  =======
+A        input registers, FPR, W0, W1    79,000        243.4        183,000      43%
+B        W2 and W3                       55,000        216.9        162,000      34%
+D        horizontal passes, H0, H1       54,000        243.4        183,000      30%
+E        top-down pass, output, C, W4    43,000        216.9        162,000      27%
+=======  ==============================  ============  ===========  ===========  =======
+
+The width is two macro columns, two halos and a central column of 400 um, the
+least that the frozen plan gave the filter, which is 1,979.04 um on the site grid. At
+the aspect limit of 1.6 the core must then be at least 1,236.9 um tall, which is 328
+rows (1,239.84 um). A column of four memories and one macro gap takes 778.1 um, which
+leaves 461.7 um for the two channels of each column, and they are split so that A and D,
+which hold the most, are the taller.
+
+=====================================================  ======================
+Figure                                                 Value
+=====================================================  ======================
+core, width x height                                   1,979.04 x 1,239.84 um
+width to height                                        1.596
+die, with the frozen outline's core margins            1,999.20 x 1,262.52 um
+die area                                               2,524,030 um2 (78.9%)
+central column                                         400.1 um
+macros and scan-swapped cells over the core            71.3%
+scan-swapped cells over the core beside the macros     46.7%
+=====================================================  ======================
+
+The second utilization counts the core less the macros and their halos
+(1,174,008 um2). The filter's 283,000 um2 would fill the central column alone to 57%,
+so it is let spread into the mouths of the four channels, which the central column
+joins at both ends. The final layout of the frozen outline held 620,264 um2 of cells
+with the hold and clock tree cells, which is 52.8% of the same area.
+
+Macro positions follow from the channel heights, each rounded up to whole rows from the
+core's south edge, with W0 and H0 at that edge and 1.44 um left above W3 and W4.
+Facing macro edges are 12.78 um apart as before, and every macro keeps its 5 um halo.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+``s_axis_*`` leave on the west edge beside channel A, ``m_axis_*`` and ``frame_error``
+on the east edge beside channel E, and ``clk``, ``rst_n``, ``test_mode`` and ``scan_*``
+within 300 um of the middle of the south edge, in the central column. The supply grid
+has the frozen outline's layers, widths and pitches. The TopMetal1 straps are the
+supply pins, and the feed points from the chip's TopMetal2 grid sit on its 151.2 um
+pitch (Integration, "Supply").
