@@ -6,6 +6,21 @@ export TMPDIR ?= /tmp
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+# The outline: frozen (release 1.0, fixed at RTL freeze) or compact (release 2.0).
+# Each builds in its own folders and signs off with its own configuration.
+OUTLINE ?= frozen
+export OUTLINE
+ifeq ($(wildcard flow/outline_$(OUTLINE).tcl),)
+$(error no outline named $(OUTLINE) in flow/)
+endif
+OUTLINE_SUFFIX := $(if $(filter frozen,$(OUTLINE)),,_$(OUTLINE))
+OUTLINE_NAME := dpf$(OUTLINE_SUFFIX)
+PNR_DIR := $(BUILD)/pnr$(OUTLINE_SUFFIX)
+VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
+CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
+SIGNOFF_CONFIG := signoff/$(OUTLINE_NAME).toml
+OUTLINE_SETTINGS := --settings flow/settings.tcl --settings flow/outline_$(OUTLINE).tcl --outline $(OUTLINE)
+
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
@@ -24,11 +39,11 @@ help:
 	@echo "make views         hand-off views in build/views"
 	@echo "make checks        the block's own checks on the final layout"
 	@echo "make port-timing   the Liberty models' port timing beside the routed layout's"
-	@echo "make signoff       rebuild to GDS, run the sign-off command and the own checks"
+	@echo "make signoff       rebuild both outlines to GDS, run the sign-off command and the own checks"
 	@echo "make equiv         equivalence of the placed netlist with the RTL"
 	@echo "make early         early sign-off on the placed DEF"
 	@echo "make density       the kit's density rules on the unfilled layout (fails by design)"
-	@echo "make feeds         signoff/dpf_feeds.toml from the final layout's supply straps"
+	@echo "make feeds         signoff/dpf_feeds.toml (or dpf_compact_feeds.toml) from the final layout's straps"
 	@echo "make cases         regenerate tests/cases from the reference model"
 
 lint:
@@ -45,17 +60,17 @@ mutants:
 	signoff run signoff/dpf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_mutants
 
 early: place
-	signoff run signoff/dpf.toml --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early$(OUTLINE_SUFFIX)
 
 check-floorplan: place
-	set -o pipefail; python3 flow/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl \
+	set -o pipefail; python3 flow/check_floorplan.py --def $(PLACED_DEF) $(OUTLINE_SETTINGS) \
 	    | tee $(PNR_DIR)/reports/check_floorplan.txt
 
 # supply feed points for sign-off's IR drop: the chip's TopMetal2 straps over the block
 FEEDS_PITCH = 151.2
 FEEDS_FIRST = 37.8
-FEEDS_ARGS = --def $(FINAL_DEF) --source-name build/pnr/final.def --pitch $(FEEDS_PITCH) --first $(FEEDS_FIRST) \
-    --out signoff/dpf_feeds.toml
+FEEDS_ARGS = --def $(FINAL_DEF) --source-name $(FINAL_DEF) --pitch $(FEEDS_PITCH) --first $(FEEDS_FIRST) \
+    --out signoff/$(OUTLINE_NAME)_feeds.toml
 
 # densities of the unfilled layout by the kit's rules; expected to fail on the minimum
 # densities, which the chip's fill meets
@@ -87,8 +102,25 @@ port-timing: $(FINAL_DEF) $(VIEWS_DIR)/dpf.lef $(views_spef) $(views_liberty) sc
 	done; \
 	exit $$status
 
-ci: cases-check mutants bench-taps place equiv-placed early check-floorplan check-chains
-	python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
-	    --signoff $(BUILD)/signoff_mutants/report.json --early $(BUILD)/signoff_early/report.json \
-	    $(addprefix --bench-log ,$(BENCH_TAPS_LOGS)) $(addprefix --equiv ,$(PLACED_EQUIV_REPORTS)) \
-	    --floorplan $(PNR_DIR)/reports/check_floorplan.txt --floorplan $(PNR_DIR)/reports/check_chains.txt
+# landing checks of one outline: placement, its equivalence with the RTL, the early
+# sign-off run, and the floorplan and scan targets before and after stitching
+.PHONY: ci-outline ci-run ci-summary
+ci-outline: place equiv-placed early check-floorplan check-chains
+
+CI_OUTLINES ?= frozen
+ci_suffix = $(if $(filter frozen,$1),,_$1)
+
+ci-run: cases-check mutants bench-taps
+	for outline in $(CI_OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-outline || exit 1; done
+
+ci-summary:
+	@python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
+	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS)) \
+	    $(foreach o,$(CI_OUTLINES),--early $o:$(BUILD)/signoff_early$(call ci_suffix,$o)/report.json \
+	        --equiv $o:$(BUILD)/pnr$(call ci_suffix,$o)/eqcheck/report_test_mode_0.json \
+	        --equiv $o:$(BUILD)/pnr$(call ci_suffix,$o)/eqcheck/report_test_mode_1.json \
+	        --floorplan $o:$(BUILD)/pnr$(call ci_suffix,$o)/reports/check_floorplan.txt \
+	        --floorplan $o:$(BUILD)/pnr$(call ci_suffix,$o)/reports/check_chains.txt)
+
+ci: ci-run
+	@$(MAKE) --no-print-directory -s ci-summary

@@ -6,12 +6,7 @@ import os
 import re
 import sys
 
-# targets of the floorplan
-UTILIZATION = 0.56
-UTILIZATION_BELOW = 0.005
-
-# The placed design also holds the tie cells and repair buffers that came after the outline was fixed.
-UTILIZATION_ABOVE = 0.03
+# targets of both outlines
 ASPECT = (1.2, 1.6)
 BACK_TO_BACK_UM = 10.0
 MIN_CHANNEL_UM = 80.0
@@ -19,32 +14,47 @@ TOP_SIGNAL_LAYER = "TopMetal1"
 FORBIDDEN_LAYERS = {"TopMetal2"}
 SCAN_CHAINS = 8
 
+# The placed design also holds the tie cells and repair buffers that came after the outline was fixed.
+UTILIZATION_BELOW = 0.005
+UTILIZATION_ABOVE = 0.03
+
 # scan_out must be known from reset on, so chains end on registers that reset to constants
 CHAIN_END_FLOPS = ["u_config.shadow_*", "u_config.active_*", "u_config.table_word*"]
 
-# side of the core that each macro's pin edge faces
-PIN_EDGE_FACES = {
-    "u_linebuf.u_w0": "north",
-    "u_linebuf.u_w1": "south",
-    "u_linebuf.u_w2": "north",
-    "u_linebuf.u_w3": "south",
-    "u_linebuf.u_w4": "north",
-    "u_holefill.u_h0": "north",
-    "u_holefill.u_h1": "south",
-    "u_holefill.u_c": "north",
+# Targets of each outline: utilization of the outline's netlist, die area, the macro
+# columns from bottom to top with the side that each pin edge faces, and the macros
+# whose pin edges bound the west and east pin regions.
+OUTLINES = {
+    "frozen": {
+        "utilization": 0.56,
+        "die_area_max": 3201000.0,
+        "west": [("u_linebuf.u_w0", "north"), ("u_linebuf.u_w1", "south"), ("u_linebuf.u_w2", "north"),
+                 ("u_linebuf.u_w3", "south"), ("u_linebuf.u_w4", "north")],
+        "east": [("u_holefill.u_h0", "north"), ("u_holefill.u_h1", "south"), ("u_holefill.u_c", "north")],
+        "west_pins": ("u_linebuf.u_w0", "u_linebuf.u_w1"),
+        "east_pins": ("u_holefill.u_c", None),
+    },
+    "compact": {
+        "utilization": 0.7126,
+        "die_area_max": 2560000.0,
+        "west": [("u_linebuf.u_w0", "north"), ("u_linebuf.u_w1", "south"), ("u_linebuf.u_w2", "north"),
+                 ("u_linebuf.u_w3", "south")],
+        "east": [("u_holefill.u_h0", "north"), ("u_holefill.u_h1", "south"), ("u_holefill.u_c", "north"),
+                 ("u_linebuf.u_w4", "south")],
+        "west_pins": ("u_linebuf.u_w0", "u_linebuf.u_w1"),
+        "east_pins": ("u_holefill.u_c", "u_linebuf.u_w4"),
+    },
 }
-WEST_COLUMN = ["u_linebuf.u_w0", "u_linebuf.u_w1", "u_linebuf.u_w2", "u_linebuf.u_w3", "u_linebuf.u_w4"]
-EAST_COLUMN = ["u_holefill.u_h0", "u_holefill.u_h1", "u_holefill.u_c"]
 
 # side that an SRAM's pin edge faces in each DEF orientation, south as drawn
 TURNED = {"N": "south", "FS": "north", "S": "north", "FN": "south",
           "W": "east", "FW": "west", "E": "west", "FE": "east"}
 
 
-def read_settings(path):
-    """Plain 'set name value' lines; braces give Tcl lists."""
+def read_settings(paths):
+    """Plain 'set name value' lines; braces give Tcl lists. Later files add to earlier ones."""
     settings = {}
-    text = open(path).read()
+    text = "\n".join(open(path).read() for path in paths)
     for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
         name, value = match.groups()
         if value.startswith("{"):
@@ -129,11 +139,16 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="flow settings, then the outline's")
+    parser.add_argument("--outline", default="frozen", choices=sorted(OUTLINES))
     parser.add_argument("--chains", action="store_true", help="require stitched scan chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    target = OUTLINES[args.outline]
+    pin_edge_faces = dict(target["west"] + target["east"])
+    west_column = [key for key, faces in target["west"]]
+    east_column = [key for key, faces in target["east"]]
     platform = expand(settings["platform"]).replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", ""))
     lefs = [expand(settings[name].replace("$platform", platform)) for name in ("cell_lef", "sram_lef")]
     sizes = read_lef_sizes([expand(path.replace("$sram_master", settings["sram_master"])) for path in lefs])
@@ -172,16 +187,22 @@ def main():
             cell_area += area
     checker.check(not unknown, f"every master has a LEF size {sorted(unknown)[:5] if unknown else ''}")
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    checker.check(UTILIZATION - UTILIZATION_BELOW <= utilization <= UTILIZATION + UTILIZATION_ABOVE,
-                  f"utilization {utilization:.4f} (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-                  f"core {core_width:.2f} x {core_height:.2f} um)")
-    checker.check(abs(float(settings["utilization"]) - UTILIZATION) < 1e-6,
-                  f"settings utilization {settings['utilization']}")
+    planned = target["utilization"]
+    checker.check(planned - UTILIZATION_BELOW <= utilization <= planned + UTILIZATION_ABOVE,
+                  f"utilization {utilization:.4f}, planned {planned} (cells {cell_area:.0f} um2, "
+                  f"macros {macro_area:.0f} um2, core {core_width:.2f} x {core_height:.2f} um)")
+    if "utilization" in settings:
+        checker.check(abs(float(settings["utilization"]) - planned) < 1e-6,
+                      f"settings utilization {settings['utilization']}")
     aspect = core_width / core_height
     checker.check(ASPECT[0] <= aspect <= ASPECT[1], f"aspect {aspect:.3f} within {ASPECT[0]} to {ASPECT[1]}")
+    die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    checker.check(die_area <= target["die_area_max"],
+                  f"die area {die_area:.0f} um2, at most {target['die_area_max']:.0f} um2")
 
     # macros: all there, fixed, inside the core, apart
-    checker.check(sorted(macros) == sorted(PIN_EDGE_FACES), f"macros found: {', '.join(sorted(macros))}")
+    checker.check(sorted(macros) == sorted(pin_edge_faces), f"macros found: {', '.join(sorted(macros))}")
     loose = [m[0] for m in macros.values() if m[1] != "FIXED"]
     checker.check(not loose, f"every macro fixed {loose}")
     outside = [m[0] for m in macros.values() if not (core[0] <= m[2] and core[1] <= m[3] and m[4] <= core[2] and m[5] <= core[3])]
@@ -193,7 +214,7 @@ def main():
                   f"macros at least {BACK_TO_BACK_UM} um apart (closest {closest[1]} and {closest[2]}, {closest[0] / dbu:.2f} um)")
 
     # pin edges toward their channels, and nothing but cells in front of them
-    for key, expected in PIN_EDGE_FACES.items():
+    for key, expected in pin_edge_faces.items():
         if key not in macros:
             continue
         name, status, x0, y0, x1, y1, orient = macros[key]
@@ -205,15 +226,18 @@ def main():
                    and m[3] < front[3] and front[1] < m[5]]
         inside = front[1] >= core[1] and front[3] <= core[3]
         checker.check(not blocked and inside, f"{key} has a channel of {MIN_CHANNEL_UM:.0f} um in front of its pins")
-    west_x = {macros[k][2] for k in WEST_COLUMN if k in macros}
-    east_x = {macros[k][2] for k in EAST_COLUMN if k in macros}
+    west_x = {macros[k][2] for k in west_column if k in macros}
+    east_x = {macros[k][2] for k in east_column if k in macros}
     site = round(0.48 * dbu)
-    east_edge = max(m[4] for k, m in macros.items() if k in EAST_COLUMN)
+    east_edge = max(m[4] for k, m in macros.items() if k in east_column)
     checker.check(len(west_x) == 1 and min(west_x) == core[0], "west column flush with the core's west edge")
     checker.check(len(east_x) == 1 and 0 <= core[2] - east_edge < site,
                   f"east column flush with the core's east edge, within a site ({(core[2] - east_edge) / dbu:.2f} um)")
-    column = [macros[k] for k in WEST_COLUMN if k in macros]
-    checker.check(all(a[3] < b[3] for a, b in zip(column, column[1:])), "west column W0 to W4 bottom to top")
+    for side, keys in (("west", west_column), ("east", east_column)):
+        column = [macros[k] for k in keys if k in macros]
+        names = ", ".join(k.split(".u_")[-1].upper() for k in keys)
+        checker.check(len(column) == len(keys) and all(a[3] < b[3] for a, b in zip(column, column[1:])),
+                      f"{side} column {names} bottom to top")
 
     # keep-outs: no cell within the halo of a macro
     halo = round(float(settings["macro_halo"]) * dbu)
@@ -231,12 +255,11 @@ def main():
     checker.check(not unplaced, f"every component placed {unplaced[:3]}")
 
     # pin sides
-    die = design["die"]
     middle = (die[0] + die[2]) / 2
     span = float(settings["south_pin_span"]) * dbu
-    w0 = macros.get("u_linebuf.u_w0")
-    w1 = macros.get("u_linebuf.u_w1")
-    c = macros.get("u_holefill.u_c")
+    west_below, west_above = (macros.get(key) for key in target["west_pins"])
+    east_below = macros.get(target["east_pins"][0])
+    east_above = macros.get(target["east_pins"][1]) if target["east_pins"][1] else None
     sides = {"west": settings["west_pins"], "east": settings["east_pins"], "south": settings["south_pins"]}
     for port, (layers, placed, special) in sorted(design["pins"].items()):
         if special:
@@ -247,9 +270,10 @@ def main():
             continue
         x, y = placed
         if side == "west":
-            good = x <= die[0] + 1000 and w0 and w1 and w0[5] <= y <= w1[3]
+            good = x <= die[0] + 1000 and west_below and west_above and west_below[5] <= y <= west_above[3]
         elif side == "east":
-            good = x >= die[2] - 1000 and c and y >= c[5]
+            good = (x >= die[2] - 1000 and east_below and y >= east_below[5]
+                    and (target["east_pins"][1] is None or (east_above and y <= east_above[3])))
         else:
             good = y <= die[1] + 1000 and abs(x - middle) <= span / 2
         if not good:

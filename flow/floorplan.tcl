@@ -49,31 +49,26 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set core_area [expr {($scan_cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_target)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-
-# the outline is kept from RTL freeze on, and the utilization is reported against it
-if {[info exists frozen_core]} {
-    lassign $frozen_core core_width core_height
+# The frozen outline came from utilization and aspect; the report keeps that
+# derivation beside the core that each outline fixes.
+if {[info exists utilization]} {
+    set core_area [expr {($scan_cell_area + $macro_area) / $utilization}]
+    set core_height [expr {sqrt($core_area / $aspect_target)}]
+    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+    set core_width [expr {$core_area / $core_height}]
+    set core_width [expr {round($core_width / $site_width) * $site_width}]
 }
+lassign $core_size core_width core_height
 set aspect [expr {$core_width / $core_height}]
 if {$aspect < $aspect_min || $aspect > $aspect_max} {
     fail "core aspect $aspect is outside $aspect_min to $aspect_max"
 }
 
-# the west stack sets the least height
+# two macro columns at the core's west and east edges, and the filter between them
 set sram [$db findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
-set west_stack [expr {5 * $sram_height + $channel_a + $channel_b + $channel_c + 2 * $macro_gap}]
-set east_stack [expr {3 * $sram_height + $channel_d + $channel_e + $macro_gap}]
 set central_width [expr {$core_width - 2 * $sram_width - 2 * $macro_halo}]
-if {$core_height < $west_stack} {
-    fail "core height $core_height um is below the west stack of $west_stack um"
-}
 if {$central_width < $central_column_min} {
     fail "central column of $central_width um is below $central_column_min um"
 }
@@ -117,45 +112,11 @@ proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-# west column: W0 and W1 face channel A, W2 and W3 face channel B, W4 faces channel C
+# macro columns and channels of the outline
 set x0 $core_margin_x
 set y0 $core_margin_y
-
-# Height left over above the west stack widens channel A, which takes the input
-# registers and two pin edges, and where the flying-pixel removal is placed.
-set spare [snap_down [expr {max(0.0, $core_height - $west_stack - 5 * $row_height)}] $row_height]
-set west_y(0) 0.0
-set channel_a_bottom $sram_height
-set west_y(1) [snap_up [expr {$channel_a_bottom + $channel_a + $spare}] $row_height]
-set channel_a_top $west_y(1)
-set west_y(2) [snap_up [expr {$west_y(1) + $sram_height + $macro_gap}] $row_height]
-set channel_b_bottom [expr {$west_y(2) + $sram_height}]
-set west_y(3) [snap_up [expr {$channel_b_bottom + $channel_b}] $row_height]
-set west_y(4) [snap_up [expr {$west_y(3) + $sram_height + $macro_gap}] $row_height]
-set channel_c_bottom [expr {$west_y(4) + $sram_height}]
-set west_orient {MX R0 MX R0 MX}
-if {$channel_c_bottom + $channel_c > $core_height + 1e-6} {
-    fail "channel C does not fit under the core top"
-}
-for {set i 0} {$i < 5} {incr i} {
-    place_macro -macro_name [dict get $macros [lindex $west_column $i]] \
-        -location [list $x0 [expr {$y0 + $west_y($i)}]] -orientation [lindex $west_orient $i] -exact
-}
-
-# east column from the top: C faces channel E, H1 and H0 face channel D
 set east_x [expr {$x0 + [snap_down [expr {$core_width - $sram_width}] $site_width]}]
-set channel_e_top $core_height
-set east_y(2) [snap_down [expr {$core_height - $channel_e - $sram_height}] $row_height]
-set channel_e_bottom [expr {$east_y(2) + $sram_height}]
-set east_y(1) [snap_down [expr {$east_y(2) - $macro_gap - $sram_height}] $row_height]
-set channel_d_top $east_y(1)
-set east_y(0) [snap_down [expr {$east_y(1) - $channel_d - $sram_height}] $row_height]
-set channel_d_bottom [expr {$east_y(0) + $sram_height}]
-set east_orient {MX R0 MX}
-for {set i 0} {$i < 3} {incr i} {
-    place_macro -macro_name [dict get $macros [lindex $east_column $i]] \
-        -location [list $east_x [expr {$y0 + $east_y($i)}]] -orientation [lindex $east_orient $i] -exact
-}
+source [file dirname [info script]]/macros_$outline.tcl
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -168,8 +129,6 @@ check_macros $macro_gap
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins toward their channels
-set west_region "left:[expr {$y0 + $channel_a_bottom + $macro_halo}]-[expr {$y0 + $channel_a_top - $macro_halo}]"
-set east_region "right:[expr {$y0 + $channel_e_bottom + $macro_halo}]-[expr {$y0 + $channel_e_top}]"
 set middle [expr {$x0 + $sram_width + $central_width / 2 + $macro_halo}]
 set south_region "bottom:[expr {$middle - $south_pin_span / 2}]-[expr {$middle + $south_pin_span / 2}]"
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region $west_region
@@ -177,14 +136,6 @@ set_io_pin_constraint -pin_names [get_ports $east_pins] -region $east_region
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region $south_region
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-# channels in die coordinates, for the reports and the checker
-set channels [dict create \
-    A [list $x0 [expr {$y0 + $channel_a_bottom}] [expr {$x0 + $sram_width}] [expr {$y0 + $channel_a_top}]] \
-    B [list $x0 [expr {$y0 + $channel_b_bottom}] [expr {$x0 + $sram_width}] [expr {$y0 + $west_y(3)}]] \
-    C [list $x0 [expr {$y0 + $channel_c_bottom}] [expr {$x0 + $sram_width}] [expr {$y0 + $core_height}]] \
-    D [list $east_x [expr {$y0 + $channel_d_bottom}] [expr {$east_x + $sram_width}] [expr {$y0 + $channel_d_top}]] \
-    E [list $east_x [expr {$y0 + $channel_e_bottom}] [expr {$east_x + $sram_width}] [expr {$y0 + $channel_e_top}]] \
-    central [list [expr {$x0 + $sram_width + $macro_halo}] $y0 [expr {$east_x - $macro_halo}] [expr {$y0 + $core_height}]]]
 set channel_file [open $out/channels.tcl w]
 puts $channel_file "set channels {$channels}"
 close $channel_file
@@ -196,15 +147,18 @@ puts $report [format "flops swapped for scan   %d" $flop_count]
 puts $report [format "cell area, synthesized   %.0f um2" $cell_area]
 puts $report [format "cell area, scan-swapped  %.0f um2" $scan_cell_area]
 puts $report [format "macro area               %.0f um2" $macro_area]
-puts $report [format "utilization target       %.3f" $utilization]
-puts $report [format "core area needed         %.0f um2" $core_area]
+if {[info exists utilization]} {
+    puts $report [format "utilization target       %.3f" $utilization]
+    puts $report [format "core area needed         %.0f um2" $core_area]
+}
 puts $report [format "core                     %.2f x %.2f um" $core_width $core_height]
 puts $report [format "core area                %.0f um2" [expr {$core_width * $core_height}]]
 puts $report [format "utilization              %.4f" [expr {($scan_cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "aspect (width/height)    %.3f" $aspect]
 puts $report [format "die                      %.2f x %.2f um" $die_width $die_height]
-puts $report [format "west stack               %.2f um, %.2f um spare to channel A" $west_stack $spare]
-puts $report [format "east stack               %.2f um" $east_stack]
+foreach line $stack_report {
+    puts $report $line
+}
 puts $report [format "central column           %.2f um" $central_width]
 dict for {name box} $channels {
     puts $report [format "channel %-8s         %.2f %.2f %.2f %.2f" $name {*}$box]

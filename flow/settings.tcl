@@ -22,35 +22,23 @@ set threads 8
 
 # floorplan
 set site CoreSite
-set utilization 0.56
-set aspect_target 1.43
 set aspect_min 1.2
 set aspect_max 1.6
-
-# core width and height fixed at RTL freeze (commit 63f075c)
-set frozen_core {2112.48 1477.98}
 
 # margins of whole sites and rows, so that the rows keep the cells' track grid
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_gap 10.0
 set macro_halo 5.0
-set central_column_min 400.0
-
-# Channel heights in microns. B and D are wider than their first estimate after
-# the placement trial: B overflowed at its mouth, and D had no room left for the
-# SRAM input hold cells.
-set channel_a 150.0
-set channel_b 150.0
-set channel_c 80.0
-set channel_d 130.0
-set channel_e 80.0
 set channel_density_max 0.60
-
-# macros by instance name, west column bottom to top, then east column
 set sram_regex {^u_([a-z]+)[./]u_([a-z0-9]+)[./]u_macro$}
-set west_column {u_linebuf.u_w0 u_linebuf.u_w1 u_linebuf.u_w2 u_linebuf.u_w3 u_linebuf.u_w4}
-set east_column {u_holefill.u_h0 u_holefill.u_h1 u_holefill.u_c}
+
+# outline, channels and macro columns of the outline that OUTLINE names
+set outline frozen
+if {[info exists ::env(OUTLINE)]} {
+    set outline $::env(OUTLINE)
+}
+source [file dirname [info script]]/outline_$outline.tcl
 
 # pins
 set pin_layer_horizontal Metal3

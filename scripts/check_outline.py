@@ -35,7 +35,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage, whose outline is frozen")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="flow settings, then the outline's")
+    parser.add_argument("--outline", default="frozen")
     args = parser.parse_args()
 
     try:
@@ -65,8 +66,9 @@ def main():
 
     # utilization, macros, keep-outs, pin sides, layers and chains
     sys.stdout.flush()
+    settings = [word for path in args.settings for word in ("--settings", path)]
     result = subprocess.run([sys.executable, "flow/check_floorplan.py", "--def", args.def_path,
-                             "--settings", args.settings, "--chains"])
+                             *settings, "--outline", args.outline, "--chains"])
     if result.returncode != 0:
         print("FAIL  floorplan targets of the final layout")
         failures += 1

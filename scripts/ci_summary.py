@@ -10,10 +10,11 @@ never close green on nothing. Its last line is the plain closing line
 Sources (all given on the command line):
   --model FILE      output of the reference model's self-test ("pass NAME" lines)
   --signoff FILE    report.json of a sign-off run (checks design, bench, coverage, mutants)
-  --early FILE      report.json of the early sign-off run on the placed layout
   --bench-log FILE  one bench run's log, whose last line is BENCH PASS (repeatable)
-  --equiv FILE      one equivalence report (JSON with a "verdict") (repeatable)
-  --floorplan FILE  output of the floorplan and chain check ("ok" lines) (repeatable)
+Per outline, given as OUTLINE:FILE and repeatable:
+  --early           report.json of the early sign-off run on the placed layout
+  --equiv           one equivalence report (JSON with a "verdict")
+  --floorplan       output of the floorplan and chain check ("ok" lines)
 """
 
 import argparse
@@ -107,36 +108,49 @@ def bench_logs(summary, paths):
     summary.add("bench runs at other kernel sizes", executed, passed, "%d logs" % len(paths))
 
 
-def equivalence(summary, paths):
+def by_outline(values):
+    """OUTLINE:FILE arguments, grouped by outline in the order given."""
+    groups = {}
+    for value in values:
+        outline, separator, path = value.partition(":")
+        if not separator or not path:
+            raise SystemExit("expected OUTLINE:FILE, got %s" % value)
+        groups.setdefault(outline, []).append(path)
+    return groups
+
+
+def equivalence(summary, outline, paths):
     executed = passed = 0
+    source = "equivalence of the placed netlist %s" % outline
     for path in paths:
-        report = read_json(summary, "equivalence %s" % path, path)
+        report = read_json(summary, source, path)
         if report is None:
             continue
         executed += 1
         if report.get("verdict") == "EQUIVALENT" and report.get("exit_code") == 0:
             passed += 1
-    summary.add("equivalence of the placed netlist", executed, passed, "%d modes" % len(paths))
+    summary.add(source, executed, passed, "%d modes" % len(paths))
 
 
-def floorplan(summary, paths):
+def floorplan(summary, outline, paths):
     for path in paths:
-        lines = read_text(summary, "floorplan check %s" % path, path)
+        source = "floorplan check %s %s" % (outline, path.rsplit("/", 1)[-1])
+        lines = read_text(summary, source, path)
         if lines is None:
             continue
         executed = sum(1 for line in lines if line.split()[:1] in (["ok"], ["FAIL"]))
         passed = sum(1 for line in lines if line.split()[:1] == ["ok"])
         if not lines or lines[-1].strip() != "floorplan targets met":
-            summary.fail("floorplan check %s" % path, "no closing verdict")
+            summary.fail(source, "no closing verdict")
             continue
-        summary.add("floorplan check %s" % path, executed, passed, "targets met")
+        summary.add(source, executed, passed, "targets met")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--model", required=True)
     parser.add_argument("--signoff", required=True)
-    parser.add_argument("--early", required=True)
+    parser.add_argument("--early", action="append", required=True)
     parser.add_argument("--bench-log", action="append", default=[])
     parser.add_argument("--equiv", action="append", default=[])
     parser.add_argument("--floorplan", action="append", default=[])
@@ -145,10 +159,14 @@ def main():
     summary = Summary()
     model_tests(summary, args.model)
     signoff_checks(summary, "sign-off", args.signoff, ["design", "bench", "coverage", "mutants"])
-    signoff_checks(summary, "early sign-off", args.early, ["sdc", "constrained", "exceptions"])
     bench_logs(summary, args.bench_log)
-    equivalence(summary, args.equiv)
-    floorplan(summary, args.floorplan)
+    for outline, paths in by_outline(args.early).items():
+        for path in paths:
+            signoff_checks(summary, "early sign-off %s" % outline, path, ["sdc", "constrained", "exceptions"])
+    for outline, paths in by_outline(args.equiv).items():
+        equivalence(summary, outline, paths)
+    for outline, paths in by_outline(args.floorplan).items():
+        floorplan(summary, outline, paths)
 
     total = sum(row[1] for row in summary.rows)
     passed = sum(row[2] for row in summary.rows)
@@ -156,13 +174,11 @@ def main():
     for source, executed, ok, detail in summary.rows:
         print("%-62s %8d %6d  %s" % (source, executed, ok, detail))
     for problem in summary.problems:
-        print("FAIL  " + problem)
+        print("problem: " + problem)
     failed = total - passed
     if summary.problems and failed == 0:
         failed = len(summary.problems)
-    # the closing line alone, in the plain form 'N passed, N failed'
-    print("%d tests executed" % total)
-    print("ci: %d passed, %d failed" % (passed, failed))
+    print("%d passed, %d failed" % (passed, failed))
     return 1 if summary.problems or total == 0 else 0
 
 

@@ -1,0 +1,66 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/dpf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpf_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# scan chains are stitched after placement; equivalence is proved with shift disabled
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement"
+
+# rst_n is the chip's reset: asserted asynchronously, released through u_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous chip reset, released by the two-stage synchronizer u_reset_sync"
+
+# scan ports: the tester's budgets, the same in both modes as the stream ports' in func
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.2]
+
+# a chain that passes from one clock-gate branch to another goes through a lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the clock is low, hold the last flop of one clock-gate branch for the first of the next"
+
+# review findings reintroduced, each of which the bench must catch
+
+# flush without tail run
+[[fault]]
+patch = "tests/faults/dr1_no_flush_tail.patch"
+fails = "bench"
+
+# one turnaround word forwarded
+[[fault]]
+patch = "tests/faults/dr2_one_word_forwarded.patch"
+fails = "bench"
+
+# settings load after flush
+[[fault]]
+patch = "tests/faults/dr3_load_after_flush.patch"
+fails = "bench"
+
+# dividend without half weight
+[[fault]]
+patch = "tests/faults/dr4_no_half_weight.patch"
+fails = "bench"
+
+# tvalid gated on beat
+[[fault]]
+patch = "tests/faults/dr6_gated_tvalid.patch"
+fails = "bench"
