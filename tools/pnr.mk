@@ -26,8 +26,8 @@ LAYPNR_REPORT = $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit
 PNR_CTS_OPTIONS ?= -max_skew 0.15
 
 pnr_env = PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)" PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
-pnr_common := flow/settings.tcl flow/checks.tcl flow/open_timed.tcl tools/pnr.mk
-pnr_inputs_1_floorplan := flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC)
+pnr_common := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/checks.tcl flow/open_timed.tcl tools/pnr.mk
+pnr_inputs_1_floorplan := flow/floorplan.tcl flow/macros_$(OUTLINE).tcl $(PNR_NETLIST) $(PNR_SDC)
 pnr_inputs_2_scan := flow/scan.tcl $(PNR_DIR)/1_floorplan.odb
 pnr_inputs_3_pdn := flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 pnr_inputs_4_place := flow/place.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC)
@@ -125,11 +125,11 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.stamp
 	cat $(PNR_DIR)/logs/gds.log
 
 check-chains: $(PNR_DIR)/5_stitch.odb
-	set -o pipefail; python3 flow/check_floorplan.py --def $(PNR_DIR)/5_stitch.def --settings flow/settings.tcl --chains \
+	set -o pipefail; python3 flow/check_floorplan.py --def $(PNR_DIR)/5_stitch.def $(OUTLINE_SETTINGS) --chains \
 	    | tee $(PNR_DIR)/reports/check_chains.txt
 
 check-final: $(PNR_DIR)/final.def
-	python3 flow/check_floorplan.py --def $(PNR_DIR)/final.def --settings flow/settings.tcl --chains
+	python3 flow/check_floorplan.py --def $(PNR_DIR)/final.def $(OUTLINE_SETTINGS) --chains
 
 layout-picture: $(PNR_DIR)/layout.png
 

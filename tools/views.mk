@@ -122,7 +122,7 @@ clock-tree: $(FINAL_DEF) $(views_spef) scripts/clock_tree.tcl
 	exit $$status
 
 outline: $(FINAL_DEF) $(FLOORPLAN_DEF) scripts/check_outline.py
-	$(PYTHON_EXE) scripts/check_outline.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --settings flow/settings.tcl
+	$(PYTHON_EXE) scripts/check_outline.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) $(OUTLINE_SETTINGS)
 
 topmetal2: $(FINAL_GDS) scripts/check_topmetal2.py
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --top dpf
@@ -169,9 +169,21 @@ checks:
 
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_ODB)
+SIGNOFF_OUTLINES ?= frozen
+
+.PHONY: signoff-outline
+
+# every outline is rebuilt and judged, and the target fails if any of them failed
+signoff:
 	@status=0; \
-	signoff run signoff/dpf.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline || status=1; \
+	done; \
+	exit $$status
+
+signoff-outline: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_ODB)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff$(OUTLINE_SUFFIX) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory port-timing || status=1; \
