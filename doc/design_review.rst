@@ -70,3 +70,54 @@ The review also recomputed, and found sound, the row alignment (flying-pixel cen
 capacities, the widths of ``S`` and ``W`` at 21 and 25 taps, the SRAM read and input hold
 budgets at the slow corner, the one-cycle weight stage, the port budgets, the outline,
 the pin counts, the scan chain length and the throughput of a correct design.
+
+Compact outline
+---------------
+
+The compact outline's plan (Specification, "Compact outline") was reviewed in the same
+way before its floorplan script was written, against the requirements alone. The
+review counted the SRAM pins, tracks and buses of every channel and street, and worked
+the SRAM read and hold paths, the port budgets and the supply at the kit's figures.
+
+========  ========  =================================  =============================  ====================================
+Finding   Severity  Failing case                       Fix                            Covered by
+========  ========  =================================  =============================  ====================================
+CR1       high      The plan placed 514,000 um2 of     Every final cell is budgeted   Placement per region and
+                    the final 620,264 um2 by region.   by region. The central column  global-route overflow,
+                    The filter alone fills the         is held to 60% like the        ``runs/compact_floorplan.rst``.
+                    400 um central column to 57%,      channels, and about 92,000
+                    and with the unplaced 106,000      um2 go to the channel mouths,
+                    um2 (configuration, frame          which the placer's 60% target
+                    control, clock tree, repair) to    density does. The window rows
+                    78.5%, in the region of the        that climb the column are
+                    known routing risk. The window     counted against its vertical
+                    rows that climb the column         tracks.
+                    between the streets were not
+                    counted.
+CR2       medium    Rounding the printed channel       Macros stand on whole rows     Floorplan check of the
+                    height (243.4 um) or the sum       (0, 115, 169, 277), and the    compact outline in CI
+                    191.34 + 243.36 up to whole rows   upper pair is counted down     (every macro inside the
+                    gives 116 rows, which puts W3 and  from the north edge, so it     core) and its floorplan
+                    W4 2.34 um above the core.         cannot pass it.                report.
+CR3       medium    Checked against the frozen         The compact outline has its    CI: early sign-off and the
+                    outline's targets, the compact     own sign-off configuration     floorplan check of each
+                    layout fails on utilization, pin   with the same limits apart     outline.
+                    regions and W4's orientation by    from the die area, and the
+                    construction.                      floorplan check holds each
+                                                       outline to its own targets.
+CR4       low       The drops of the chip's grid and   The block takes 1% per rail    Sign-off ``ir`` check of
+                    the block add, and the plan gave   (Integration, "Supply"). The   ``dpf_compact``, its figures
+                    the block no share of the 3%.      sign-off configuration cannot  against 1%.
+                                                       tighten a limit that the
+                                                       locked file sets, so the
+                                                       command judges 3% and the
+                                                       share is read from its
+                                                       figures.
+========  ========  =================================  =============================  ====================================
+
+The review also recomputed, and found sound, the outline (core 1,979.04 x 1,239.84 um,
+die 2,524,030 um2, aspect 1.596), both utilizations, the stack heights, the channel
+densities, the track supply of every pin edge, street and the central column, the SRAM
+read at the slow corner and input hold at both corners with two delay cells a bit, the
+W3 to W4 path across the die, the port budgets at the planned pin positions, the clock
+insertion, and the supply straps and feed points.

@@ -396,14 +396,41 @@ scan-swapped cells over the core beside the macros     46.7%
 =====================================================  ======================
 
 The second utilization counts the core less the macros and their halos
-(1,174,008 um2). The filter's 283,000 um2 would fill the central column alone to 57%,
-so it is let spread into the mouths of the four channels, which the central column
-joins at both ends. The final layout of the frozen outline held 620,264 um2 of cells
-with the hold and clock tree cells, which is 52.8% of the same area.
+(1,174,008 um2).
 
-Macro positions follow from the channel heights, each rounded up to whole rows from the
-core's south edge, with W0 and H0 at that edge and 1.44 um left above W3 and W4.
-Facing macro edges are 12.78 um apart as before, and every macro keeps its 5 um halo.
+Every cell of the final layout is budgeted by region, at the frozen outline's final
+620,264 um2, which adds the clock tree, the repair buffers and the hold cells to the
+scan-swapped netlist. The channels' contents above, hold cells included, take 231,000
+um2 and the filter 283,000 um2. The remaining 106,000 um2 are configuration, frame
+control, the clock tree and repair buffers, which have no pin edge to stay beside. The
+central column holds at most 60% (297,600 um2), so about 92,000 um2 of cells must sit
+in the mouths of the channels, where the central column meets them at both ends. The
+placer's target density of 60% does this on its own, and the placement is judged per
+region against the same 60%.
+
+==============================  ============  ===========  =======
+Region                          Cells, um2    Rows, um2    Density
+==============================  ============  ===========  =======
+central column                  297,600       496,000      60%
+channels A, B, D and E          322,700       690,000      47%
+total                           620,300       1,186,000    52%
+==============================  ============  ===========  =======
+
+Besides the buses along the streets, the window rows climb the central column between
+them: the W1 word and the FPR row from channel A to the window, about 625 um up. The
+central column has about 1,666 vertical tracks on Metal2 and Metal4, against a few
+hundred such nets.
+
+Macro positions are whole rows from the core's south edge. The lower pair stands on
+rows 0 and 115, after channel A or D rounded up to whole rows (243.36 um), and the
+upper pair is counted down from the north edge, so its top macro cannot pass it: W3
+and W4 start on row 277, with 1.44 um left above them, and W2 and C on row 169, one
+macro gap above W1 and H1. Facing macro edges are 12.78 um apart as before, and every
+macro keeps its 5 um halo.
+
+The compact outline signs off with its own configuration, ``dpf_compact``, which takes
+the same limits apart from the die area, and the floorplan check holds each outline to
+its own utilization, die area, columns and pin regions.
 
 Pins and supply
 ~~~~~~~~~~~~~~~
@@ -413,4 +440,5 @@ on the east edge beside channel E, and ``clk``, ``rst_n``, ``test_mode`` and ``s
 within 300 um of the middle of the south edge, in the central column. The supply grid
 has the frozen outline's layers, widths and pitches. The TopMetal1 straps are the
 supply pins, and the feed points from the chip's TopMetal2 grid sit on its 151.2 um
-pitch (Integration, "Supply").
+pitch (Integration, "Supply"). Because the drops of the chip's grid and the block's add,
+the block takes 1% of the supply per rail as its share of the 3% limit.
