@@ -107,7 +107,7 @@ port-timing: $(FINAL_DEF) $(VIEWS_DIR)/dpf.lef $(views_spef) $(views_liberty) sc
 .PHONY: ci-outline ci-run ci-summary
 ci-outline: place equiv-placed early check-floorplan check-chains
 
-CI_OUTLINES ?= frozen
+CI_OUTLINES ?= frozen compact
 ci_suffix = $(if $(filter frozen,$1),,_$1)
 
 ci-run: cases-check mutants bench-taps

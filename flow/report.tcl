@@ -153,3 +153,30 @@ if {[llength $crowded] > 0} {
     puts $report "channels over [expr {100 * $channel_density_max}]% density: $crowded"
 }
 close $report
+
+# gcells over capacity by place and layer, the congestion map in text
+set hot [open $out/reports/placed_overflow.rpt w]
+puts $hot [format "%-10s %9s %9s %6s %8s  %s" layer "x um" "y um" usage capacity region]
+for {set i 0} {$i < [llength $grid_x]} {incr i} {
+    set gx [expr {[lindex $grid_x $i] / double($dbu)}]
+    for {set j 0} {$j < [llength $grid_y]} {incr j} {
+        set gy [expr {[lindex $grid_y $j] / double($dbu)}]
+        set where macro
+        dict for {name box} $channels {
+            lassign $box x0 y0 x1 y1
+            if {$gx >= $x0 && $gx < $x1 && $gy >= $y0 && $gy < $y1} {
+                set where $name
+                break
+            }
+        }
+        foreach layer $routing_layers {
+            set layer_usage [$grid getUsage $layer $i $j]
+            set layer_capacity [$grid getCapacity $layer $i $j]
+            if {$layer_usage > $layer_capacity} {
+                puts $hot [format "%-10s %9.1f %9.1f %6.0f %8.0f  %s" [$layer getName] $gx $gy \
+                    $layer_usage $layer_capacity $where]
+            }
+        }
+    }
+}
+close $hot
