@@ -169,7 +169,7 @@ checks:
 
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_OUTLINES ?= frozen
+SIGNOFF_OUTLINES ?= frozen compact
 
 .PHONY: signoff-outline
 
