@@ -19,7 +19,8 @@ PNR_DIR := $(BUILD)/pnr$(OUTLINE_SUFFIX)
 VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
 CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(OUTLINE_NAME).toml
-OUTLINE_SETTINGS := --settings flow/settings.tcl --settings flow/outline_$(OUTLINE).tcl --outline $(OUTLINE)
+SETTINGS_FILES := --settings flow/settings.tcl --settings flow/outline_$(OUTLINE).tcl
+OUTLINE_SETTINGS := $(SETTINGS_FILES) --outline $(OUTLINE)
 
 include tools/sim.mk
 include tools/synth.mk
@@ -41,6 +42,7 @@ help:
 	@echo "make port-timing   the Liberty models' port timing beside the routed layout's"
 	@echo "make signoff       rebuild both outlines to GDS, run the sign-off command and the own checks"
 	@echo "make equiv         equivalence of the placed netlist with the RTL"
+	@echo "make placement-picture  placed cells, channels and congestion in build/pnr/placement.png"
 	@echo "make early         early sign-off on the placed DEF"
 	@echo "make density       the kit's density rules on the unfilled layout (fails by design)"
 	@echo "make feeds         signoff/dpf_feeds.toml (or dpf_compact_feeds.toml) from the final layout's straps"
@@ -65,6 +67,14 @@ early: place
 check-floorplan: place
 	set -o pipefail; python3 flow/check_floorplan.py --def $(PLACED_DEF) $(OUTLINE_SETTINGS) \
 	    | tee $(PNR_DIR)/reports/check_floorplan.txt
+
+# the placed cells, channels and the gcells over capacity after placement
+.PHONY: placement-picture
+placement-picture: $(PNR_DIR)/placement.png
+
+$(PNR_DIR)/placement.png: $(PNR_DIR)/reports/placed.rpt flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py --def $(PLACED_DEF) $(SETTINGS_FILES) --channels $(PNR_DIR)/channels.tcl \
+	    --overflow $(PNR_DIR)/reports/placed_overflow.rpt --out $@
 
 # supply feed points for sign-off's IR drop: the chip's TopMetal2 straps over the block
 FEEDS_PITCH = 151.2
