@@ -90,11 +90,17 @@ Specification, "Compact outline".
 Routed figure                      Frozen outline   Compact outline
 =================================  ===============  ===============
 router violations                  0                0
-worst setup, slow                  +0.970 ns        +0.731 ns
-worst hold, fast                   +0.054 ns        +0.065 ns
+worst setup, slow                  +1.051 ns        +0.731 ns
+worst hold, fast                   +0.057 ns        +0.065 ns
 TopMetal1 wire                     94,150 um        71,583 um
 cell area                          620,264 um2      616,686 um2
 =================================  ===============  ===============
 
-The frozen column gives the route of the frozen outline's ECO stage
-(``runs/eco.rst``).
+The frozen column is the frozen outline's own ``route.rpt``, rebuilt on the same
+commit. The compact outline's worst setup path is the W1 to W2 word. It starts at
+the frame column counter ``u_frame.f_col[1]``, selects the word in channel A, and its
+last gate (``u_linebuf._05856_``, an ``sg13g2_o21ai_1`` at x 388 um, y 431 um) drives
+0.162 pF across W1 and W2 to the launch register of W2 in channel B (y 854 um), which
+takes 2.0 ns because no buffer can stand over the macros. It meets timing by 0.733 ns
+(an openroad session on the final DEF and the views' slow SPEF). The SRAM reads, the
+worst paths of the frozen outline, keep 0.945 ns or more.
