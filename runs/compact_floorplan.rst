@@ -103,4 +103,5 @@ last gate (``u_linebuf._05856_``, an ``sg13g2_o21ai_1`` at x 388 um, y 431 um) d
 0.162 pF across W1 and W2 to the launch register of W2 in channel B (y 854 um), which
 takes 2.0 ns because no buffer can stand over the macros. It meets timing by 0.733 ns
 (an openroad session on the final DEF and the views' slow SPEF). The SRAM reads, the
-worst paths of the frozen outline, keep 0.945 ns or more.
+worst paths of the frozen outline, keep 1.016 ns or more (``func_slow_sram_read.rpt`` of
+the views).
