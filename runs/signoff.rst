@@ -79,8 +79,34 @@ them, all equal. Own checks, from ``make checks``::
 
 The views' own timing reads the worst output setup slack as 1.991 ns, 0.162 ns below
 the sign-off command's 2.153 ns, with the same budget of 4.2 ns counted from the mean
-clock arrival. Both sessions place that reference on their own, and the difference
-was not traced further.
+clock arrival. The budget is referred, with ``-reference_pin``, to the clock pin of the
+register whose arrival is nearest the tree's mean, and the two timers take that pin's
+arrival differently. The views' report (``func_slow_outputs.rpt``) takes the early,
+0.95-derated arrival at its reference register and credits the clock reconvergence
+pessimism shared with the launching register::
+
+    1.882    1.882   clock network delay (propagated)    launch, u_output.frame_error
+    1.636   10.053   clock network delay (propagated)    reference, ...u_tap.product[17]
+    0.033    9.836   clock reconvergence pessimism
+   -4.200    5.636   output external delay
+             1.991   slack (MET)
+
+The sign-off command's session takes the late, 1.05-derated arrival at its reference
+register (``u_config.table_word[14].shadow_word[11]``) with no such credit. Its
+``sta.tsv`` gives the reference's mean arrival (1.771 ns) and the slack (2.153 ns), and
+an openroad session on its SPEF and effective SDC printed the path::
+
+    1.9292  ^ u_output.frame_error$_DFF_PP0_/CLK                     launch, late
+   10.2763  ^ u_config.table_word[14].shadow_word[11]$_DFF_PP0_/CLK  reference, late
+    0.0000   10.0263   clock reconvergence pessimism
+   -4.2000    5.8263   output external delay
+    2.1534   slack (MET)
+
+With the same SPEF and the same reference pin, the router's timer gives 1.993 ns and
+openroad 2.153 ns, so 0.160 ns comes from the way each times the reference pin, and the
+two extractions and choices of reference register make up the rest. Both are correct for
+what they compute, and the views' reports are the more pessimistic (Integration,
+"Timing models"). Output hold was not compared.
 
 The hand-off views were then built again from a clean clone, with an empty home
 folder and nothing set in the environment beyond the system's search path, once by
