@@ -221,6 +221,12 @@ wiring, and every figure moves as if the clock arrived about 3 ps later.
 Two points matter when the chip reads the models. Their setup and hold checks already
 hold the block's 5% on-chip variation, while their clock-to-output arcs are nominal, so
 the chip derates the models' cell delays as its own and adds no derate to their checks.
+``rst_n`` appears as a setup arc to ``clk`` that folds in the synchronizer's clock
+latency, so the chip times it against ``clk``. The block's own bound, a maximum delay
+of one period that ignores clock latency, would read 1.66 ns too optimistic at the
+slow corner on the model and must not be applied to it. ``scan_en`` and ``test_mode``
+have no arcs in the models.
+
 The timing reports among the views come from the router's own timer. They read the
 output setup slack about 0.16 ns lower than the sign-off command (1.991 ns against
 2.153 ns on ``frame_error`` at the slow corner in release 1.0). Output budgets are
@@ -229,12 +235,6 @@ router's timer takes the early, 0.95-derated arrival at that pin and credits the
 reconvergence pessimism that it shares with the launching register, while the sign-off
 timer takes the late, 1.05-derated arrival with no such credit (``runs/signoff.rst``).
 The README gives the sign-off command's figures.
-
-``rst_n`` appears as a setup arc to ``clk`` that folds in the synchronizer's clock
-latency, so the chip times it against ``clk``. The block's own bound, a maximum delay
-of one period that ignores clock latency, would read 1.66 ns too optimistic at the
-slow corner on the model and must not be applied to it. ``scan_en`` and ``test_mode``
-have no arcs in the models.
 
 Views
 -----
