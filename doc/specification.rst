@@ -359,6 +359,13 @@ from channel E on the east edge. Data therefore enters at the lower west, is fil
 the middle and leaves at the upper east, and the only buses that cross the central
 column run along the two streets.
 
+.. image:: figures/layout_compact.png
+   :width: 600
+
+The routed compact layout, drawn from its GDS by ``make OUTLINE=compact
+layout-picture``, shows the two streets and the central column, with the routing on
+Metal2 (blue), Metal3 (green) and Metal4 (orange) (``runs/compact_floorplan.rst``).
+
 Channels and outline
 ~~~~~~~~~~~~~~~~~~~~
 

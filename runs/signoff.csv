@@ -13,3 +13,17 @@ dpf,setup_slack_ns,1.04778
 dpf,synth_cells,27517
 dpf,timed_endpoints,28118
 dpf,wire_length_um,2.12044e+06
+dpf_compact,bench_mpixels_per_s,105.68
+dpf_compact,cell_area_um2,616678
+dpf_compact,core_area_um2,2.45369e+06
+dpf_compact,die_area_um2,2.52403e+06
+dpf_compact,excepted_endpoints,27
+dpf_compact,exceptions,7
+dpf_compact,hold_slack_ns,0.059911
+dpf_compact,max_delays_ns,8.417
+dpf_compact,period_ns,8.417
+dpf_compact,power_mw,78.4468
+dpf_compact,setup_slack_ns,0.791396
+dpf_compact,synth_cells,27517
+dpf_compact,timed_endpoints,28118
+dpf_compact,wire_length_um,2.19316e+06
