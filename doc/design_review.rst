@@ -105,14 +105,15 @@ CR3       medium    Checked against the frozen         The compact outline has i
                     regions and W4's orientation by    from the die area, and the
                     construction.                      floorplan check holds each
                                                        outline to its own targets.
-CR4       low       The drops of the chip's grid and   The block takes 1% per rail    Sign-off ``ir`` check of
-                    the block add, and the plan gave   (Integration, "Supply"). The   ``dpf_compact``, its figures
-                    the block no share of the 3%.      sign-off configuration cannot  against 1%.
-                                                       tighten a limit that the
-                                                       locked file sets, so the
-                                                       command judges 3% and the
-                                                       share is read from its
-                                                       figures.
+CR4       low       The drops of the chip's grid and   The compact outline keeps the  Sign-off ``ir`` check of
+                    the block add, and the plan gave   block's share of 0.1% per      ``dpf_compact``, its figures
+                    the block no share of the 3%.      rail that Integration states   against 0.1%.
+                                                       ("Supply"). The sign-off
+                                                       configuration cannot tighten
+                                                       a limit that the locked file
+                                                       sets, so the command judges
+                                                       3% and the share is read
+                                                       from its figures.
 ========  ========  =================================  =============================  ====================================
 
 The review also recomputed, and found sound, the outline (core 1,979.04 x 1,239.84 um,

@@ -448,4 +448,5 @@ within 300 um of the middle of the south edge, in the central column. The supply
 has the frozen outline's layers, widths and pitches. The TopMetal1 straps are the
 supply pins, and the feed points from the chip's TopMetal2 grid sit on its 151.2 um
 pitch (Integration, "Supply"). Because the drops of the chip's grid and the block's add,
-the block takes 1% of the supply per rail as its share of the 3% limit.
+the block keeps the frozen outline's share of the 3% limit, 0.1% of the supply per
+rail (Integration, "Supply").
