@@ -1,8 +1,68 @@
 Sign-off
 ========
 
-Release run
------------
+Compact outline
+---------------
+
+The frozen outline's settings and macro columns moved into files of their own when the
+compact outline was added. ``make signoff``, then for the frozen outline alone, ran on
+commit ``89c1049`` over the existing build folder. Every flow stage ran again, because
+the hashes of its inputs had changed, and ``final.def`` came out byte for byte equal to
+release 1.0's (SHA-256 ``f94dbc85...``). The sign-off command, now reading its modes,
+ports and faults from ``signoff/dpf_common.toml``, gave::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+
+with ``record`` 16 of 16, and every own check and the port timing gave release 1.0's
+lines.
+
+``make OUTLINE=compact signoff-outline`` then ran on commit ``5fe5bdb``, whose layout
+scripts and settings are those of ``161da8b`` (``runs/compact_floorplan.rst``), in 23
+minutes, 19 of them in the kit's DRC deck::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  faults       5 of 5 items passed
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dpf_compact: run once with --record, and commit it
+    SIGNOFF FAIL dpf_compact (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+Every check but ``record`` passed. ``signoff run signoff/dpf_compact.toml --only
+lock,design,bench,size,placement,routing,power,slack,constrained,exceptions --record``,
+the checks that give the recorded figures, wrote the 14 figures of ``dpf_compact`` into
+``runs/signoff.csv`` and was committed. Lines of the compact run's ``report.json``::
+
+    setup/func/slow_1p08V_125C   0.7914 ns, u_frame.f_col[1]$_DFF_PP0_/Q to u_linebuf.port[2].launch_word[35]$_DFF_PP0_/D
+    hold/func/fast_1p32V_m40C    0.059911 ns, scan_in[4] to u_linebuf.port[1].word_capture[2].captured[51]$_DFF_PP0_/SCD
+    output_setup/func/slow       2.4218 ns, u_output.frame_error$_DFF_PP0_/Q to frame_error
+    output_hold/func/fast        0.17144 ns, u_output.m_axis_tdata[11]$_DFF_PP0_/Q to m_axis_tdata[11]
+    setup/shift/slow_1p08V_125C  8.0754 ns
+    port_skew/func/slow/clk      0.10546 ns (at most 0.5), mean 1.63; 0 of 73 port registers over
+    drop/VDD                     0.068333 % (at most 3), 0.82 mV
+    drop/VSS                     0.067417 % (at most 3), 0.809 mV
+    die_area_um2                 2.524e+06 (at most 2.56e+06)
+
+The own checks on the compact layout, from the same run::
+
+    xcheck-rtl       XCHECK PASS
+    xcheck-netlist   XCHECK PASS
+    scan-shift       SCAN PASS
+    clock-tree       slew       7617 pins   worst 64.5 ps at clkbuf_2_0_0_u_holefill__0176_/A, 0 over the limit
+    outline          outline unchanged and floorplan targets met on the final layout
+    topmetal2        TopMetal2 clear
+    weight-stage     WEIGHT PASS: 4320 pairs of one cycle, worst slack 1.027 ns
+    feeds-check      feeds: signoff/dpf_compact_feeds.toml matches the layout (VDD 208, VSS 208)
+    equiv-final      Verdict: EQUIVALENT (exit 0)
+
+The port timing of the compact outline's Liberty models agrees with its routed layout
+within 4.0 ps at the slow corner and 1.8 ps at the fast one (``make OUTLINE=compact
+port-timing``).
+
+Release 1.0 run
+---------------
 
 ``make signoff`` ran from an empty build folder on commit ``76944ed`` (RTL frozen at
 ``63f075c``). It synthesized the RTL, ran the flow to the routed layout and its GDS,
