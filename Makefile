@@ -86,7 +86,7 @@ FEEDS_ARGS = --def $(FINAL_DEF) --source-name $(FINAL_DEF) --pitch $(FEEDS_PITCH
 # densities, which the chip's fill meets
 .PHONY: density
 density: $(FINAL_GDS) $(FINAL_DEF)
-	signoff run signoff/dpf_density.toml --only drc --out $(BUILD)/signoff_density
+	signoff run signoff/$(OUTLINE_NAME)_density.toml --only drc --out $(BUILD)/signoff_density$(OUTLINE_SUFFIX)
 
 .PHONY: feeds feeds-check
 feeds: $(FINAL_DEF)

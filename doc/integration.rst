@@ -1,32 +1,35 @@
 Integration
 ===========
 
-``dpf`` is delivered as a flat hard block with its own power grid up to TopMetal1. This
-document gives what the chip needs to place, connect, supply, time and test it. Port
-behaviour is specified in the Interface document.
+``dpf`` is delivered as a flat hard block with its own power grid up to TopMetal1, in
+one of two outlines with the same netlist, ports and timing: release 1.0's, fixed at
+RTL freeze, and the compact outline of release 2.0 (Specification, "Compact outline").
+This document gives what the chip needs to place, connect, supply, time and test
+either. Port behaviour is specified in the Interface document.
 
-Every figure below comes from the release run, ``make signoff`` from an empty build
-folder on the release commit (``runs/signoff.rst``), and names the report or check of
-that run that gave it.
+Figures of release 1.0 come from its release run, ``make signoff`` from an empty build
+folder on its release commit, and those of the compact outline from its sign-off run
+(``runs/signoff.rst``). Each names the report or check that gave it.
 
 Outline and placement
 ---------------------
 
-The block is a rectangle whose outline was fixed at RTL freeze (Specification,
-"Floorplan"). It is placed unrotated (orientation N), with the input stream on the west
-edge, where the stereo matcher abuts it, and the output stream on the east edge, towards
-the output formatter across the die.
+The block is a rectangle (Specification, "Floorplan" and "Compact outline"). It is
+placed unrotated (orientation N), with the input stream on the west edge, where the
+stereo matcher abuts it, and the output stream on the east edge, towards the output
+formatter across the die.
 
-==========================  ===============================================
-Figure                      Value
-==========================  ===============================================
-die                         2,132.64 x 1,500.66 um (3,200,368 um2),
-                            width to height 1.421
-core                        2,112.48 x 1,477.98 um, inset 10.08 um at the
-                            west and east edges and 11.34 um at the south
-                            and north edges
+==========================  ===========================  ===========================
+Figure                      Release 1.0                  Release 2.0, compact
+==========================  ===========================  ===========================
+die                         2,132.64 x 1,500.66 um       1,999.20 x 1,262.52 um
+                            (3,200,368 um2), width to    (2,524,030 um2), width to
+                            height 1.421                 height 1.584
+core                        2,112.48 x 1,477.98 um       1,979.04 x 1,239.84 um
+core inset                  10.08 um at the west and east edges, 11.34 um at the
+                            south and north edges, in both
 placement sites             the kit's ``CoreSite``, 0.48 um by 3.78 um
-==========================  ===============================================
+==========================  ===========================  ===========================
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes
 nothing but TopMetal2 across the block. The inset between core and die holds no cell.
@@ -38,32 +41,35 @@ Pins
 ----
 
 Signal pins are 0.2 um wide and 0.72 um deep on the die edge, from the abstract LEF
-(``build/views/dpf.lef``). Budgets count from the mean clock arrival at the block's
-port registers (see "Clock").
+(``build/views/dpf.lef``, ``build/views_compact/dpf.lef``). Edges and layers are the
+same in both outlines, and positions are given from the die's lower left corner. Budgets
+count from the mean clock arrival at the block's port registers (see "Clock").
 
-=============================  =====  =========  ==================  =============================
-Pins                           Edge   Layer      Position (um)       Budget outside the block
-=============================  =====  =========  ==================  =============================
-``s_axis_tdata[31:0]``,        west   Metal3     y = 207.90 to       input, 3.4 ns after the edge
-``s_axis_tuser[1:0]``,                           452.34
+=============================  =====  =======  ===============  ===============  ========================
+Pins                           Edge   Layer    Position, 1.0    Position, 2.0    Budget outside the block
+                                               (um)             (um)
+=============================  =====  =======  ===============  ===============  ========================
+``s_axis_tdata[31:0]``,        west   Metal3   y = 207.90 to    y = 280.14 to    input, 3.4 ns after the
+``s_axis_tuser[1:0]``,                         452.34           440.58           edge
 ``s_axis_tvalid``,
 ``s_axis_tlast``
-``s_axis_tready``              west   Metal3     y = 413.70          output, 4.2 ns before the
-                                                                     next edge
-``m_axis_tdata[15:0]``,        east   Metal3     y = 1,414.14 to     output, 4.2 ns before the
-``m_axis_tuser``,                                1,437.66            next edge
+``s_axis_tready``              west   Metal3   y = 413.70       y = 422.94       output, 4.2 ns before
+                                                                                 the next edge
+``m_axis_tdata[15:0]``,        east   Metal3   y = 1,414.14 to  y = 853.86 to    output, 4.2 ns before
+``m_axis_tuser``,                              1,437.66         926.94           the next edge
 ``m_axis_tvalid``,
 ``m_axis_tlast``,
 ``frame_error``
-``clk``                        south  Metal2     x = 1,149.60        clock, see "Clock"
-``rst_n``                      south  Metal2     x = 1,146.72        asynchronous, see "Reset"
-``scan_in[7:0]``               south  Metal2     x = 916.32 to       input, 3.4 ns after the edge
-                                                 1,214.88
-``scan_out[7:0]``              south  Metal2     x = 1,062.24 to     output, 4.2 ns before the
-                                                 1,076.64            next edge
-``scan_en``, ``test_mode``     south  Metal2     x = 922.08,         static in both modes, see
-                                                 1,148.64            "Test"
-=============================  =====  =========  ==================  =============================
+``clk``                        south  Metal2   x = 1,149.60     x = 1,055.52     clock, see "Clock"
+``rst_n``                      south  Metal2   x = 1,146.72     x = 1,145.76     asynchronous, see
+                                                                                 "Reset"
+``scan_in[7:0]``               south  Metal2   x = 916.32 to    x = 851.04 to    input, 3.4 ns after the
+                                               1,214.88         857.76           edge
+``scan_out[7:0]``              south  Metal2   x = 1,062.24 to  x = 998.88 to    output, 4.2 ns before
+                                               1,076.64         1,009.44         the next edge
+``scan_en``, ``test_mode``     south  Metal2   x = 922.08,      x = 850.08,      static in both modes,
+                                               1,148.64         1,148.64         see "Test"
+=============================  =====  =======  ===============  ===============  ========================
 
 The specification gives the stream ports their budgets. It gives none for the scan
 ports, and the block takes the stream ports' budgets for them, in both modes, which
@@ -84,17 +90,20 @@ the block, since their drops add. The block takes 0.1% on each rail, which leave
 chip's grid 2.9% up to the straps. Its drop is computed with the chip's grid taken as
 horizontal TopMetal2 straps, one ``VDD`` and one ``VSS`` strap in every 151.2 um, with
 the ``VSS`` strap half a pitch above the ``VDD`` strap. Each crossing with a TopMetal1
-strap of the same net is a feed point, 280 for each net (``signoff/dpf_feeds.toml``,
-checked against the layout by ``make feeds-check``). The chip's grid must therefore
-contact every TopMetal1 strap of each net at least once in every 151.2 um of its
-length.
+strap of the same net is a feed point, 280 for each net in release 1.0
+(``signoff/dpf_feeds.toml``) and 208 in the compact outline
+(``signoff/dpf_compact_feeds.toml``), each checked against its layout by ``make
+feeds-check``. The chip's grid must therefore contact every TopMetal1 strap of each net
+at least once in every 151.2 um of its length. The straps are 4 um wide at a 75.6 um
+pitch in both outlines, the first ``VDD`` strap 20 um from the core's west edge.
 
-=========  =====================  ===================================
-Rail       Static drop            Run
-=========  =====================  ===================================
-``VDD``    0.047% (0.56 mV)       sign-off ``ir``, 78.0 mW at the
-``VSS``    0.086% (1.03 mV)       typical corner on the workload run
-=========  =====================  ===================================
+=========  ======================  ======================  ===================================
+Rail       Static drop, 1.0        Static drop, 2.0        Run
+=========  ======================  ======================  ===================================
+``VDD``    0.047% (0.56 mV)        0.068% (0.82 mV)        sign-off ``ir``, 78.0 and 78.4 mW
+``VSS``    0.086% (1.03 mV)        0.067% (0.81 mV)        at the typical corner on the
+                                                           workload run
+=========  ======================  ======================  ===================================
 
 Fill and density
 ----------------
@@ -132,22 +141,30 @@ the pin with its own tree balanced to it. Port budgets count from the mean arriv
 the block's 73 port registers, which the chip's tree should take as the block's
 insertion delay.
 
-==========  =================  ================  =============  =============
-Corner      Mean arrival at    Skew at port      Register       Register
-            port registers     registers         insertion      skew
-==========  =================  ================  =============  =============
-slow        1.771 ns           0.151 ns          1.639 to       0.313 ns
-                                                 1.952 ns
-typical     1.141 ns           0.095 ns          1.029 to       0.191 ns
-                                                 1.220 ns
-fast        0.784 ns           0.066 ns          0.692 to       0.121 ns
-                                                 0.813 ns
-==========  =================  ================  =============  =============
+==========  ========  =================  ================  =============  =============
+Outline     Corner    Mean arrival at    Skew at port      Register       Register
+                      port registers     registers         insertion      skew
+==========  ========  =================  ================  =============  =============
+1.0         slow      1.771 ns           0.151 ns          1.639 to       0.313 ns
+                                                           1.952 ns
+\           typical   1.141 ns           0.095 ns          1.029 to       0.191 ns
+                                                           1.220 ns
+\           fast      0.784 ns           0.066 ns          0.692 to       0.121 ns
+                                                           0.813 ns
+2.0         slow      1.630 ns           0.105 ns          1.556 to       0.233 ns
+                                                           1.789 ns
+\           typical   1.026 ns           0.078 ns          0.964 to       0.127 ns
+                                                           1.091 ns
+\           fast      0.685 ns           0.061 ns          0.634 to       0.078 ns
+                                                           0.712 ns
+==========  ========  =================  ================  =============  =============
 
-The first two columns are from the sign-off command's ``clocks`` check, the last two
-from ``make clock-tree``, both in the functional mode. The worst slew at any pin of the
-tree is 117.3 ps at the typical corner and 182.1 ps at the slow one (``make
-clock-tree``).
+The mean arrival and port skew are from the sign-off command's ``clocks`` check, the
+register figures from ``make clock-tree``, both in the functional mode. The worst slew
+at any pin of the tree is 117.3 ps at the typical corner and 182.1 ps at the slow one in
+release 1.0, and 96.2 ps and 150.7 ps in the compact outline (``make clock-tree``). The
+compact outline's tree is 0.14 ns shorter at the slow corner, so the chip's tree must
+be balanced to the outline that it places.
 
 Reset
 -----
@@ -156,8 +173,8 @@ Reset
 held low for at least one clock period. The block synchronizes the release in two
 stages, so ``s_axis_tready`` rises after the third rising edge of ``clk`` after
 ``rst_n`` rises. Inside the block ``rst_n`` reaches only the synchronizer, in 0.773 ns
-including recovery at the slow corner and 0.298 ns at the fast one (``make
-port-timing``). Its assertion is bounded by one clock period, with no port budget.
+including recovery at the slow corner and 0.298 ns at the fast one in release 1.0, and
+0.768 ns and 0.295 ns in the compact outline (``make port-timing``). Its assertion is bounded by one clock period, with no port budget.
 
 Test
 ----
@@ -172,9 +189,11 @@ Figure                Value
 ====================  =============================================================
 chains                8, from ``scan_in[i]`` to ``scan_out[i]``
 chain lengths         669, 669, 668, 668, 668, 668, 668, 668 flops
-lockup latches        58 (``sg13g2_dllrq_1``), 2 to 15 a chain
-shift clock           20 ns (50 MHz), setup slack 8.038 ns at slow, hold slack
-                      0.080 ns at fast
+lockup latches        58 (``sg13g2_dllrq_1``), 2 to 15 a chain in release 1.0 and
+                      3 to 17 in the compact outline
+shift clock           20 ns (50 MHz), setup slack 8.038 ns at slow and hold slack
+                      0.080 ns at fast in release 1.0, 8.075 ns and 0.060 ns in
+                      the compact outline
 scan_out              each chain ends on a configuration register
 ====================  =============================================================
 
@@ -213,8 +232,30 @@ stream output      clock to output, max  3.648      3.645      1.398      1.397
 ``rst_n``          setup at ``clk``      -0.919     -0.918     -0.406     -0.405
 =================  ====================  =========  =========  =========  =========
 
+The compact outline's models, from ``make OUTLINE=compact port-timing``:
+
+=================  ====================  =========  =========  =========  =========
+Ports              Figure                Slow       Slow       Fast       Fast
+                                         Liberty    layout     Liberty    layout
+=================  ====================  =========  =========  =========  =========
+stream input       setup                 -0.219     -0.217     -0.179     -0.178
+\                  hold                  1.115      1.112      0.451      0.450
+stream output      clock to output, max  3.165      3.161      1.234      1.233
+\                  clock to output, min  2.127      2.125      0.851      0.850
+``s_axis_tready``  clock to output, max  2.323      2.319      0.932      0.931
+\                  clock to output, min  2.088      2.086      0.839      0.838
+``scan_in``        setup                 0.175      0.177      -0.036     -0.034
+\                  hold                  1.067      1.065      0.470      0.469
+``scan_out``       clock to output, max  3.076      3.073      1.172      1.171
+\                  clock to output, min  2.431      2.428      0.946      0.945
+``rst_n``          setup at ``clk``      -0.709     -0.708     -0.294     -0.293
+=================  ====================  =========  =========  =========  =========
+
 The two agree within 5.4 ps at the slow corner and 2.5 ps at the fast one, port by
-port. The rest comes from the ``clk`` pin, which the model takes as one lumped load of
+port, in release 1.0, and within 4.0 ps and 1.8 ps in the compact outline. The compact
+outline's figures differ from release 1.0's by up to 0.48 ns (the latest output), with
+its shorter clock tree and its own wiring, so the chip must read the models of the
+outline that it places. The rest comes from the ``clk`` pin, which the model takes as one lumped load of
 26.5 fF, so the driving buffer gives a slew 2.5 ps slower than through the block's own
 wiring, and every figure moves as if the clock arrived about 3 ps later.
 
@@ -223,8 +264,8 @@ hold the block's 5% on-chip variation, while their clock-to-output arcs are nomi
 the chip derates the models' cell delays as its own and adds no derate to their checks.
 ``rst_n`` appears as a setup arc to ``clk`` that folds in the synchronizer's clock
 latency, so the chip times it against ``clk``. The block's own bound, a maximum delay
-of one period that ignores clock latency, would read 1.66 ns too optimistic at the
-slow corner on the model and must not be applied to it. ``scan_en`` and ``test_mode``
+of one period that ignores clock latency, would read 1.66 ns (release 1.0) or 1.45 ns
+(compact) too optimistic at the slow corner on the model and must not be applied to it. ``scan_en`` and ``test_mode``
 have no arcs in the models.
 
 The timing reports among the views come from the router's own timer. They read the
@@ -260,4 +301,6 @@ timing reports         setup and hold, SRAM read, ports and            ``reports
 =====================  ==============================================  ==============================
 
 ``make views`` builds them all from the routed database of the flow, which ``make
-route gds`` rebuilds from a clean checkout. Nothing of them is kept in the repository.
+route gds`` rebuilds from a clean checkout. ``make OUTLINE=compact views`` builds the
+same set for the compact outline in ``build/views_compact/``. Nothing of them is kept
+in the repository.

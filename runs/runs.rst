@@ -61,4 +61,14 @@ ab0fa33    recording run, die    sign-off   +1.048     0.000     +0.080     8   
            empty build folder                                    (fast)                                     ``timing_reports.rst``
 52b294f    release 1.0, the      sign-off   +1.048     0.000     +0.080     8           0      3.122        ``signoff.rst``
            same from empty                                       (fast)
+89c1049    frozen outline after  sign-off   +1.048     0.000     +0.080     8           0      3.122        ``signoff.rst``
+           its settings moved                                    (fast)
+161da8b    compact outline       global     +0.945     0.000     -0.692     41          not    2.454        ``compact_floorplan.rst``
+                                 placement                                              run
+161da8b    compact outline       global     +0.799     0.000     +0.100     16          n/a    2.454        ``compact_floorplan.rst``
+                                 route                           (fast)
+161da8b    compact outline       detailed   +0.731     0.000     +0.065     16          0      2.454        ``compact_floorplan.rst``
+                                 route                           (fast)
+5fe5bdb    compact outline       sign-off   +0.791     0.000     +0.060     16          0      2.454        ``signoff.rst``
+           sign-off                                              (fast)
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
