@@ -17,6 +17,14 @@ STYLE = [
 ]
 
 
+def save_picture(view, box, width, path):
+    """The box with a margin of 1% of its width, at the given width in pixels."""
+    margin = box.width() / 100
+    view.zoom_box(box.enlarged(margin, margin))
+    height = int(width * (box.height() + 2 * margin) / (box.width() + 2 * margin))
+    view.save_image(path, width, height)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -63,10 +71,7 @@ def main():
             marker.dither_pattern = 0
             markers.append(marker)
 
-    margin = box.width() / 100
-    view.zoom_box(box.enlarged(margin, margin))
-    height = int(args.width * (box.height() + 2 * margin) / (box.width() + 2 * margin))
-    view.save_image(args.out, args.width, height)
+    save_picture(view, box, args.width, args.out)
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import expand, read_def, read_lef_sizes, read_settings  # noqa: E402
+from picture import save_picture  # noqa: E402
 
 # layer, fill colour, dither pattern (0 solid, 1 hollow)
 STYLE = {
@@ -82,11 +83,7 @@ def main():
         props.width = 1
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
-    box = db.DBox(die[0] / dbu, die[1] / dbu, die[2] / dbu, die[3] / dbu)
-    margin = box.width() / 100
-    view.zoom_box(box.enlarged(margin, margin))
-    height = int(args.width * (box.height() + 2 * margin) / (box.width() + 2 * margin))
-    view.save_image(args.out, args.width, height)
+    save_picture(view, db.DBox(die[0] / dbu, die[1] / dbu, die[2] / dbu, die[3] / dbu), args.width, args.out)
 
 
 if __name__ == "__main__":
