@@ -112,21 +112,22 @@ The block carries no metal or active fill. As drawn, its layers stand below the 
 minimum densities, so the chip's fill must cover the block's area. Fill may go into
 the block's free area on every layer under the chip's own fill rules, and no fill
 keep-out is needed inside the block. Densities over the die, by the kit's density
-rules (``make density``, which fails for this reason, ``runs/antenna_density_ir.rst``):
+rules (``make density`` and ``make OUTLINE=compact density``, which fail for this
+reason, ``runs/antenna_density_ir.rst``):
 
-==========  ========  =============
-Layer       Density   Kit's range
-==========  ========  =============
-Activ       32.3%     35% to 55%
-GatPoly     24.1%     at least 15%
-Metal1      27.2%     35% to 60%
-Metal2      17.8%     35% to 60%
-Metal3      20.5%     35% to 60%
-Metal4      20.6%     35% to 60%
-Metal5      12.8%     35% to 60%
-TopMetal1   15.2%     25% to 70%
-TopMetal2   0         25% to 70%
-==========  ========  =============
+==========  ============  ============  =============
+Layer       Release 1.0   Compact       Kit's range
+==========  ============  ============  =============
+Activ       32.3%         33.4%         35% to 55%
+GatPoly     24.1%         21.3%         at least 15%
+Metal1      27.2%         31.4%         35% to 60%
+Metal2      17.8%         22.4%         35% to 60%
+Metal3      20.5%         26.1%         35% to 60%
+Metal4      20.6%         25.9%         35% to 60%
+Metal5      12.8%         15.7%         35% to 60%
+TopMetal1   15.2%         14.9%         25% to 70%
+TopMetal2   0             0             25% to 70%
+==========  ============  ============  =============
 
 Activ cannot reach 35% inside the block, since its rows are full of cells and fill
 cells carry no Activ. The chip's fill must make up the difference around the block.

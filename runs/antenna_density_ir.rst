@@ -54,6 +54,22 @@ of cells and fill cells carry no Activ, and TopMetal2 is the chip's. The minimum
 therefore left to the chip's fill, which must cover the block's area (Integration,
 "Supply").
 
+``make OUTLINE=compact density`` (``signoff/dpf_compact_density.toml``) ran the same
+deck on the compact outline's GDS in 16 minutes and fails on the same minimums, with
+the 800 um windows of Metal2 to Metal5 under 25% besides::
+
+    FAIL  drc          3 of 15 items passed, 959 s
+      fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+      fail rule/M1.j ... rule/M5.j: Min. global Metal1 ... Metal5 density [%]: 35.00.
+      fail rule/M2Fil.h, M3Fil.h, M4Fil.h: 6 windows of 800 x 800 um under 25 %
+      fail rule/M5Fil.h: 12 windows of 800 x 800 um under 25 %
+      fail rule/TM1.c, rule/TM2.c: Min. global TopMetal1, TopMetal2 density [%]: 25.00.
+
+Its densities over the die are Activ 33.44%, GatPoly 21.26%, Metal1 31.42%, Metal2
+22.43%, Metal3 26.12%, Metal4 25.93%, Metal5 15.70%, TopMetal1 14.91% and TopMetal2 0,
+again with no maximum broken. The denser outline raises every metal but TopMetal1, and
+none reaches its minimum, so the chip's fill is needed over either outline.
+
 Supply feeds
 ------------
 
