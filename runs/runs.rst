@@ -71,4 +71,8 @@ ab0fa33    recording run, die    sign-off   +1.048     0.000     +0.080     8   
                                  route                           (fast)
 5fe5bdb    compact outline       sign-off   +0.791     0.000     +0.060     16          0      2.454        ``signoff.rst``
            sign-off                                              (fast)
+ae4ea61    release 2.0, frozen   sign-off   +1.048     0.000     +0.080     8           0      3.122        ``signoff.rst``
+           outline from empty                                    (fast)
+ae4ea61    release 2.0, compact  sign-off   +0.791     0.000     +0.060     16          0      2.454        ``signoff.rst``
+           outline from empty                                    (fast)
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

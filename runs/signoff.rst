@@ -1,6 +1,33 @@
 Sign-off
 ========
 
+Release 2.0 run
+---------------
+
+``make signoff`` ran from an empty build folder on commit ``ae4ea61``. It synthesized
+the RTL once and, for each outline in turn, ran the flow to the routed layout and its
+GDS, the sign-off command, the hand-off views, the block's own checks and the port
+timing. It took 54 minutes and ended with exit status 0::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+Both ``record`` checks passed (16 of 16 items each). The frozen outline's ``final.def``
+is byte for byte release 1.0's (SHA-256 ``f94dbc85...``), and the compact outline's
+equals that of its first sign-off run (``b26024d5...``). Both outlines gave the same
+figures and own-check lines as the runs below. The sign-off command's ``rtl`` check
+rests 369 of 18,331 compare points on random simulation in the frozen layout and 370 in
+the compact one, and the own ``equiv-final`` proof is complete in both.
+
+The release bars then ran on the compact outline's build (``signoff run
+signoff/dpf_compact.toml --release --out build/signoff_release_compact``)::
+
+    SIGNOFF PASS dpf_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+It passed in 11 minutes with nothing open and the same figures. As for release 1.0,
+its DRC left out the kit's extra rules, which it runs only for a release under 10,000
+cells, and the density rules.
+
 Compact outline
 ---------------
 
