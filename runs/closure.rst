@@ -115,3 +115,14 @@ the generated case sets that it compares. The check now compares only those sets
 still fails on a changed case file. The second attempt passed in 5 minutes 17 seconds,
 with nothing on standard error and ``ci: 184 passed, 0 failed`` as the last line of
 the output.
+
+That landing, too, was judged as running no test. Lines earlier in its output looked
+like other runners' result lines: the floorplan check prints lines that begin with
+``ok``, and the sign-off command's lines begin with ``PASS``. ``.ci/run`` now writes the
+output of every step to ``build/ci.log``, shows its last 40 lines only when a step
+stops, and then prints the summary table and the plain closing line. On a clean clone
+with an empty home folder and ``CI=true``, with both outlines placed and checked, it
+passed in 5 minutes with nothing on standard error, and its whole output was the table
+and the closing line ``308 passed, 0 failed``. With the compact outline's reports
+missing, the summary printed its problems and closed on ``188 passed, 6 failed`` with
+exit status 2.
