@@ -79,6 +79,15 @@ cycle per output pixel, so a gap in the input appears as a gap in the output.
 ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` hold their last value while
 ``m_axis_tvalid`` is 0.
 
+From release 2.1, an output pixel whose disparity is 0 leaves with confidence 0, in
+every bypass setting: the confidence field is that of hole fill's output ``O`` (see
+`Hole fill`_) where its disparity is not 0, and 0 where it is. Releases 1.0 and 2.0
+send ``O`` unchanged. Flying-pixel removal and the filter pass an invalid input pixel
+with its confidence, so in those releases, with hole fill bypassed, an input pixel of
+disparity 0 and confidence 5 leaves as it came. With hole fill on, the releases agree,
+since ``O`` then has disparity 0 only where no candidate is offered, with confidence 0.
+The held value and the reset value (0) follow the same rule.
+
 Configuration registers
 -----------------------
 
@@ -199,7 +208,8 @@ candidate offered to ``x`` otherwise:
 The output ``O(y, x)`` is ``F(y, x)`` where that is valid. Otherwise it is the candidate
 among ``L``, ``Q`` and ``T`` with the smallest disparity, and of those with the higher
 confidence, or disparity 0 and confidence 0 where none is offered. With hole fill
-bypassed, ``O = F``.
+bypassed, ``O = F``, and from release 2.1 the output beat carries confidence 0 wherever
+the disparity of ``F`` is 0 (see `Output beats`_).
 
 Frame timing
 ------------

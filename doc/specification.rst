@@ -450,3 +450,94 @@ supply pins, and the feed points from the chip's TopMetal2 grid sit on its 151.2
 pitch (Integration, "Supply"). Because the drops of the chip's grid and the block's add,
 the block keeps the frozen outline's share of the 3% limit, 0.1% of the supply per
 rail (Integration, "Supply").
+
+Functional ECO
+--------------
+
+Release 2.1 changes one rule at the output: a pixel whose disparity is 0 leaves with
+confidence 0, in every bypass setting (Interface, "Output beats"). With hole fill
+bypassed, releases 1.0 and 2.0 pass an invalid input pixel's confidence through to the
+port. The change is made as a functional ECO on release 2.0's routed database, so the
+RTL, constraints, testbench and cases stay as released, and make still rebuilds both
+released layouts byte for byte. ``OUTLINE=eco`` builds release 2.1.
+
+Change
+~~~~~~
+
+Only the data input of four registers changes. Every other register, port and net of
+release 2.0 keeps its function.
+
+=============================================  ==============================================
+Register                                       Next state
+=============================================  ==============================================
+``u_output.m_axis_tdata[15:12]`` (confidence)  ``fill_pixel[15:12]`` where ``fill_pixel[11:0]``
+                                               is not 0, else 0
+=============================================  ==============================================
+
+The zero detect reads ``u_holefill.fill_pixel[11:0]``, which the same register already
+loads as the disparity, so the rule needs no new state. No register is added or
+removed, and the output data register keeps its gated clock, its reset and its place in
+its scan chain. The clock tree and the eight chains therefore stay as released, and
+the chain definitions of release 2.0 still hold. The register loads only through the
+new rule, so the value held while ``m_axis_tvalid`` is 0 follows it, and the reset
+value (0) already does. In shift mode the flops take ``SCD``, not ``D``, so scan is
+unchanged.
+
+The patches in ``eco/`` carry the change: ``rtl.patch`` (``dpf_output``), ``model.patch``
+(the model's output word), ``cases.patch`` (the case generator, with the run
+``eco_invalid``), ``tb.patch`` (the testbench's case folder, a check of the rule on every
+output beat and the ``+next`` argument) and ``design.patch`` (the design description of the
+patched copies). ``make eco-sources`` applies them to copies under ``build/eco`` and stops
+when a hunk no longer applies exactly. The cases of release 2.1 are in
+``tests/cases/eco``, beside the released ones. The sign-off command takes at most twelve
+bench runs, so its configuration runs ``eco_invalid`` after ``reset`` in one simulation
+(``+test=reset +next=eco_invalid``). ``make bench-eco`` runs it alone as well.
+
+ECO stage
+~~~~~~~~~
+
+The patched RTL is synthesized with the release's script. The stage then copies the
+fan-in cones of the four registers from that netlist into the routed database of
+release 2.0. Registers keep their names through synthesis and layout, so a cone's
+leaves are found by register name, while its gates and nets are new (``eco_cell_*``,
+``eco_net_*``). The gates that drove only the old data inputs are then removed. The
+released database holds no spare cells, so the new gates are placed in the base layers
+beside the output register. Only fill cells within 20 um of the four registers are
+taken out to make room, every other cell is held, and fill is put back around the new
+gates. Only the nets whose pins changed lose their wiring and are routed again. The
+stage then checks antennas, and the final stage connects the supply, writes the DEF,
+GDS, netlist and parasitics, and checks the layout as for the released outlines.
+
+The layout keeps the ports, pin shapes and order, die and core, supply grid, clock
+tree, scan chains, and the place of every release 2.0 cell. The sign-off configuration
+``dpf_eco`` (the limits of ``dpf_compact``) holds these as a ``[frozen]`` comparison with
+the rebuilt release 2.0 database.
+
+Targets
+~~~~~~~
+
+The counts follow from the resynthesized cone and release 2.0's netlist.
+
+==================  ======  ====================================================================
+Figure              Target  Derivation
+==================  ======  ====================================================================
+cells added         8       the cone in the new netlist: three 4-input NOR gates on the twelve
+                            disparity bits, a 3-input NAND, and an AND2 for each confidence bit
+cells removed       0       in release 2.0 the four data inputs are ``fill_pixel[15:12]`` itself,
+                            so no gate drives only them
+cells moved         0       every other cell is held
+nets rerouted       32      8 new nets, the 16 ``fill_pixel`` nets whose loads change (12 gain a
+                            NOR input, 4 trade the register's input for an AND input), and up to
+                            8 neighbours that the router may move to clear spacing
+setup cost          1 ns    the changed paths gain three gates (about 0.6 ns at the slow corner)
+                            and a 20 um branch on 6.6 ns of slack in release 2.0; the worst paths
+                            (memory reads) do not pass through them, so the block's worst setup
+                            slack may fall by at most 0.01 ns
+hold cost           0.01    the changed paths only get longer; the other loads of the
+                            ``fill_pixel`` nets see one more gate input and a rerouted wire, a
+                            few picoseconds either way, so the block's worst hold slack may
+                            fall by at most 0.01 ns
+==================  ======  ====================================================================
+
+The counts stand as goals on the frozen comparison's figures in ``dpf_eco``, and the
+slack as the same limits as every release.
