@@ -6,7 +6,8 @@ export TMPDIR ?= /tmp
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-# The outline: frozen (release 1.0, fixed at RTL freeze) or compact (release 2.0).
+# The outline: frozen (release 1.0, fixed at RTL freeze) or compact (release 2.0), or
+# eco (release 2.1: the compact database with the functional ECO of eco/).
 # Each builds in its own folders and signs off with its own configuration.
 OUTLINE ?= frozen
 export OUTLINE
@@ -19,12 +20,15 @@ PNR_DIR := $(BUILD)/pnr$(OUTLINE_SUFFIX)
 VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
 CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(OUTLINE_NAME).toml
-SETTINGS_FILES := --settings flow/settings.tcl --settings flow/outline_$(OUTLINE).tcl
+OUTLINE_FILES := $(if $(filter eco,$(OUTLINE)),flow/outline_compact.tcl) flow/outline_$(OUTLINE).tcl
+SETTINGS_FILES := --settings flow/settings.tcl $(addprefix --settings ,$(OUTLINE_FILES))
 OUTLINE_SETTINGS := $(SETTINGS_FILES) --outline $(OUTLINE)
 
+include eco/eco.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/views.mk
 include model/cases.mk
 

@@ -1,0 +1,43 @@
+# Release 2.1: copies of the released sources with the patches of eco/ applied. The
+# released files stay as they are, so make still rebuilds releases 1.0 and 2.0.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch eco/design.patch
+ECO_COPIED := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard model/*.py)) tb/dpf_tb.sv design.json
+ECO_RTL := $(addprefix $(ECO_DIR)/,$(sort $(wildcard rtl/*.v)))
+ECO_CASES_DIR := tests/cases/eco
+
+# the registers whose next state the ECO changes: the confidence bits of the output word
+ECO_REGISTERS := $(foreach bit,12 13 14 15,u_output.m_axis_tdata[$(bit)]$$_DFF_PP0_)
+ECO_CASES_CHECK_DIR := $(BUILD)/eco/cases-check
+
+.PHONY: eco-sources eco-cases eco-cases-check
+
+eco-sources: $(ECO_DIR)/applied
+
+# the copies are made again only when a source or a patch changed its content
+$(ECO_DIR)/sources.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_COPIED) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# every hunk must apply exactly, with no fuzz, or the build stops
+$(ECO_DIR)/applied: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb $(ECO_DIR)/design.json $@
+	cp --parents $(ECO_COPIED) $(ECO_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_DIR) --fuzz=0 --no-backup-if-mismatch --reject-file=- -s < $$patch \
+	        || { echo "$$patch no longer applies to the released sources"; exit 1; }; \
+	done
+	touch $@
+
+$(ECO_RTL): $(ECO_DIR)/applied
+
+# the release 2.1 cases, from the patched model
+eco-cases: eco-sources
+	rm -rf $(ECO_CASES_DIR)
+	python3 $(ECO_DIR)/model/gen_cases.py --out $(ECO_CASES_DIR) --taps $(KERNEL_TAPS) --jobs $(CASES_JOBS)
+
+eco-cases-check: eco-sources
+	rm -rf $(ECO_CASES_CHECK_DIR)
+	python3 $(ECO_DIR)/model/gen_cases.py --out $(ECO_CASES_CHECK_DIR) --taps $(KERNEL_TAPS) --jobs $(CASES_JOBS)
+	diff -r -q $(ECO_CASES_DIR) $(ECO_CASES_CHECK_DIR)
