@@ -82,3 +82,40 @@ bench-4state:
 	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
 	done; \
 	exit $$status
+
+# release 2.1: the patched bench runs the ECO configuration's plusargs and eco_invalid
+# alone on the patched RTL, and eco_invalid alone on the released RTL, where it must fail
+ECO_BENCH_TB = $(ECO_DIR)/tb/dpf_tb.sv
+
+$(ECO_BENCH_TB) $(ECO_DIR)/design.json: $(ECO_DIR)/applied
+
+$(eval $(call bench_build,eco,$(ECO_RTL) $(wildcard tb/cells/*.v) $(SRAM_MODELS),$(ECO_BENCH_TB)))
+$(eval $(call bench_build,eco_released,$(BENCH_RTL),$(ECO_BENCH_TB)))
+
+# eco_bench_runs(variant, file with the plusargs of one run a line)
+define eco_bench_runs
+	@status=0; \
+	mkdir -p $(SIM_DIR)/$1/runs; \
+	while read -r args; do \
+	    log=$(abspath $(SIM_DIR))/$1/runs/$$(echo $$args | tr -d + | tr ' ' ,).log; \
+	    start=$$(date +%s.%N); \
+	    (cd $(BENCH_ROOT) && $(abspath $(SIM_DIR))/$1/obj/dpf_tb $$args < /dev/null > $$log 2>&1); \
+	    end=$$(date +%s.%N); \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    printf '%-12s %-30s %6.1f s  %s\n' $1 "$$args" $$(awk "BEGIN { print $$end - $$start }") "$$last"; \
+	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
+	done < $2; \
+	exit $$status
+endef
+
+.PHONY: bench-eco bench-eco-released
+
+bench-eco: $(SIM_DIR)/eco/obj/dpf_tb $(ECO_DIR)/design.json
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(ECO_DIR)/design.json > $(SIM_DIR)/eco/runs.txt
+	echo +test=eco_invalid >> $(SIM_DIR)/eco/runs.txt
+	$(call eco_bench_runs,eco,$(SIM_DIR)/eco/runs.txt)
+
+bench-eco-released: $(SIM_DIR)/eco_released/obj/dpf_tb
+	echo +test=eco_invalid > $(SIM_DIR)/eco_released/runs.txt
+	$(call eco_bench_runs,eco_released,$(SIM_DIR)/eco_released/runs.txt)

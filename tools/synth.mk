@@ -15,6 +15,7 @@ SYNTH_INPUTS := $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
 NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR ?= $(dir $(NETLIST))eqcheck
 EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
+EQCHECK_RTL ?= $(SYNTH_RTL)
 # inputs held at a value in both jobs, such as "scan_en: 0" for a scan-inserted netlist
 EQCHECK_CONSTANTS ?=
 EQCHECK_REMOVE_PORTS ?=
@@ -47,4 +48,21 @@ cells: $(foreach taps,$(SYNTH_TAPS),$(call synth_dir,$(taps))/dpf.v)
 	cat $(foreach taps,$(SYNTH_TAPS),$(call synth_dir,$(taps))/units.rpt) | tee $(BUILD)/synth/cells.rpt
 
 equiv: $(NETLIST)
-	THREADS=$(THREADS) EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" EQCHECK_REMOVE_PORTS="$(EQCHECK_REMOVE_PORTS)" EQCHECK_CONTROL_RULE="$(EQCHECK_CONTROL_RULE)" tools/eqcheck.sh $(NETLIST) $(EQCHECK_DIR) $(KERNEL_TAPS) $(EQCHECK_HINTS) -- $(SYNTH_RTL)
+	THREADS=$(THREADS) EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" EQCHECK_REMOVE_PORTS="$(EQCHECK_REMOVE_PORTS)" EQCHECK_CONTROL_RULE="$(EQCHECK_CONTROL_RULE)" tools/eqcheck.sh $(NETLIST) $(EQCHECK_DIR) $(KERNEL_TAPS) $(EQCHECK_HINTS) -- $(EQCHECK_RTL)
+
+# release 2.1: the patched RTL copies through the same script
+ECO_SYNTH_DIR := $(BUILD)/synth_eco
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/dpf.v
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE $(ECO_DIR)/applied
+	mkdir -p $(@D)
+	sha256sum $(ECO_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl > $@.new
+	echo "KERNEL_TAPS $(KERNEL_TAPS)" >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(@D)/stages
+	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $(@D) $(KERNEL_TAPS) $(ECO_DIR)/rtl 2>&1 | tee $(@D)/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)

@@ -1,4 +1,7 @@
-lassign $argv out_dir kernel_taps
+lassign $argv out_dir kernel_taps rtl_dir
+if {$rtl_dir eq ""} {
+    set rtl_dir rtl
+}
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -13,7 +16,7 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 # the platform's barred cells, and scan flops, which are swapped in after the floorplan
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 
-read_rtl -top dpf -parameter KERNEL_TAPS=$kernel_taps [lsort [glob rtl/*.v]]
+read_rtl -top dpf -parameter KERNEL_TAPS=$kernel_taps [lsort [glob $rtl_dir/*.v]]
 
 # every register of the RTL stays, under its own name and polarity
 set_register_policy keep

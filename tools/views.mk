@@ -24,7 +24,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-XCHECK_RTL := $(sort $(wildcard rtl/*.v))
+XCHECK_RTL ?= $(sort $(wildcard rtl/*.v))
 
 views_spef := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/dpf_$(corner).spef)
 views_liberty := $(foreach corner,$(LIBERTY_CORNERS),$(VIEWS_DIR)/lib/dpf_$(corner).lib)
