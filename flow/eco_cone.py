@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def read_liberty(paths):
+    # pin directions of each cell, and which cells hold state
+    cells = {}
+    for path in paths:
+        cell = pin = None
+        for line in open(path):
+            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if match:
+                cell = match.group(1)
+                cells[cell] = {"pins": {}, "state": False}
+                continue
+            if cell is None:
+                continue
+            match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
+            if match and pin is not None:
+                cells[cell]["pins"][pin] = match.group(1)
+                continue
+            if re.match(r"\s*(ff|latch|ff_bank|latch_bank|memory)\s*\(", line):
+                cells[cell]["state"] = True
+    return cells
+
+
+def read_netlist(path):
+    # flat netlist: instances with their master and pin connections, and the top's inputs
+    text = open(path).read()
+    inputs = set()
+    for match in re.finditer(r"^\s*input\s+(\[(\d+):(\d+)\]\s*)?([^;]+);", text, re.M):
+        for name in match.group(4).split(","):
+            name = name.strip()
+            if match.group(1):
+                high, low = int(match.group(2)), int(match.group(3))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    inputs.add("%s[%d]" % (name, bit))
+            else:
+                inputs.add(name)
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(text):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
+            pins[pin] = net.strip()
+        instances[name.lstrip("\\")] = (master, pins)
+    return instances, inputs
+
+
+def strip(net):
+    return net.lstrip("\\").strip()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--register", action="append", required=True,
+                        help="a register whose next state changes, by instance name")
+    parser.add_argument("--macro", action="append", default=[], help="a macro's master, taken as a leaf")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    library = read_liberty(args.liberty)
+    instances, inputs = read_netlist(args.netlist)
+
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        if master not in library:
+            sys.exit("cell %s of %s is not in the Liberty files" % (master, name))
+        for pin, net in pins.items():
+            if library[master]["pins"].get(pin) == "output":
+                drivers[strip(net)] = (name, pin)
+
+    # walk each changed register's data input back to registers, macros and ports
+    cone = []
+    seen = set()
+    leaves = {}
+    roots = []
+
+    def walk(net):
+        if net in inputs:
+            leaves[net] = ("port", net)
+            return
+        if net not in drivers:
+            sys.exit("net %s has no driver" % net)
+        name, pin = drivers[net]
+        master = instances[name][0]
+        if library[master]["state"] or master in args.macro:
+            leaves[net] = ("pin", "%s/%s" % (name, pin))
+            return
+        if name in seen:
+            return
+        seen.add(name)
+        for in_pin, in_net in instances[name][1].items():
+            if library[master]["pins"].get(in_pin) == "input":
+                walk(strip(in_net))
+        cone.append(name)
+
+    for register in args.register:
+        if register not in instances:
+            sys.exit("register %s is not in %s" % (register, args.netlist))
+        master, pins = instances[register]
+        if not library[master]["state"]:
+            sys.exit("%s is a %s, not a register" % (register, master))
+        net = strip(pins["D"])
+        walk(net)
+        roots.append((register, "D", net))
+
+    # new names: cells and nets get the prefix; leaves keep the names of the layout
+    internal = {}
+    for name in cone:
+        master, pins = instances[name]
+        for pin, net in pins.items():
+            if library[master]["pins"].get(pin) == "output":
+                internal[strip(net)] = "%snet_%d" % (args.prefix, len(internal))
+
+    def reference(net):
+        if net in internal:
+            return ["net", internal[net]]
+        kind, where = leaves[net]
+        return [kind, where]
+
+    with open(args.out, "w") as out:
+        out.write("# generated by flow/eco_cone.py from %s\n" % args.netlist)
+        out.write("set eco_cells {\n")
+        for index, name in enumerate(cone):
+            master, pins = instances[name]
+            connections = []
+            for pin in sorted(pins):
+                net = strip(pins[pin])
+                if library[master]["pins"].get(pin) == "output":
+                    if net in internal:
+                        connections.append("%s {net %s}" % (pin, internal[net]))
+                else:
+                    connections.append("%s {%s}" % (pin, " ".join("{%s}" % part for part in reference(net))))
+            out.write("    {%scell_%d %s {%s} {%s}}\n" % (args.prefix, index, master, name, " ".join(connections)))
+        out.write("}\n")
+        out.write("set eco_roots {\n")
+        for register, pin, net in roots:
+            out.write("    {{%s} %s {%s}}\n" % (register, pin, " ".join("{%s}" % part for part in reference(net))))
+        out.write("}\n")
+    print("%d cells in the cones of %d registers, %d leaves, %d new nets" % (
+        len(cone), len(roots), len(leaves), len(internal)))
+    for name in cone:
+        print("  %-40s %s" % (name, instances[name][0]))
+
+
+if __name__ == "__main__":
+    main()
