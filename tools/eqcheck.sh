@@ -87,6 +87,19 @@ $hints
 $control
 JOB
     (cd "$work" && eqcheck --config "job_test_mode_$mode.yaml") || status=$?
+
+    # the verdict in the project's terms, for the landing summary
+    python3 - "$work/report_test_mode_$mode.json" "$status" > "$work/verdict_test_mode_$mode.txt" <<'PY'
+import json
+import sys
+
+try:
+    report = json.load(open(sys.argv[1]))
+except (OSError, ValueError):
+    report = {}
+equal = report.get("verdict") == "EQUIVALENT" and report.get("exit_code") == 0 and sys.argv[2] == "0"
+print("equal" if equal else "not proved equal")
+PY
     [ "$status" -eq 0 ] || break
 done
 exit "$status"

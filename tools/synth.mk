@@ -21,6 +21,10 @@ EQCHECK_CONSTANTS ?=
 EQCHECK_REMOVE_PORTS ?=
 EQCHECK_CONTROL_RULE ?= on
 
+# the verdicts of the equivalence runs in a folder, one file a test_mode value, each
+# holding 'equal' or 'not proved equal'
+equiv_verdicts = $(foreach mode,0 1,$(1)/eqcheck/verdict_test_mode_$(mode).txt)
+
 .PHONY: synth cells equiv FORCE
 
 synth: $(SYNTH_NETLIST)
