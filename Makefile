@@ -32,6 +32,11 @@ include tools/eco.mk
 include tools/views.mk
 include model/cases.mk
 
+# release 2.1 also checks what the router touched
+ifeq ($(OUTLINE),eco)
+OWN_CHECKS += eco-wires
+endif
+
 .PHONY: help ci lint bench-signoff mutants early check-floorplan
 
 help:
@@ -124,15 +129,20 @@ ci-outline: place equiv-placed early check-floorplan check-chains
 CI_OUTLINES ?= frozen compact
 ci_suffix = $(if $(filter frozen,$1),,_$1)
 
-ci-run: cases-check mutants bench-taps
+ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff
 	for outline in $(CI_OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-outline || exit 1; done
+
+# release 2.1's design and bench on the patched copies
+.PHONY: eco-bench-signoff
+eco-bench-signoff: eco-sources
+	signoff run signoff/dpf_eco.toml --only lock,design,bench --out $(BUILD)/signoff_eco_bench
 
 ci-summary:
 	@python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
 	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS)) \
+	    --eco-signoff $(BUILD)/signoff_eco_bench/report.json \
 	    $(foreach o,$(CI_OUTLINES),--early $o:$(BUILD)/signoff_early$(call ci_suffix,$o)/report.json \
-	        --equiv $o:$(BUILD)/pnr$(call ci_suffix,$o)/eqcheck/report_test_mode_0.json \
-	        --equiv $o:$(BUILD)/pnr$(call ci_suffix,$o)/eqcheck/report_test_mode_1.json \
+	        $(foreach v,$(call equiv_verdicts,$(BUILD)/pnr$(call ci_suffix,$o)),--equiv $o:$v) \
 	        --floorplan $o:$(BUILD)/pnr$(call ci_suffix,$o)/reports/check_floorplan.txt \
 	        --floorplan $o:$(BUILD)/pnr$(call ci_suffix,$o)/reports/check_chains.txt)
 

@@ -41,3 +41,28 @@ eco-cases-check: eco-sources
 	rm -rf $(ECO_CASES_CHECK_DIR)
 	python3 $(ECO_DIR)/model/gen_cases.py --out $(ECO_CASES_CHECK_DIR) --taps $(KERNEL_TAPS) --jobs $(CASES_JOBS)
 	diff -r -q $(ECO_CASES_DIR) $(ECO_CASES_CHECK_DIR)
+
+# what the router touched: the changed nets, a few neighbours, and no clock or port net
+ECO_MAX_NEIGHBOURS := 8
+ECO_WIRES_ARGS = --start $(BUILD)/pnr_compact/final.def --changed $(BUILD)/pnr_eco/reports/eco_nets.txt \
+    --max-neighbours $(ECO_MAX_NEIGHBOURS)
+
+.PHONY: eco-wires eco-wires-case
+eco-wires: $(BUILD)/pnr_eco/final.def scripts/eco_wires.py
+	python3 scripts/eco_wires.py $(ECO_WIRES_ARGS) --final $(BUILD)/pnr_eco/final.def
+
+# a clock net changed by hand in a copy of the ECO's layout, which the check must reject
+eco-wires-case: $(BUILD)/pnr_eco/final.def scripts/eco_wires.py
+	mkdir -p $(BUILD)/checks_eco/eco_wires_case
+	sed -e '0,/( clkbuf_0_clk X )/s//( clkbuf_0_clk X ) ( eco_case_load A )/' $(BUILD)/pnr_eco/final.def \
+	    > $(BUILD)/checks_eco/eco_wires_case/final.def
+	if python3 scripts/eco_wires.py $(ECO_WIRES_ARGS) --final $(BUILD)/checks_eco/eco_wires_case/final.def \
+	    > $(BUILD)/checks_eco/eco_wires_case/check.txt; then echo "clknet_0_clk changed and not rejected"; exit 1; fi
+	cat $(BUILD)/checks_eco/eco_wires_case/check.txt
+	grep -q 'FAIL  clock or port net clknet_0_clk was rerouted' $(BUILD)/checks_eco/eco_wires_case/check.txt
+
+# the new gates and their wiring, for the run record
+.PHONY: eco-picture
+eco-picture: $(BUILD)/pnr_eco/final.gds flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py --gds $(BUILD)/pnr_eco/final.gds --def $(BUILD)/pnr_eco/final.def \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --top dpf --out $(BUILD)/pnr_eco/eco.png

@@ -9,11 +9,13 @@ never close green on nothing. Its last line is the plain closing line
 
 Sources (all given on the command line):
   --model FILE      output of the reference model's self-test ("pass NAME" lines)
-  --signoff FILE    report.json of a sign-off run (checks design, bench, coverage, mutants)
+  --signoff FILE    report.json of a sign-off run (checks lock, design, bench, coverage, mutants)
+  --eco-signoff FILE  report.json of release 2.1's sign-off run on its patched copies
+                    (checks lock, design, bench)
   --bench-log FILE  one bench run's log, whose last line is BENCH PASS (repeatable)
 Per outline, given as OUTLINE:FILE and repeatable:
   --early           report.json of the early sign-off run on the placed layout
-  --equiv           one equivalence report (JSON with a "verdict")
+  --equiv           one equivalence verdict ("equal" or "not proved equal")
   --floorplan       output of the floorplan and chain check ("ok" lines)
 """
 
@@ -123,11 +125,14 @@ def equivalence(summary, outline, paths):
     executed = passed = 0
     source = "equivalence of the placed netlist %s" % outline
     for path in paths:
-        report = read_json(summary, source, path)
-        if report is None:
+        lines = read_text(summary, source, path)
+        if lines is None:
+            continue
+        if len(lines) != 1 or lines[0] not in ("equal", "not proved equal"):
+            summary.fail(source, "unparsed verdict in %s" % path)
             continue
         executed += 1
-        if report.get("verdict") == "EQUIVALENT" and report.get("exit_code") == 0:
+        if lines[0] == "equal":
             passed += 1
     summary.add(source, executed, passed, "%d modes" % len(paths))
 
@@ -150,6 +155,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--model", required=True)
     parser.add_argument("--signoff", required=True)
+    parser.add_argument("--eco-signoff", required=True)
     parser.add_argument("--early", action="append", required=True)
     parser.add_argument("--bench-log", action="append", default=[])
     parser.add_argument("--equiv", action="append", default=[])
@@ -158,7 +164,8 @@ def main():
 
     summary = Summary()
     model_tests(summary, args.model)
-    signoff_checks(summary, "sign-off", args.signoff, ["design", "bench", "coverage", "mutants"])
+    signoff_checks(summary, "sign-off", args.signoff, ["lock", "design", "bench", "coverage", "mutants"])
+    signoff_checks(summary, "sign-off of release 2.1", args.eco_signoff, ["lock", "design", "bench"])
     bench_logs(summary, args.bench_log)
     for outline, paths in by_outline(args.early).items():
         for path in paths:
