@@ -1,4 +1,4 @@
-include = ["signoff/dpf.limits.toml", "signoff/dpf_feeds.toml", "signoff/dpf_common.toml"]
+include = ["signoff/dpf.limits.toml", "signoff/dpf_feeds.toml", "signoff/dpf_common.toml", "signoff/dpf_faults.toml"]
 design = "design.json"
 
 # the outline fixed at RTL freeze (release 1.0)
