@@ -169,7 +169,7 @@ checks:
 
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_OUTLINES ?= frozen compact
+SIGNOFF_OUTLINES ?= frozen compact eco
 
 .PHONY: signoff-outline
 
