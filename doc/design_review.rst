@@ -122,3 +122,69 @@ densities, the track supply of every pin edge, street and the central column, th
 read at the slow corner and input hold at both corners with two delay cells a bit, the
 W3 to W4 path across the die, the port budgets at the planned pin positions, the clock
 insertion, and the supply straps and feed points.
+
+Functional ECO
+--------------
+
+The plan of release 2.1's ECO (Specification, "Functional ECO") was reviewed against
+the requirements, the specification and the interface alone. The ECO stage had been
+drafted and tried once on the release 2.0 database before the review, and was
+committed after the findings below were in the plan.
+
+========  ========  =================================  =============================  ====================================
+Finding   Severity  Failing case                       Fix                            Covered by
+========  ========  =================================  =============================  ====================================
+ER1       high      The router moves neighbouring      Wires are compared by the      ``make OUTLINE=eco eco-wires``
+                    wires when the 16 ``fill_pixel``   project's own check: every     (and ``eco-wires-case``, a clock
+                    nets are rerouted, possibly the    changed net rerouted, at most  net changed by hand, which it
+                    output register's clock leaf or    8 neighbours, no clock net     rejects); the ``nets_rerouted``
+                    the port nets, and neither the     and no port net. Holding the   goal of ``dpf_eco``.
+                    ``nets_rerouted`` budget nor the   other nets in the router was
+                    ``[frozen]`` clock tree (cells     not done.
+                    and sinks only) holds them.
+ER2       medium    The plan said ``[frozen]`` holds   The claim is gone. The grid    Sign-off ``grid`` and ``ir`` of
+                    the supply grid and the chains,    is judged by the sign-off      ``dpf_eco``; ``make OUTLINE=eco
+                    but no kept kind compares          command's grid and drop        scan-shift``.
+                    wires or connections.              checks, the chains by the
+                                                       scan shift simulation of the
+                                                       ECO's netlist.
+ER3       medium    Fill cells near the output         The plan says that fill is     ``[frozen]`` of ``dpf_eco``
+                    register are removed and put       not counted (the comparison    (placement 0 changes, cells
+                    back, which could count as         skips it) and that only fill   removed 0).
+                    removed and added cells.           within 20 um is taken out.
+ER4       medium    Rerouted long nets can break       No diode is planned: the       Final stage's antenna check
+                    antenna rules, and a repair        final stage fails on an        and sign-off ``antenna``;
+                    diode would be an added cell.      antenna violation.             ``cells_added`` goal.
+ER5       low       Counts taken from synthesis        Checked in the routed          ``runs/functional_eco.rst``;
+                    miss hold buffers that the         database: the data inputs      ``cells_removed`` goal.
+                    routed database may hold on the    are driven straight from the
+                    old data inputs.                   ``fill_pixel[15:12]`` flops.
+ER6       low       No target on ``cells_resized``.    Goal of 0 added.               ``[frozen]`` figures.
+ER7       low       The slack targets contradicted     Worst setup and hold slack     Goals ``setup_slack_ns``
+                    each other and nothing measured    of release 2.0 less 0.01 ns    (+0.781) and ``hold_slack_ns``
+                    them.                              stand as goals.                (+0.050) of ``dpf_eco``.
+ER8       medium    In capture (``test_mode`` 1,       Stated: shifting and chains    Specification and Integration,
+                    ``scan_en`` 0) with                are unchanged, capture         "Functional ECO"; no capture
+                    ``fill_pixel[11:0]`` = 0 and a     responses are not, and the     simulation was run (the block
+                    nonzero confidence, release 2.1    chip's patterns must be made   has no capture mode of its own).
+                    captures 0 where 2.0 captures      again.
+                    the confidence.
+ER9       medium    The plan listed only DEF, GDS,     ``make OUTLINE=eco views``     Integration, "Release 2.1";
+                    netlist and parasitics, and did    builds every hand-off view,    ``make OUTLINE=eco views
+                    not say what the chip replaces.    and Integration lists what     port-timing``.
+                                                       the chip replaces.
+ER10      low       The output data register's         The enable is stated           ``hold_while_idle`` assertion of
+                    clock-gate enable was not          (Specification, "Clocks,       the bench, every run.
+                    specified, and the held value      reset and test").
+                    depends on it.
+ER11      low       A zero detect that misses          ``eco_invalid`` has valid      ``eco_invalid`` (model
+                    ``fill_pixel[11]`` passes the      pixels with single-bit         comparison on every beat);
+                    per-beat rule check. The rule      disparities next to invalid    mutants of ``dpf_eco``.
+                    stood twice in the interface.      ones; the rule stands once.
+========  ========  =================================  =============================  ====================================
+
+The review also worked through, and found sound, the rule in all eight bypass settings
+(with hole fill on, release 2.0 already sends confidence 0 with disparity 0), the frame
+edges, flush rows, abandoned frames and ``frame_error``, the reset and held values, scan
+shift, the cone of eight cells, the 24 changed nets, and setup and hold at the changed
+registers.

@@ -305,3 +305,34 @@ timing reports         setup and hold, SRAM read, ports and            ``reports
 route gds`` rebuilds from a clean checkout. ``make OUTLINE=compact views`` builds the
 same set for the compact outline in ``build/views_compact/``. Nothing of them is kept
 in the repository.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's compact layout with the functional ECO of the
+specification ("Functional ECO"): an output pixel of disparity 0 leaves with confidence
+0 in every bypass setting. It exists in the compact outline only. Release 1.0's outline
+keeps the old rule.
+
+=====================  ==========================================================
+View or figure         Release 2.1 against release 2.0
+=====================  ==========================================================
+LEF, pins, outline     unchanged (the LEF is the same file byte for byte)
+supply pins, feeds     unchanged straps and feed points; drop from the ECO's run
+chain definitions      unchanged (the same files); capture responses change
+GDS                    replace: eight gates and their wiring beside the output
+                       register, near the east pins
+netlist                replace: eight gates, eight nets, four changed data inputs
+SPEF                   replace
+Liberty                replace; port timing within a few picoseconds of release 2.0
+SDC                    replace; only the reference register of the port budgets
+                       changes, as the register nearest the mean clock arrival
+timing reports         replace
+behavioural model      the chip's model of ``dpf`` must apply the new rule
+=====================  ==========================================================
+
+``make eco`` rebuilds release 2.0's database and applies the ECO, and ``make
+OUTLINE=eco views`` builds the views of release 2.1 in ``build/views_eco/``. Test
+patterns made for release 2.0 must be made again: shifting is unchanged, but a capture
+with ``fill_pixel[11:0]`` at 0 and a nonzero confidence loads 0 where release 2.0 loads
+the confidence.

@@ -208,8 +208,8 @@ candidate offered to ``x`` otherwise:
 The output ``O(y, x)`` is ``F(y, x)`` where that is valid. Otherwise it is the candidate
 among ``L``, ``Q`` and ``T`` with the smallest disparity, and of those with the higher
 confidence, or disparity 0 and confidence 0 where none is offered. With hole fill
-bypassed, ``O = F``, and from release 2.1 the output beat carries confidence 0 wherever
-the disparity of ``F`` is 0 (see `Output beats`_).
+bypassed, ``O = F``. Release 2.1 changes the confidence that leaves with a disparity
+of 0 (see `Output beats`_).
 
 Frame timing
 ------------
