@@ -17,8 +17,8 @@ EQCHECK_HINTS = $(ECO_SYNTH_DIR)/stages
 # the changed registers' cones in the resynthesized netlist
 $(ECO_CONE): $(ECO_SYNTH_NETLIST) flow/eco_cone.py
 	mkdir -p $(PNR_DIR)/reports
-	python3 flow/eco_cone.py --netlist $(ECO_SYNTH_NETLIST) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	    --macro RM_IHPSG13_1P_512x64_c2_bm_bist $(addprefix --register ,$(ECO_REGISTERS)) --out $@ \
+	set -o pipefail; python3 flow/eco_cone.py --netlist $(ECO_SYNTH_NETLIST) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --macro RM_IHPSG13_1P_512x64_c2_bm_bist $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@ \
 	    | tee $(PNR_DIR)/reports/cone.rpt
 
 pnr_inputs_functional_eco := flow/functional_eco.tcl flow/outline_compact.tcl $(ECO_BASE).odb $(ECO_CONE) $(PNR_SDC)
