@@ -324,7 +324,11 @@ GDS                    replace: eight gates and their wiring beside the output
                        register, near the east pins
 netlist                replace: eight gates, eight nets, four changed data inputs
 SPEF                   replace
-Liberty                replace; port timing within a few picoseconds of release 2.0
+Liberty                replace; the same port timing as release 2.0 except the
+                       earliest output (``m_axis_tdata[11]``, 2.138 ns against 2.127
+                       ns at slow and 0.855 against 0.851 ns at fast), and within
+                       4.0 ps (slow) and 1.8 ps (fast) of the routed layout
+                       (``make OUTLINE=eco port-timing``)
 SDC                    replace; only the reference register of the port budgets
                        changes, as the register nearest the mean clock arrival
 timing reports         replace

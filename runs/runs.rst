@@ -75,4 +75,8 @@ ae4ea61    release 2.0, frozen   sign-off   +1.048     0.000     +0.080     8   
            outline from empty                                    (fast)
 ae4ea61    release 2.0, compact  sign-off   +0.791     0.000     +0.060     16          0      2.454        ``signoff.rst``
            outline from empty                                    (fast)
+e3a4aaf    release 2.1,          ECO        +0.731     0.000     +0.064     n/a         0      2.454        ``functional_eco.rst``
+           functional ECO                                        (fast)
+5812e0c    release 2.1 sign-off  sign-off   +0.791     0.000     +0.060     n/a         0      2.454        ``signoff.rst``,
+           (``dpf_eco``)                                         (fast)                                     ``functional_eco.rst``
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

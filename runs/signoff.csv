@@ -27,3 +27,17 @@ dpf_compact,setup_slack_ns,0.791396
 dpf_compact,synth_cells,27517
 dpf_compact,timed_endpoints,28118
 dpf_compact,wire_length_um,2.19316e+06
+dpf_eco,bench_mpixels_per_s,105.68
+dpf_eco,cell_area_um2,616756
+dpf_eco,core_area_um2,2.45369e+06
+dpf_eco,die_area_um2,2.52403e+06
+dpf_eco,excepted_endpoints,27
+dpf_eco,exceptions,7
+dpf_eco,hold_slack_ns,0.059929
+dpf_eco,max_delays_ns,8.417
+dpf_eco,period_ns,8.417
+dpf_eco,power_mw,78.4504
+dpf_eco,setup_slack_ns,0.791396
+dpf_eco,synth_cells,27542
+dpf_eco,timed_endpoints,28118
+dpf_eco,wire_length_um,2.19402e+06

@@ -1,6 +1,62 @@
 Sign-off
 ========
 
+Functional ECO (release 2.1)
+----------------------------
+
+``signoff run signoff/dpf_eco.toml`` first ran on commit ``003e9ba`` over a build folder
+whose ECO layout came from ``make OUTLINE=eco route`` after the global antenna repair
+was taken out of the stage, but whose GDS was still the one written with it::
+
+    FAIL  lvs          9 of 10 items passed, 609 s
+            fail gds/wires: 24 shapes of the database are missing from the GDS: Metal5 at (1195.60, 1059.66), ...
+    FAIL  drc          2 of 3 items passed, 1404 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL dpf_eco (not signed off): 29 passed; failed: drc, lvs, record; not applicable: rebuilt, levels
+
+The GDS was written again from the final DEF (``make OUTLINE=eco gds``), and the run
+was repeated with ``--record`` on commit ``5812e0c`` (26 minutes, 23 of them in the
+kit's DRC deck). It wrote the 14 figures of ``dpf_eco`` into ``runs/signoff.csv``::
+
+    SIGNOFF PASS dpf_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Lines of its ``report.json``::
+
+    setup/func/slow_1p08V_125C   0.7914 ns, u_frame.f_col[1]$_DFF_PP0_/Q to u_linebuf.port[2].launch_word[35]$_DFF_PP0_/D
+    hold/func/fast_1p32V_m40C    0.059929 ns, scan_in[4] to u_linebuf.port[1].word_capture[2].captured[51]$_DFF_PP0_/SCD
+    output_setup/func/slow       2.4219 ns, u_output.frame_error$_DFF_PP0_/Q to frame_error
+    output_hold/func/fast        0.1758 ns, u_output.m_axis_tdata[11]$_DFF_PP0_/Q to m_axis_tdata[11]
+    setup/shift/slow_1p08V_125C  8.0754 ns
+    port_skew/func/slow/clk      0.10532 ns (at most 0.5), mean 1.63; 0 of 73 port registers over
+    drop/VDD                     0.068083 % (at most 3), 0.817 mV
+    drop/VSS                     0.067417 % (at most 3), 0.809 mV
+    frozen                       ports, pins, pin_order, outline, clock_tree, placement: 0 changes each
+    goals                        cells_added 8 (at most 8), cells_removed 0 (at most 0), cells_moved 0 (at most 0),
+                                 cells_resized 0 (at most 0), nets_rerouted 26 (at most 32),
+                                 setup_slack_ns 0.7914 (at least 0.781), hold_slack_ns 0.059929 (at least 0.05)
+    faults                       6 of 6: the ECO undone in the patched copy, and DR1 to DR4 and DR6 through make eco-sources
+    mutants                      2 of 2, survivors 1 and 19 as in the released RTL
+    equiv                        6 of 6, against the resynthesized netlist
+
+The ``rtl`` check rests 368 of 18,331 compare points on random simulation. The own
+checks on the ECO's layout (``make OUTLINE=eco checks``)::
+
+    xcheck-rtl       XCHECK PASS
+    xcheck-netlist   XCHECK PASS
+    scan-shift       SCAN PASS
+    clock-tree       slew       7617 pins   worst 64.5 ps at clkbuf_2_0_0_u_holefill__0176_/A, 0 over the limit
+    outline          outline unchanged and floorplan targets met on the final layout
+    topmetal2        TopMetal2 clear
+    weight-stage     WEIGHT PASS: 4320 pairs of one cycle, worst slack 1.028 ns
+    feeds-check      feeds: signoff/dpf_eco_feeds.toml matches the layout (VDD 208, VSS 208)
+    equiv-final      proved equal to the patched RTL in both test_mode values
+    eco-wires        ECO WIRES PASS: no clock or port net rerouted
+
+``xcheck-rtl`` simulates the patched RTL copies and ``equiv-final`` proves the routed
+netlist against them. ``make eco`` from an empty build folder (``BUILD`` set to a new
+folder) rebuilt release 2.0's ``final.def`` byte for byte (SHA-256 ``b26024d5...``) and
+the ECO's ``final.def`` equal to this run's (``342698af...``) in 78 seconds.
+
 Release 2.0 run
 ---------------
 
