@@ -183,3 +183,54 @@ proc read_extracted_spef {stem} {
     read_spef -corner slow ${stem}_slow.spef
     read_spef -corner fast ${stem}_fast.spef
 }
+
+# the router's violations, none where it wrote no report
+proc router_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set drc_file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $drc_file]]
+    close $drc_file
+    return $count
+}
+
+# a net's pins, ports included, for telling which nets an edit changed
+proc pin_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc pin_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        dict set signatures [$net getName] [pin_signature $net]
+    }
+    return $signatures
+}
+
+# signal nets on the given cells, and those whose pins differ from the signatures
+proc touched_nets {insts signatures} {
+    set touched {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $signatures $name] || [dict get $signatures $name] ne [pin_signature $net])} {
+            dict set touched $name $net
+        }
+    }
+    return $touched
+}

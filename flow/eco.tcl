@@ -47,14 +47,6 @@ proc hold_endpoints {target} {
     return $found
 }
 
-proc pin_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-}
-
 set report [open $out/reports/eco.rpt w]
 set added 0
 set resized 0
@@ -76,14 +68,11 @@ for {set round 0} {1} {incr round} {
     # state before the edits
     array unset before_master
     array unset before_place
-    array unset before_pins
     foreach inst [$block getInsts] {
         set before_master([$inst getName]) [[$inst getMaster] getName]
         set before_place([$inst getName]) [$inst getLocation]
     }
-    foreach net [$block getNets] {
-        set before_pins([$net getName]) [pin_signature $net]
-    }
+    set before_pins [pin_signatures]
 
     remove_fillers
     global_route -start_incremental
@@ -109,7 +98,7 @@ for {set round 0} {1} {incr round} {
     detailed_placement
 
     # reroute every changed net
-    set touched {}
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -122,19 +111,9 @@ for {set round 0} {1} {incr round} {
         } elseif {$before_place($name) eq [$inst getLocation]} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
+        lappend changed $inst
     }
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![$net isSpecial] && (![info exists before_pins($name)] || $before_pins($name) ne [pin_signature $net])} {
-            dict set touched $name $net
-        }
-    }
+    set touched [touched_nets $changed $before_pins]
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -151,12 +130,7 @@ for {set round 0} {1} {incr round} {
         -or_seed $route_seed -output_drc $out/reports/eco_drc.rpt -verbose 1
 }
 
-set violations 0
-if {[file exists $out/reports/eco_drc.rpt]} {
-    set drc_file [open $out/reports/eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
-    close $drc_file
-}
+set violations [router_violations $out/reports/eco_drc.rpt]
 set antenna_count [check_antennas -report_file $out/reports/eco_antenna.rpt]
 if {$round == 0} {
     puts $report "nothing to fix: the routed database is kept as it is"

@@ -9,7 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from picture import STYLE, save_picture  # noqa: E402
+from picture import open_view, save_picture  # noqa: E402
 
 
 def cell_boxes(def_path, prefix, lef_sizes):
@@ -57,23 +57,7 @@ def main():
         window += box
     window = window.enlarged(args.margin, args.margin)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    index = view.load_layout(args.gds, False)
-    view.active_cellview().cell = view.cellview(index).layout().cell(args.top)
-    view.clear_layers()
-    for (layer, datatype), depth, color in STYLE:
-        props = lay.LayerProperties()
-        props.source = f"{layer}/{datatype}@1"
-        props.set_upper_hier_level(depth, False, 0)
-        props.fill_color = color
-        props.frame_color = color
-        props.dither_pattern = 1 if (layer, datatype) == (189, 4) else 0
-        props.width = 1
-        view.insert_layer(view.end_layers(), props)
-    view.max_hier()
+    view = open_view(args.gds, args.top)
 
     # the new cells, outlined in red
     markers = []

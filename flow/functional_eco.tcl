@@ -4,18 +4,8 @@ set out $::env(PNR_OUT)
 set_thread_count $threads
 
 # the released routed database
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
-read_db $::env(PNR_ECO_BASE).odb
-set ::clock_tree_built 1
-read_constraints $::env(PNR_SDC)
-set_propagated_clock [all_clocks]
-source $rc_script
+set stage_db $::env(PNR_ECO_BASE).odb
+source [file dirname [info script]]/open_timed.tcl
 
 # the new cones, from the resynthesized netlist
 source $::env(PNR_ECO_CONE)
@@ -27,19 +17,7 @@ foreach inst [$block getInsts] {
     set before_master([$inst getName]) [[$inst getMaster] getName]
     set before_place([$inst getName]) [$inst getLocation]
 }
-proc pin_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-foreach net [$block getNets] {
-    set before_pins([$net getName]) [pin_signature $net]
-}
+set before_pins [pin_signatures]
 
 proc find_iterm {path} {
     set block [ord::get_db_block]
@@ -199,29 +177,14 @@ foreach inst $held {
 }
 
 # reroute every net whose pins changed or moved
-set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before_place($name)] && $before_place($name) eq [$inst getLocation]
-        && $before_master($name) eq [[$inst getMaster] getName]} {
-        continue
-    }
-    if {[info exists before_place($name)]} {
+    if {[info exists before_place($name)] && ($before_place($name) ne [$inst getLocation]
+        || $before_master($name) ne [[$inst getMaster] getName])} {
         fail "cell $name moved or changed"
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![info exists before_pins($name)] || $before_pins($name) ne [pin_signature $net])} {
-        dict set touched $name $net
-    }
-}
+set touched [touched_nets $added_cells $before_pins]
 set nets_file [open $out/reports/eco_nets.txt w]
 puts $nets_file [join [lsort [dict keys $touched]] "\n"]
 close $nets_file
@@ -240,12 +203,7 @@ check_supplies [list $power_net $ground_net]
 detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
     -or_seed $route_seed -output_drc $out/reports/functional_eco_drc.rpt -verbose 1
 
-set violations 0
-if {[file exists $out/reports/functional_eco_drc.rpt]} {
-    set drc_file [open $out/reports/functional_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
-    close $drc_file
-}
+set violations [router_violations $out/reports/functional_eco_drc.rpt]
 set antenna_count [check_antennas -report_file $out/reports/functional_eco_antenna.rpt]
 
 # Extraction drops the router's patches, so the layout is written first.

@@ -6,7 +6,10 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
-read_db $out/$stage_input.odb
+if {![info exists stage_db]} {
+    set stage_db $out/$stage_input.odb
+}
+read_db $stage_db
 set ::clock_tree_built 1
 read_constraints $::env(PNR_SDC)
 set_propagated_clock [all_clocks]

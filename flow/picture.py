@@ -25,6 +25,28 @@ def save_picture(view, box, width, path):
     view.save_image(path, width, height)
 
 
+def open_view(gds, top):
+    """A view of the top cell with the layers of STYLE."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    index = view.load_layout(gds, False)
+    view.active_cellview().cell = view.cellview(index).layout().cell(top)
+    view.clear_layers()
+    for (layer, datatype), depth, color in STYLE:
+        props = lay.LayerProperties()
+        props.source = f"{layer}/{datatype}@1"
+        props.set_upper_hier_level(depth, False, 0)
+        props.fill_color = color
+        props.frame_color = color
+        props.dither_pattern = 1 if (layer, datatype) == (189, 4) else 0
+        props.width = 1
+        view.insert_layer(view.end_layers(), props)
+    view.max_hier()
+    return view
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -41,24 +63,7 @@ def main():
         raise SystemExit(f"no cell {args.top} in {args.gds}")
     box = top.dbbox()
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    index = view.load_layout(args.gds, False)
-    view.active_cellview().cell = view.cellview(index).layout().cell(args.top)
-    view.clear_layers()
-    for (layer, datatype), depth, color in STYLE:
-        props = lay.LayerProperties()
-        props.source = f"{layer}/{datatype}@1"
-        props.set_upper_hier_level(depth, False, 0)
-        props.fill_color = color
-        props.frame_color = color
-        props.dither_pattern = 1 if (layer, datatype) == (189, 4) else 0
-        props.width = 1
-        view.insert_layer(view.end_layers(), props)
-
-    view.max_hier()
+    view = open_view(args.gds, args.top)
 
     # the SRAMs, solid
     markers = []

@@ -10,12 +10,7 @@ detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signa
     -or_seed $route_seed -output_drc $out/reports/route_drc.rpt -verbose 1
 
 set antenna_count [check_antennas -report_file $out/reports/route_antenna.rpt]
-set violations 0
-if {[file exists $out/reports/route_drc.rpt]} {
-    set drc_file [open $out/reports/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
-    close $drc_file
-}
+set violations [router_violations $out/reports/route_drc.rpt]
 
 # Extraction drops the router's patches, so the layout is written first.
 write_db $out/9_route.odb
