@@ -32,6 +32,26 @@ the nets ``_0013_`` to ``_0016_``, driven straight from ``u_holefill.fill_pixel[
 with no repair or hold buffer between, so nothing was left without loads and no gate was
 removed. The copies are ``eco_cell_0`` to ``eco_cell_7`` and ``eco_net_0`` to ``eco_net_7``.
 
+Testbench
+---------
+
+The patched bench passes on the patched RTL and fails on the released RTL
+(``make bench-eco`` and ``make bench-eco-released``, on commit ``4d9380b``)::
+
+    eco          +test=reset +next=eco_invalid     0.2 s  BENCH PASS
+    eco          +test=eco_invalid                 0.1 s  BENCH PASS
+    eco_released +test=eco_invalid                 0.0 s  BENCH FAIL
+    MISMATCH segment 0 cycle 230: expected beat user 1 last 0 data 0000, got user 1 last 0 data f000
+    MISMATCH segment 0 cycle 230: output beat with disparity 0 and confidence 15
+
+The other eleven runs of ``dpf_eco`` passed as well. The sign-off command's ``gatesim``
+check passed the twelve runs on the ECO's netlist and on the resynthesized one (24
+items, each from three random starts and from all ones), and its fault that undoes the
+change in the patched copy made the bench fail. The patched model changed the expected output of two released
+runs, ``bypass`` (126 beats) and ``random_2`` (336 beats), both in frames with hole
+fill bypassed. The bench stops after 20 mismatches, so on the released RTL only the
+first frame of ``eco_invalid`` is seen failing.
+
 Placement and routing
 ---------------------
 

@@ -1,6 +1,35 @@
 Sign-off
 ========
 
+Release 2.1 run
+---------------
+
+``make signoff`` ran from an empty build folder on commit ``4d9380b``. It synthesized
+the released RTL and the patched copies, ran the flow of each outline to its routed
+layout and GDS, applied the ECO to the compact database, and for each of the three
+layouts ran the sign-off command, the hand-off views, the block's own checks and the
+port timing. It took 94 minutes and no step failed::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_compact: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_eco: 32 passed; not applicable: rebuilt, levels
+
+Every ``record`` check passed (16 of 16 each). The frozen outline's ``final.def`` came
+out byte for byte as release 1.0's (SHA-256 ``f94dbc85...``), the compact outline's as
+release 2.0's (``b26024d5...``), and the ECO's equal to its earlier runs
+(``342698af...``). Each layout gave the same figures and own-check lines as the runs
+below, the ECO's goals included (cells 8, 0, 0 and 0, nets rerouted 26, setup +0.7914 ns,
+hold +0.059929 ns), and ``eco-wires`` passed.
+
+The release bars then ran on that build (``signoff run signoff/dpf_eco.toml --release
+--out build/signoff_release_eco``)::
+
+    SIGNOFF PASS dpf_eco: 32 passed; not applicable: rebuilt, levels
+
+It passed in 11 minutes with nothing open and the same figures. As for the earlier
+releases, its DRC left out the kit's extra rules, which it runs only for a release
+under 10,000 cells, and the density rules.
+
 Functional ECO (release 2.1)
 ----------------------------
 
