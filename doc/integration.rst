@@ -4,6 +4,8 @@ Integration
 ``dpf`` is delivered as a flat hard block with its own power grid up to TopMetal1, in
 one of two outlines with the same netlist, ports and timing: release 1.0's, fixed at
 RTL freeze, and the compact outline of release 2.0 (Specification, "Compact outline").
+Release 2.1 is the compact layout with a functional ECO at the output (see `Release
+2.1`_).
 This document gives what the chip needs to place, connect, supply, time and test
 either. Port behaviour is specified in the Interface document.
 
@@ -26,9 +28,11 @@ die                         2,132.64 x 1,500.66 um       1,999.20 x 1,262.52 um
                             (3,200,368 um2), width to    (2,524,030 um2), width to
                             height 1.421                 height 1.584
 core                        2,112.48 x 1,477.98 um       1,979.04 x 1,239.84 um
-core inset                  10.08 um at the west and east edges, 11.34 um at the
-                            south and north edges, in both
-placement sites             the kit's ``CoreSite``, 0.48 um by 3.78 um
+core inset                  10.08 um at the west and     the same
+                            east edges, 11.34 um at the
+                            south and north edges
+placement sites             the kit's ``CoreSite``,      the same
+                            0.48 um by 3.78 um
 ==========================  ===========================  ===========================
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes

@@ -337,18 +337,18 @@ that crosses it.
 
 ::
 
-                                     north
-        +-----------------------------------------------------------------+
-        | W3  pins down        |                  | W4  pins down         |
-        | B: W2, W3 capture    |  window, 20 tap  | E: top-down pass,     |-> m_axis_*
-        |    and launch   ---- W3 to W4 bus ----> |    W4, output regs    |   frame_error
-        | W2  pins up          |  lanes, weight   | C   pins up           |
-        | W1  pins down        |  table, adder    | H1  pins down         |
-s_axis_*| A: input, FPR, W0   |  trees, divider  | D: horizontal passes, |
-     -> |    and W1            |  ----- filter output to H0 ------->      |
-        | W0  pins up          |                  | H0  pins up           |
-        +-----------------------------------------------------------------+
-                    south: clk, rst_n, test_mode, scan_* at the middle
+                                         north
+            +-----------------------------------------------------------------+
+            | W3  pins down        |                  | W4  pins down         |
+            | B: W2, W3 capture    |  window, 20 tap  | E: top-down pass,     |-> m_axis_*
+            |    and launch   ---- W3 to W4 bus ----> |    W4, output regs    |   frame_error
+            | W2  pins up          |  lanes, weight   | C   pins up           |
+            | W1  pins down        |  table, adder    | H1  pins down         |
+    s_axis_*| A: input, FPR, W0   |  trees, divider  | D: horizontal passes, |
+         -> |    and W1            |  ----- filter output to H0 ------->      |
+            | W0  pins up          |                  | H0  pins up           |
+            +-----------------------------------------------------------------+
+                        south: clk, rst_n, test_mode, scan_* at the middle
 
 W0 and W1 face channel A, where the input registers, flying-pixel removal and the two
 memories' capture and launch registers sit beside the west pins. W2 and W3 face channel

@@ -16,16 +16,16 @@ confidence registers' cones are copied, and the sign-off command's ``equiv`` che
 every other register's next state equal to the new netlist's. ``flow/eco_cone.py`` found
 the cones in ``build/synth_eco/dpf.v``:
 
-======================  ===================  =========================================
-Gate in the new netlist  Cell                 Inputs
-======================  ===================  =========================================
-``u_output._173_``      ``sg13g2_nor4_1``    ``fill_pixel[11:8]``
-``u_output._174_``      ``sg13g2_nor4_1``    ``fill_pixel[7:4]``
-``u_output._175_``      ``sg13g2_nor4_1``    ``fill_pixel[3:0]``
-``u_output._176_``      ``sg13g2_nand3_1``   the three NOR gates
-``u_output._177_`` to   ``sg13g2_and2_1``    the NAND gate and ``fill_pixel[12]`` to
-``u_output._180_``                           ``fill_pixel[15]``
-======================  ===================  =========================================
+========================  ===================  =========================================
+Gate in the new netlist   Cell                 Inputs
+========================  ===================  =========================================
+``u_output._173_``        ``sg13g2_nor4_1``    ``fill_pixel[11:8]``
+``u_output._174_``        ``sg13g2_nor4_1``    ``fill_pixel[7:4]``
+``u_output._175_``        ``sg13g2_nor4_1``    ``fill_pixel[3:0]``
+``u_output._176_``        ``sg13g2_nand3_1``   the three NOR gates
+``u_output._177_`` to     ``sg13g2_and2_1``    the NAND gate and ``fill_pixel[12]`` to
+``u_output._180_``                             ``fill_pixel[15]``
+========================  ===================  =========================================
 
 In release 2.0's routed netlist the data inputs of ``u_output.m_axis_tdata[15:12]`` are
 the nets ``_0013_`` to ``_0016_``, driven straight from ``u_holefill.fill_pixel[15:12]``,
