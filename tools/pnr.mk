@@ -25,20 +25,21 @@ LAYPNR_REPORT = $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit
 # read paths and the port registers cannot afford
 PNR_CTS_OPTIONS ?= -max_skew 0.15
 
-pnr_env = PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)" PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
-pnr_common := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/checks.tcl flow/open_timed.tcl tools/pnr.mk
-pnr_inputs_1_floorplan := flow/floorplan.tcl flow/macros_$(OUTLINE).tcl $(PNR_NETLIST) $(PNR_SDC)
+pnr_env = PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)" PNR_FUNC_SDC=$(FUNC_SDC) PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
+pnr_common := flow/settings.tcl $(OUTLINE_FILES) flow/checks.tcl flow/open_timed.tcl tools/pnr.mk
+pnr_inputs_1_floorplan := flow/floorplan.tcl flow/macros_$(MACRO_ARRANGEMENT).tcl $(PNR_NETLIST) $(PNR_SDC)
 pnr_inputs_2_scan := flow/scan.tcl $(PNR_DIR)/1_floorplan.odb
 pnr_inputs_3_pdn := flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 pnr_inputs_4_place := flow/place.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC)
 pnr_inputs_5_stitch := flow/stitch.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC)
-pnr_inputs_6_cts := flow/cts.tcl $(PNR_DIR)/5_stitch.odb $(PNR_SDC)
+pnr_inputs_6_cts := flow/cts.tcl flow/sram_clock.tcl $(PNR_DIR)/5_stitch.odb $(PNR_SDC)
 pnr_inputs_7_repair := flow/repair.tcl $(PNR_DIR)/6_cts.odb $(PNR_SDC)
 pnr_inputs_8_grt := flow/grt.tcl $(PNR_DIR)/7_repair.odb $(PNR_SDC)
-pnr_inputs_9_route := flow/route.tcl $(PNR_DIR)/8_grt.odb $(PNR_SDC)
+pnr_inputs_9_route := flow/route.tcl tools/route_stage.tcl $(PNR_DIR)/8_grt.odb $(PNR_SDC)
+pnr_script_9_route := tools/route_stage.tcl
 pnr_inputs_10_eco := flow/eco.tcl $(PNR_DIR)/9_route.odb $(PNR_SDC)
 pnr_inputs_final := flow/finish.tcl $(PNR_DIR)/10_eco.odb
-pnr_inputs_timing := flow/timing.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef constraints/dpf_func.sdc constraints/dpf_shift.sdc constraints/dpf_common.sdc
+pnr_inputs_timing := flow/timing.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef $(FUNC_SDC) constraints/dpf_shift.sdc constraints/dpf_common.sdc
 pnr_inputs_gds := flow/gds.py $(PNR_DIR)/final.def
 pnr_inputs_report := flow/report.tcl $(PNR_DIR)/4_place.odb $(PNR_DIR)/channels.tcl $(PNR_SDC)
 
@@ -59,7 +60,7 @@ $(PNR_DIR)/%.stamp: FORCE
 # each stage starts from the database of the one before
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.stamp
 	rm -f $@
-	$(pnr_env) $(LAYPNR_STAGE) -log $(PNR_DIR)/logs/$*.log flow/$(word 2,$(subst _, ,$*)).tcl > /dev/null 2>&1 \
+	$(pnr_env) $(LAYPNR_STAGE) -log $(PNR_DIR)/logs/$*.log $(or $(pnr_script_$*),flow/$(word 2,$(subst _, ,$*)).tcl) > /dev/null 2>&1 \
 	    || (grep -E 'FLOW-FAIL|ERROR|Error|ends: fail' $(PNR_DIR)/logs/$*.log | tail -20; exit 1)
 
 $(PNR_DIR)/reports/placed.rpt: $(PNR_DIR)/report.stamp

@@ -70,3 +70,21 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# release 3.0: the patched RTL copies for the 120 frames/s grade's period
+GRADE_SYNTH_DIR := $(BUILD)/synth_120fps
+GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/dpf.v
+GRADE_FUNC_SDC := constraints/dpf_120fps_func.sdc
+
+$(GRADE_SYNTH_DIR)/inputs.sha256: FORCE $(ECO_DIR)/applied
+	mkdir -p $(@D)
+	sha256sum $(ECO_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl > $@.new
+	echo "KERNEL_TAPS $(KERNEL_TAPS)" >> $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/inputs.sha256
+	rm -rf $(@D)/stages
+	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $(@D) $(KERNEL_TAPS) $(ECO_DIR)/rtl $(GRADE_FUNC_SDC) 2>&1 | tee $(@D)/synth.log
+
+.PHONY: grade-synth
+grade-synth: $(GRADE_SYNTH_NETLIST)

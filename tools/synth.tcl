@@ -1,6 +1,9 @@
-lassign $argv out_dir kernel_taps rtl_dir
+lassign $argv out_dir kernel_taps rtl_dir sdc
 if {$rtl_dir eq ""} {
     set rtl_dir rtl
+}
+if {$sdc eq ""} {
+    set sdc constraints/dpf_func.sdc
 }
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -26,7 +29,7 @@ set_design_rules -same_polarity
 # units stay apart only in name, so that their cells can be counted
 set_keep_hierarchy -all -across
 
-read_sdc -read_dir /opt/signoff constraints/dpf_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # aim 5% beyond the layout's derate, to leave room for placement and the clock tree
 set_timing_derate -late 1.10 -cell_delay
