@@ -6,8 +6,9 @@ export TMPDIR ?= /tmp
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-# The outline: frozen (release 1.0, fixed at RTL freeze) or compact (release 2.0), or
-# eco (release 2.1: the compact database with the functional ECO of eco/).
+# The layout: frozen (release 1.0, fixed at RTL freeze) or compact (release 2.0), or
+# eco (release 2.1: the compact database with the functional ECO of eco/), or 120fps
+# (release 3.0: the 120 frames/s grade in the compact outline).
 # Each builds in its own folders and signs off with its own configuration.
 OUTLINE ?= frozen
 export OUTLINE
@@ -20,11 +21,24 @@ PNR_DIR := $(BUILD)/pnr$(OUTLINE_SUFFIX)
 VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
 CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(OUTLINE_NAME).toml
-OUTLINE_FILES := $(if $(filter eco,$(OUTLINE)),flow/outline_compact.tcl) flow/outline_$(OUTLINE).tcl
+OUTLINE_BASE := $(if $(filter eco 120fps,$(OUTLINE)),compact)
+OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) flow/outline_$(OUTLINE).tcl
+MACRO_ARRANGEMENT := $(or $(OUTLINE_BASE),$(OUTLINE))
 SETTINGS_FILES := --settings flow/settings.tcl $(addprefix --settings ,$(OUTLINE_FILES))
 OUTLINE_SETTINGS := $(SETTINGS_FILES) --outline $(OUTLINE)
 
+# Release 3.0, the 120 frames/s grade (OUTLINE=120fps): release 2.1's RTL synthesized
+# and laid out again for 7.014 ns in the compact outline, with the same pins
+GRADE_FUNC_SDC := constraints/dpf_120fps_func.sdc
+ifeq ($(OUTLINE),120fps)
+PNR_NETLIST := $(BUILD)/synth_120fps/dpf.v
+PNR_SDC := $(GRADE_FUNC_SDC)
+FUNC_SDC := $(GRADE_FUNC_SDC)
+endif
+FUNC_SDC ?= constraints/dpf_func.sdc
+
 include eco/eco.mk
+include grade/grade.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk

@@ -45,8 +45,9 @@ OUTLINES = {
         "east_pins": ("u_holefill.u_c", "u_linebuf.u_w4"),
     },
 }
-# release 2.1 changes logic only, in the compact outline
+# release 2.1 changes logic only, in the compact outline, and release 3.0 keeps that outline
 OUTLINES["eco"] = OUTLINES["compact"]
+OUTLINES["120fps"] = OUTLINES["compact"]
 
 # side that an SRAM's pin edge faces in each DEF orientation, south as drawn
 TURNED = {"N": "south", "FS": "north", "S": "north", "FN": "south",

@@ -234,3 +234,49 @@ proc touched_nets {insts signatures} {
     }
     return $touched
 }
+
+# path class of a setup path, from its start and end names
+proc path_class {start end} {
+    set unit [lindex [split $end .] 0]
+    switch -regexp -- "$start $end" {
+        {^u_linebuf\.\S*u_macro/A_(CLK|DOUT\S*) }        { return "SRAM read, line buffer" }
+        {^u_holefill\.\S*u_macro/A_(CLK|DOUT\S*) }       { return "SRAM read, hole fill" }
+        {/RESET_B$}                                     { return "reset release" }
+        {u_macro/A_\w+(\[\d+\])?$}                      { return "SRAM input" }
+        {^\S+ u_jbf\.lane_row\S*\.u_tap\.weight}         { return "weight stage" }
+        {^\S+ u_linebuf\.\S*launch_word}                 { return "line-buffer word" }
+        {^\S+ [^./]+$}                                   { return "output port" }
+        {^[^./]+ }                                       { return "input port" }
+    }
+    return "other, $unit"
+}
+
+# setup endpoints with less than bound of slack at a corner, by path class
+proc write_endpoint_classes {path corner bound} {
+    set classes [dict create]
+    set paths [find_timing_paths -path_delay max -corner $corner -slack_max $bound \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    foreach timing_path $paths {
+        set start [get_full_name [get_property $timing_path startpoint]]
+        set end [get_full_name [get_property $timing_path endpoint]]
+        set slack [get_property $timing_path slack]
+        set class [path_class [string map {\\ {}} $start] [string map {\\ {}} $end]]
+        if {![dict exists $classes $class]} {
+            dict set classes $class [list 0 $slack $end]
+        }
+        lassign [dict get $classes $class] count worst worst_end
+        if {$slack < $worst} {
+            set worst $slack
+            set worst_end $end
+        }
+        dict set classes $class [list [expr {$count + 1}] $worst $worst_end]
+    }
+    set report [open $path w]
+    puts $report [format "setup endpoints under %.3f ns at the %s corner: %d" $bound $corner [llength $paths]]
+    puts $report [format "%-26s %7s %10s  %s" class count worst "worst endpoint"]
+    foreach class [lsort [dict keys $classes]] {
+        lassign [dict get $classes $class] count worst worst_end
+        puts $report [format "%-26s %7d %7.3f ns  %s" $class $count $worst $worst_end]
+    }
+    close $report
+}

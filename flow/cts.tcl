@@ -18,6 +18,21 @@ source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 
+# Where the settings give the SRAMs an advance, their clock pins (the macro pins on the
+# clock port's net) leave the tree builder and are joined to the tree after it.
+set sram_clock_iterms {}
+if {[info exists sram_clock_advance]} {
+    set clock_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_ports clk]]]]
+    foreach iterm [$clock_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend sram_clock_iterms $iterm
+        }
+    }
+    foreach iterm $sram_clock_iterms {
+        $iterm disconnect
+    }
+}
+
 # Clusters of eight keep every tree buffer within the kit's fanout limit. No buffer
 # distance is given: a distance of 160 um padded every branch to a depth of 30 and a
 # latency of 4.5 ns. The make include may add options of the tree builder in use.
@@ -31,6 +46,9 @@ set ::clock_tree_built 1
 read_constraints $::env(PNR_SDC)
 
 estimate_parasitics -placement
+if {[llength $sram_clock_iterms] > 0} {
+    source [file dirname [info script]]/sram_clock.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -116,7 +116,7 @@ proc snap_down {value step} {
 set x0 $core_margin_x
 set y0 $core_margin_y
 set east_x [expr {$x0 + [snap_down [expr {$core_width - $sram_width}] $site_width]}]
-source [file dirname [info script]]/macros_$outline.tcl
+source [file dirname [info script]]/macros_$macro_arrangement.tcl
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -18,6 +18,9 @@ estimate_parasitics -global_routing
 set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 global_route -start_incremental
+if {[info exists grt_slew_margin]} {
+    repair_design -slew_margin $grt_slew_margin
+}
 if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }

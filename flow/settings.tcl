@@ -38,6 +38,7 @@ set outline frozen
 if {[info exists ::env(OUTLINE)]} {
     set outline $::env(OUTLINE)
 }
+set macro_arrangement $outline
 source [file dirname [info script]]/outline_$outline.tcl
 
 # pins
@@ -104,6 +105,7 @@ set scan_enable_trunk_buffer sg13g2_buf_4
 # clock tree
 set cts_cluster_size 8
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_gate_cell sg13g2_slgcp_1
 
 # repair
 set setup_margin 0.05

@@ -16,7 +16,7 @@ foreach lib $fast_libs {
 }
 read_db $out/final.odb
 set ::clock_tree_built 1
-read_constraints constraints/dpf_$mode.sdc
+read_constraints [expr {$mode eq "func" ? $::env(PNR_FUNC_SDC) : "constraints/dpf_$mode.sdc"}]
 set_propagated_clock [all_clocks]
 read_spef -corner slow $out/final_slow.spef
 read_spef -corner typical $out/final.spef

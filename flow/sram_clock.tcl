@@ -1,0 +1,90 @@
+# clock pins of the registers that an SRAM's outputs reach
+proc capture_clock_pins {macro} {
+    set ends [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat]
+    return [get_pins -of_objects [get_cells -of_objects $ends] -filter is_register_clock]
+}
+
+proc earliest_arrival {pins} {
+    set earliest 1e9
+    foreach pin $pins {
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    }
+    return $earliest
+}
+
+# ungated clock nets above a register clock pin, nearest first, up to the clock port's net
+proc tree_nets_above {pin} {
+    set nets {}
+    while {1} {
+        set net [get_nets -of_objects $pin]
+        lappend nets $net
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            return $nets
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[get_property [get_lib_cells -of_objects $cell] name] eq $::clock_gate_cell} {
+            set nets {}
+            set pin [get_pins -of_objects $cell -filter "name==CLK"]
+        } else {
+            set pin [get_pins -of_objects $cell -filter "direction==input"]
+        }
+    }
+}
+
+proc odb_net {net} {
+    return [[ord::get_db_block] findNet [get_full_name $net]]
+}
+
+# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the tree net
+# whose arrival there comes nearest the planned advance on its earliest capture register.
+# Nets higher up the tree arrive earlier, so the walk goes up until it passes the aim.
+set block [ord::get_db_block]
+set sram_clock_rows {}
+foreach iterm $sram_clock_iterms {
+    set macro [[$iterm getInst] getName]
+    set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
+    set captures [capture_clock_pins $macro]
+    set aim [expr {[earliest_arrival $captures] - $sram_clock_advance}]
+    set sources [tree_nets_above [lindex $captures 0]]
+
+    $iterm connect [odb_net [lindex $sources 0]]
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $clock_pin \
+        -buffer_name ${macro}_clock -net_name ${macro}_clock]
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    estimate_parasitics -placement
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set chosen [lindex $sources 0]
+
+    foreach source [lrange $sources 1 end] {
+        if {$arrival <= $aim} {
+            break
+        }
+        $input disconnect
+        $input connect [odb_net $source]
+        estimate_parasitics -placement
+        set earlier [get_property $clock_pin arrival_max_rise]
+        if {$earlier <= $aim && $aim - $earlier > $arrival - $aim} {
+            $input disconnect
+            $input connect [odb_net $chosen]
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $earlier
+        set chosen $source
+    }
+    lappend sram_clock_rows [list $macro [get_full_name $chosen] $captures]
+}
+
+# offsets as built, after every SRAM is joined
+estimate_parasitics -placement
+set report [open $out/reports/sram_clock.rpt w]
+puts $report [format "%-26s %-24s %9s %9s %9s %9s" sram "tree net" "earliest" "A_CLK" offset planned]
+foreach row $sram_clock_rows {
+    lassign $row macro source captures
+    set capture [earliest_arrival $captures]
+    set arrival [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+    puts $report [format "%-26s %-24s %9.3f %9.3f %9.3f %9.3f" $macro $source $capture $arrival \
+        [expr {$capture - $arrival}] $sram_clock_advance]
+}
+close $report
