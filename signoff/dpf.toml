@@ -1,4 +1,5 @@
-include = ["signoff/dpf.limits.toml", "signoff/dpf_feeds.toml", "signoff/dpf_common.toml", "signoff/dpf_faults.toml"]
+include = ["signoff/dpf.limits.toml", "signoff/dpf_feeds.toml", "signoff/dpf_common.toml", "signoff/dpf_modes.toml",
+    "signoff/dpf_faults.toml"]
 design = "design.json"
 
 # the outline fixed at RTL freeze (release 1.0)

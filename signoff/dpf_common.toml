@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/dpf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dpf_shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,4 +1,5 @@
-include = ["signoff/dpf_compact.limits.toml", "signoff/dpf_compact_feeds.toml", "signoff/dpf_common.toml", "signoff/dpf_faults.toml"]
+include = ["signoff/dpf_compact.limits.toml", "signoff/dpf_compact_feeds.toml", "signoff/dpf_common.toml", "signoff/dpf_modes.toml",
+    "signoff/dpf_faults.toml"]
 design = "design.json"
 
 # the compact outline (release 2.0): the same netlist, constraints and checks
