@@ -68,15 +68,21 @@ $(VIEWS_DIR)/dpf.lef $(VIEWS_DIR)/dpf.v &: $(FINAL_ODB) flow/views.tcl
 $(views_spef) &: $(FINAL_ODB) flow/views.tcl
 	$(call view_session,spef,spef)
 
-$(VIEWS_DIR)/lib/dpf_%.lib: $(VIEWS_DIR)/spef/dpf_%.spef constraints/dpf_func.sdc constraints/dpf_common.sdc flow/views.tcl
-	$(call view_session,liberty,liberty_$*,$*,func,constraints/dpf_func.sdc)
+# the constraints of a mode: the functional ones are the layout's own
+mode_sdc = $(if $(filter func,$1),$(FUNC_SDC),constraints/dpf_$1.sdc)
 
-$(VIEWS_DIR)/sdc/dpf_%.sdc: $(VIEWS_DIR)/spef/dpf_slow.spef constraints/dpf_%.sdc constraints/dpf_common.sdc flow/views.tcl
-	$(call view_session,sdc,sdc_$*,slow,$*,constraints/dpf_$*.sdc)
+$(VIEWS_DIR)/lib/dpf_%.lib: $(VIEWS_DIR)/spef/dpf_%.spef $(FUNC_SDC) constraints/dpf_common.sdc flow/views.tcl
+	$(call view_session,liberty,liberty_$*,$*,func,$(FUNC_SDC))
+
+define sdc_view
+$(VIEWS_DIR)/sdc/dpf_$1.sdc: $(VIEWS_DIR)/spef/dpf_slow.spef $(call mode_sdc,$1) constraints/dpf_common.sdc flow/views.tcl
+	$$(call view_session,sdc,sdc_$1,slow,$1,$(call mode_sdc,$1))
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(mode))))
 
 define timing_report
-$(VIEWS_DIR)/reports/$1_$2.rpt: $(VIEWS_DIR)/spef/dpf_$2.spef constraints/dpf_$1.sdc constraints/dpf_common.sdc flow/views.tcl
-	$$(call view_session,timing,timing_$1_$2,$2,$1,constraints/dpf_$1.sdc)
+$(VIEWS_DIR)/reports/$1_$2.rpt: $(VIEWS_DIR)/spef/dpf_$2.spef $(call mode_sdc,$1) constraints/dpf_common.sdc flow/views.tcl
+	$$(call view_session,timing,timing_$1_$2,$2,$1,$(call mode_sdc,$1))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
 
@@ -113,7 +119,7 @@ clock-tree: $(FINAL_DEF) $(views_spef) scripts/clock_tree.tcl
 	    for corner in $(VIEW_CORNERS); do \
 	        rm -f $(CHECKS_DIR)/clock/$${mode}_$$corner.txt; \
 	        CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_OUT=$(CHECKS_DIR)/clock CLOCK_DEF=$(FINAL_DEF) \
-	        CLOCK_SPEF=$(VIEWS_DIR)/spef/dpf_$$corner.spef CLOCK_SDC=constraints/dpf_$$mode.sdc \
+	        CLOCK_SPEF=$(VIEWS_DIR)/spef/dpf_$$corner.spef CLOCK_SDC=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo constraints/dpf_$$mode.sdc; fi) \
 	            $(STA_SHELL) -no_init -exit scripts/clock_tree.tcl > $(CHECKS_DIR)/clock/$${mode}_$$corner.log 2>&1 || status=1; \
 	        grep 'CLOCK-FAIL' $(CHECKS_DIR)/clock/$${mode}_$$corner.log; \
 	        cat $(CHECKS_DIR)/clock/$${mode}_$$corner.txt || status=1; \
@@ -130,7 +136,7 @@ topmetal2: $(FINAL_GDS) scripts/check_topmetal2.py
 weight-stage: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/weight_stage.tcl
 	mkdir -p $(CHECKS_DIR)/weight_stage
 	WEIGHT_OUT=$(CHECKS_DIR)/weight_stage WEIGHT_DEF=$(FINAL_DEF) WEIGHT_SPEF=$(VIEWS_DIR)/spef/dpf_slow.spef \
-	WEIGHT_SDC=constraints/dpf_func.sdc $(STA_SHELL) -no_init -exit scripts/weight_stage.tcl \
+	WEIGHT_SDC=$(FUNC_SDC) WEIGHT_PERIOD=$(FUNC_PERIOD) $(STA_SHELL) -no_init -exit scripts/weight_stage.tcl \
 	    > $(CHECKS_DIR)/weight_stage/check.log 2>&1; status=$$?; \
 	grep -E 'WEIGHT' $(CHECKS_DIR)/weight_stage/check.log; exit $$status
 
@@ -144,7 +150,7 @@ weight-stage-case: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/weight_s
 	for case in $(WEIGHT_CASES); do \
 	    log=$(CHECKS_DIR)/weight_stage_case/$$(basename $$case .sdc).log; \
 	    WEIGHT_OUT=$(CHECKS_DIR)/weight_stage_case WEIGHT_DEF=$(FINAL_DEF) WEIGHT_SPEF=$(VIEWS_DIR)/spef/dpf_slow.spef \
-	    WEIGHT_SDC=$$case $(STA_SHELL) -no_init -exit scripts/weight_stage.tcl > $$log 2>&1; \
+	    WEIGHT_SDC=$$case WEIGHT_PERIOD=$(FUNC_PERIOD) $(STA_SHELL) -no_init -exit scripts/weight_stage.tcl > $$log 2>&1; \
 	    if grep -q 'WEIGHT-FAIL' $$log && ! grep -q 'WEIGHT PASS' $$log; then \
 	        echo "$$case rejected: $$(grep 'WEIGHT-FAIL' $$log)"; \
 	    else \
@@ -169,7 +175,7 @@ checks:
 
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_OUTLINES ?= frozen compact eco
+SIGNOFF_OUTLINES ?= frozen compact eco 120fps
 
 .PHONY: signoff-outline
 
