@@ -33,9 +33,12 @@ GRADE_FUNC_SDC := constraints/dpf_120fps_func.sdc
 ifeq ($(OUTLINE),120fps)
 PNR_NETLIST := $(BUILD)/synth_120fps/dpf.v
 PNR_SDC := $(GRADE_FUNC_SDC)
+PNR_PIN_DEF := $(BUILD)/pnr_compact/1_floorplan.def
 FUNC_SDC := $(GRADE_FUNC_SDC)
+FUNC_PERIOD := 7.014
 endif
 FUNC_SDC ?= constraints/dpf_func.sdc
+FUNC_PERIOD ?= 8.417
 
 include eco/eco.mk
 include grade/grade.mk
@@ -122,11 +125,11 @@ feeds-check: $(FINAL_DEF)
 
 # port timing of the Liberty models against the routed layout, one table a Liberty corner
 port-timing: $(FINAL_DEF) $(VIEWS_DIR)/dpf.lef $(views_spef) $(views_liberty) scripts/port_timing.tcl \
-    constraints/dpf_func.sdc constraints/dpf_common.sdc
+    $(FUNC_SDC) constraints/dpf_common.sdc
 	mkdir -p $(CHECKS_DIR)/port_timing
 	@status=0; \
 	for corner in $(LIBERTY_CORNERS); do \
-	    PORT_CORNER=$$corner PORT_OUT=$(CHECKS_DIR)/port_timing PORT_DEF=$(FINAL_DEF) \
+	    PORT_CORNER=$$corner PORT_OUT=$(CHECKS_DIR)/port_timing PORT_DEF=$(FINAL_DEF) PORT_SDC=$(FUNC_SDC) \
 	    PORT_SPEF=$(VIEWS_DIR)/spef/dpf_$$corner.spef PORT_LIB=$(VIEWS_DIR)/lib/dpf_$$corner.lib \
 	    PORT_LEF=$(VIEWS_DIR)/dpf.lef $(STA_SHELL) -threads $(THREADS) -no_init -exit scripts/port_timing.tcl \
 	        > $(CHECKS_DIR)/port_timing/$$corner.log 2>&1 || status=1; \
@@ -140,10 +143,10 @@ port-timing: $(FINAL_DEF) $(VIEWS_DIR)/dpf.lef $(views_spef) $(views_liberty) sc
 .PHONY: ci-outline ci-run ci-summary
 ci-outline: place equiv-placed early check-floorplan check-chains
 
-CI_OUTLINES ?= frozen compact
+CI_OUTLINES ?= frozen compact 120fps
 ci_suffix = $(if $(filter frozen,$1),,_$1)
 
-ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff
+ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff grade-bench-signoff
 	for outline in $(CI_OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-outline || exit 1; done
 
 # release 2.1's design and bench on the patched copies
@@ -151,10 +154,15 @@ ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff
 eco-bench-signoff: eco-sources
 	signoff run signoff/dpf_eco.toml --only lock,design,bench --out $(BUILD)/signoff_eco_bench
 
+# release 3.0's design and bench at 7.014 ns
+.PHONY: grade-bench-signoff
+grade-bench-signoff: grade-sources
+	signoff run signoff/dpf_120fps.toml --only lock,design,bench --out $(BUILD)/signoff_120fps_bench
+
 ci-summary:
 	@python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
 	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS)) \
-	    --eco-signoff $(BUILD)/signoff_eco_bench/report.json \
+	    --eco-signoff $(BUILD)/signoff_eco_bench/report.json --grade-signoff $(BUILD)/signoff_120fps_bench/report.json \
 	    $(foreach o,$(CI_OUTLINES),--early $o:$(BUILD)/signoff_early$(call ci_suffix,$o)/report.json \
 	        $(foreach v,$(call equiv_verdicts,$(BUILD)/pnr$(call ci_suffix,$o)),--equiv $o:$v) \
 	        --floorplan $o:$(BUILD)/pnr$(call ci_suffix,$o)/reports/check_floorplan.txt \

@@ -131,10 +131,32 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # pins toward their channels
 set middle [expr {$x0 + $sram_width + $central_width / 2 + $macro_halo}]
 set south_region "bottom:[expr {$middle - $south_pin_span / 2}]-[expr {$middle + $south_pin_span / 2}]"
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region $west_region
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region $east_region
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region $south_region
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {![info exists pins_from_def]} {
+    set_io_pin_constraint -pin_names [get_ports $west_pins] -region $west_region
+    set_io_pin_constraint -pin_names [get_ports $east_pins] -region $east_region
+    set_io_pin_constraint -pin_names [get_ports $south_pins] -region $south_region
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    # every pin taken over, layer, place and size, from an earlier layout's DEF
+    set def_file [open $::env(PNR_PIN_DEF)]
+    set def_text [read $def_file]
+    close $def_file
+    regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units
+    regexp {\nPINS \d+ ;(.*)\nEND PINS} $def_text -> pin_text
+    set taken 0
+    foreach {- name layer left bottom right top origin_x origin_y} [regexp -all -inline -- \
+        {- (\S+) \+ NET[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+        $pin_text] {
+        place_pin -pin_name $name -layer $layer -placed_status \
+            -location [list [expr {($origin_x + ($left + $right) / 2.0) / $def_units}] \
+                [expr {($origin_y + ($bottom + $top) / 2.0) / $def_units}]] \
+            -pin_size [list [expr {($right - $left) / double($def_units)}] [expr {($top - $bottom) / double($def_units)}]]
+        incr taken
+    }
+    if {$taken != [llength [$block getBTerms]]} {
+        fail "$taken of [llength [$block getBTerms]] pins found in $::env(PNR_PIN_DEF)"
+    }
+}
 
 set channel_file [open $out/channels.tcl w]
 puts $channel_file "set channels {$channels}"

@@ -33,14 +33,6 @@ set macro_halo 5.0
 set channel_density_max 0.60
 set sram_regex {^u_([a-z]+)[./]u_([a-z0-9]+)[./]u_macro$}
 
-# outline, channels and macro columns of the outline that OUTLINE names
-set outline frozen
-if {[info exists ::env(OUTLINE)]} {
-    set outline $::env(OUTLINE)
-}
-set macro_arrangement $outline
-source [file dirname [info script]]/outline_$outline.tcl
-
 # pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -126,3 +118,12 @@ set eco_rounds 3
 set eco_delay_cell sg13g2_dlygate4sd1_1
 set eco_long_delay_cell sg13g2_dlygate4sd3_1
 set eco_long_delay_above 0.1
+
+# outline, channels and macro columns of the layout that OUTLINE names, and its own
+# settings, which take the place of those above
+set outline frozen
+if {[info exists ::env(OUTLINE)]} {
+    set outline $::env(OUTLINE)
+}
+set macro_arrangement $outline
+source [file dirname [info script]]/outline_$outline.tcl

@@ -36,9 +36,10 @@ proc odb_net {net} {
     return [[ord::get_db_block] findNet [get_full_name $net]]
 }
 
-# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the tree net
-# whose arrival there comes nearest the planned advance on its earliest capture register.
-# Nets higher up the tree arrive earlier, so the walk goes up until it passes the aim.
+# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the nearest
+# tree net above its capture registers whose arrival there reaches the planned advance
+# on the earliest of them. Nets higher up the tree arrive earlier, so the walk goes up
+# until the arrival is at or before the aim, never short of it.
 set block [ord::get_db_block]
 set sram_clock_rows {}
 foreach iterm $sram_clock_iterms {
@@ -53,25 +54,18 @@ foreach iterm $sram_clock_iterms {
         -buffer_name ${macro}_clock -net_name ${macro}_clock]
     set input [[$block findInst [get_full_name $buffer]] findITerm A]
     estimate_parasitics -placement
-    set arrival [get_property $clock_pin arrival_max_rise]
     set chosen [lindex $sources 0]
-
     foreach source [lrange $sources 1 end] {
-        if {$arrival <= $aim} {
+        if {[get_property $clock_pin arrival_max_rise] <= $aim} {
             break
         }
         $input disconnect
         $input connect [odb_net $source]
         estimate_parasitics -placement
-        set earlier [get_property $clock_pin arrival_max_rise]
-        if {$earlier <= $aim && $aim - $earlier > $arrival - $aim} {
-            $input disconnect
-            $input connect [odb_net $chosen]
-            estimate_parasitics -placement
-            break
-        }
-        set arrival $earlier
         set chosen $source
+    }
+    if {[get_property $clock_pin arrival_max_rise] > $aim} {
+        fail "$macro cannot be clocked $sram_clock_advance ns before its capture registers"
     }
     lappend sram_clock_rows [list $macro [get_full_name $chosen] $captures]
 }

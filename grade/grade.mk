@@ -18,5 +18,9 @@ ifeq ($(OUTLINE),120fps)
 XCHECK_RTL := $(ECO_RTL)
 EQCHECK_RTL = $(ECO_RTL)
 EQCHECK_HINTS = $(BUILD)/synth_120fps/stages
-signoff-outline: grade-sources
+signoff-outline early: grade-sources
+
+# release 2.0's pins, from its floorplan
+$(PNR_PIN_DEF): FORCE
+	$(MAKE) --no-print-directory OUTLINE=compact $(BUILD)/pnr_compact/1_floorplan.odb
 endif

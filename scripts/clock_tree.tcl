@@ -144,8 +144,38 @@ foreach group {register sram} {
         ${group}s [llength $arrivals] $low $high $mean [expr {$high - $low}]]
     lappend all_arrivals {*}$arrivals
 }
-puts $report [format "all sinks            skew %.3f ns" \
-    [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]]
+
+# Where the layout clocks the SRAMs early on purpose, each offset is read against its
+# earliest capture register and held to the plan's band at the slow corner, and the
+# SRAMs stay out of the skew.
+if {![info exists sram_clock_advance]} {
+    puts $report [format "all sinks            skew %.3f ns" \
+        [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]]
+} else {
+    lassign $sram_clock_offset_band lowest highest
+    puts $report [format "SRAM offsets, planned %.3f ns, %.3f to %.3f ns at the slow corner" \
+        $sram_clock_advance $lowest $highest]
+    set outside 0
+    foreach sink $sinks {
+        lassign $sink kind name gated
+        if {$kind ne "sram"} {
+            continue
+        }
+        set macro [file dirname $name]
+        set ends [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat]
+        set captures [get_pins -of_objects [get_cells -of_objects $ends] -filter is_register_clock]
+        if {[llength $captures] == 0} {
+            puts "CLOCK-FAIL: no capture register found for $macro"
+            exit 1
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap pin $captures {get_property $pin arrival_max_rise}]]
+        set offset [expr {$earliest - [get_property [get_pins $name] arrival_max_rise]}]
+        puts $report [format "  %-26s earliest capture %.3f ns, offset %.3f ns" $macro $earliest $offset]
+        if {$corner eq "slow" && ($offset < $lowest || $offset > $highest)} {
+            incr outside
+        }
+    }
+}
 
 # clock gating: registers whose clock passes a gate
 set registers 0
@@ -183,5 +213,9 @@ puts $report [format "slew      %5d pins   worst %.1f ps at %s, %d over the limi
 close $report
 if {$over > 0} {
     puts "CLOCK-FAIL: $over clock tree pins over [expr {$limit * 1000}] ps at $corner in $mode"
+    exit 1
+}
+if {[info exists outside] && $outside > 0} {
+    puts "CLOCK-FAIL: $outside SRAM clock offsets outside the plan's band at $corner in $mode"
     exit 1
 }

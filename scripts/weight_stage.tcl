@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source scripts/routed_layout.tcl
 set out $::env(WEIGHT_OUT)
-set period 8.417
+set period $::env(WEIGHT_PERIOD)
 set setup_uncertainty 0.250
 
 read_routed_layout $::env(WEIGHT_DEF) $::env(WEIGHT_SPEF) $slow_libs
