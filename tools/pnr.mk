@@ -25,9 +25,10 @@ LAYPNR_REPORT = $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit
 # read paths and the port registers cannot afford
 PNR_CTS_OPTIONS ?= -max_skew 0.15
 
-pnr_env = PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)" PNR_FUNC_SDC=$(FUNC_SDC) PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
+PNR_PIN_DEF ?=
+pnr_env = PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC="$(PNR_SDC)" PNR_FUNC_SDC=$(FUNC_SDC) PNR_PIN_DEF=$(PNR_PIN_DEF) PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
 pnr_common := flow/settings.tcl $(OUTLINE_FILES) flow/checks.tcl flow/open_timed.tcl tools/pnr.mk
-pnr_inputs_1_floorplan := flow/floorplan.tcl flow/macros_$(MACRO_ARRANGEMENT).tcl $(PNR_NETLIST) $(PNR_SDC)
+pnr_inputs_1_floorplan := flow/floorplan.tcl flow/macros_$(MACRO_ARRANGEMENT).tcl $(PNR_NETLIST) $(PNR_SDC) $(PNR_PIN_DEF)
 pnr_inputs_2_scan := flow/scan.tcl $(PNR_DIR)/1_floorplan.odb
 pnr_inputs_3_pdn := flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 pnr_inputs_4_place := flow/place.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC)
@@ -69,7 +70,7 @@ $(PNR_DIR)/reports/placed.rpt: $(PNR_DIR)/report.stamp
 	    || (grep -E 'FLOW-FAIL|ERROR|Error' $(PNR_DIR)/logs/report.log | tail -20; exit 1)
 	cat $@
 
-$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST)
+$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(PNR_PIN_DEF)
 $(PNR_DIR)/2_scan.stamp: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_pdn.stamp: $(PNR_DIR)/2_scan.odb
 $(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_pdn.odb
