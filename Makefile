@@ -49,9 +49,12 @@ include tools/eco.mk
 include tools/views.mk
 include model/cases.mk
 
-# release 2.1 also checks what the router touched
+# release 2.1 also checks what the router touched, and release 3.0 its LEF against release 2.0's
 ifeq ($(OUTLINE),eco)
 OWN_CHECKS += eco-wires
+endif
+ifeq ($(OUTLINE),120fps)
+OWN_CHECKS += lef-compare
 endif
 
 .PHONY: help ci lint bench-signoff mutants early check-floorplan

@@ -23,4 +23,24 @@ signoff-outline early: grade-sources
 # release 2.0's pins, from its floorplan
 $(PNR_PIN_DEF): FORCE
 	$(MAKE) --no-print-directory OUTLINE=compact $(BUILD)/pnr_compact/1_floorplan.odb
+
+# the grade's LEF against release 2.0's: outline, pins and obstructions equal
+REFERENCE_LEF := $(BUILD)/views_compact/dpf.lef
+
+$(REFERENCE_LEF): FORCE
+	$(MAKE) --no-print-directory OUTLINE=compact $@
+
+.PHONY: lef-compare lef-compare-case
+lef-compare: $(VIEWS_DIR)/dpf.lef $(REFERENCE_LEF) scripts/lef_compare.py
+	python3 scripts/lef_compare.py $(VIEWS_DIR)/dpf.lef --reference $(REFERENCE_LEF)
+
+# the clock pin moved by hand in a copy, which the comparison must reject
+lef-compare-case: $(VIEWS_DIR)/dpf.lef $(REFERENCE_LEF) scripts/lef_compare.py
+	mkdir -p $(CHECKS_DIR)/lef_case
+	awk '/^  PIN clk$$/ {pin = 1} pin && /RECT/ {$$2 += 10.08; $$4 += 10.08; pin = 0} {print}' $(VIEWS_DIR)/dpf.lef \
+	    > $(CHECKS_DIR)/lef_case/dpf.lef
+	if python3 scripts/lef_compare.py $(CHECKS_DIR)/lef_case/dpf.lef --reference $(REFERENCE_LEF) \
+	    > $(CHECKS_DIR)/lef_case/check.txt; then echo "moved clk pin not rejected"; exit 1; fi
+	cat $(CHECKS_DIR)/lef_case/check.txt
+	grep -q 'FAIL  pin clk differs in kind or shape' $(CHECKS_DIR)/lef_case/check.txt
 endif
