@@ -188,3 +188,73 @@ The review also worked through, and found sound, the rule in all eight bypass se
 edges, flush rows, abandoned frames and ``frame_error``, the reset and held values, scan
 shift, the cone of eight cells, the 24 changed nets, and setup and hold at the changed
 registers.
+
+120 frames/s grade
+------------------
+
+The plan of release 3.0 (Specification, "120 frames/s grade") was reviewed against the
+requirements, the specification, the interface and the kit's Liberty views alone. The
+trial and the first routed layouts had been run before the review. Findings GR1, GR2
+and GR10 changed the clock-tree script and its check, the others the documents.
+
+========  ========  ==================================  ==================================  ======================================
+Finding   Severity  Failing case                        Fix                                 Covered by
+========  ========  ==================================  ==================================  ======================================
+GR1       high      The read needs more than the 0.36   The tap is never taken short of     ``make OUTLINE=120fps clock-tree``
+                    ns planned: at the tree's 182 ps    the aim (0.70 ns on the earliest    (offset band 0.50 to 1.00 ns at the
+                    clock slew A_DOUT comes 6.80 to     capture register), and the routed   slow corner on the routed layout);
+                    6.82 ns after A_CLK with derates,   offset of every SRAM is held to     sign-off ``slack`` of ``dpf_120fps``;
+                    the longer clock path on the        0.50 ns or more at the slow         the read class in
+                    capture side adds 0.05 to 0.08 ns,  corner. The need is restated.       ``runs/speed_grade.rst``.
+                    so 0.42 to 0.48 ns, and a tap half
+                    a level short of 0.70 ns leaves
+                    almost nothing.
+GR2       medium    The offset costs the SRAM inputs    The routed slack of each input      Sign-off ``slack``; class table of
+                    about 1.06 ns (offset, launch       class is measured and given: SRAM   ``runs/speed_grade.rst``; the band's
+                    register skew, derate), not 0.70    inputs +1.164 ns, line-buffer       upper limit of 1.00 ns.
+                    ns, and the W1 to W2 and W3 to W4   words +1.075 ns.
+                    words, which end on W2's and W4's
+                    ``A_DIN``, have no figure.
+GR3       low       Liberty ranges misquoted:           Quoted at the tree's clock slew     Document only.
+                    ``A_DOUT`` 6.417 to 6.725 ns,       and the inputs' 0.38 ns slew
+                    input setup up to 0.974 ns, hold    limit.
+                    up to 0.42 ns fast and 1.10 ns
+                    slow.
+GR4       medium    The drop is judged against 3%, but  The grade's drop is given against   Sign-off ``ir`` of ``dpf_120fps``
+                    the block's share of the chip's 3%  the block's 0.1% share as well as   (``runs/signoff.rst``).
+                    is 0.1% per rail, and 1.2 times     the limit.
+                    release 2.1's drop could pass
+                    0.083%.
+GR5       low       The chip gets no current figure     Integration, "Release 3.0", gives   Sign-off ``power`` of ``dpf_120fps``.
+                    for 1.2 times the current through   power and current.
+                    the same feed points.
+GR6       low       "Same LEF" is held only for pins:   The grade's LEF is compared with    ``make OUTLINE=120fps lef-compare``
+                    antenna figures follow the          release 2.0's in outline, pins and  (and ``lef-compare-case``, the clock
+                    layout's own wiring and cells.      obstructions; the antenna figures   pin moved by hand, which it rejects).
+                                                        differ, and Integration says so.
+GR7       low       The script walks above a clock      The specification now says which    Document only.
+                    gate in front of the capture        captures are gated (the line
+                    registers, while the specification  buffers', a gate a word) and which
+                    says the read capture loads on      load on every cycle (hole fill's).
+                    every cycle.
+GR8       low       The interface still gives only      Interface, "Clock and rate", gives  Sign-off ``bench`` of ``dpf_120fps``
+                    118.8 MHz and 105.7 Mpixel/s, and   the grade's clock and the bench's   (``bench_mpixels_per_s``).
+                    the grade says the constraints      measure; only the functional SDC
+                    stay as released yet names a new    is new.
+                    SDC.
+GR9       low       The divider's estimate (two bits a  The routed figure is given: the     Class table of
+                    stage at about 3 ns a bit) does     filter's other paths, the divider   ``runs/speed_grade.rst``.
+                    not fit 7.014 ns, and the grade's   among them, keep +0.457 ns.
+                    budget leaves it out.
+GR10      low       No clock-tree targets at 7.014 ns:  The band, the register skew bound   ``make OUTLINE=120fps clock-tree``;
+                    no offset window, no register or    of the tree builder (0.15 ns) and   sign-off ``clocks`` and ``electrical``
+                    port-register skew figure, and a    the port-register bound are         (fanout 8 on clock nets).
+                    tap on a balanced net moves its     stated; a tapped net is held to
+                    sinks and may pass a fanout of 8.   the kit's fanout limit by
+                                                        sign-off.
+========  ========  ==================================  ==================================  ======================================
+
+The review also worked through, and found sound, SRAM input setup and hold at both
+corners, the capture registers' hold, the enables of the clock gates, scan shift at
+50 MHz, the port budgets (3.364 ns and 2.564 ns), the hole-fill recurrences, the power
+estimate and the frame and reset figures at the shorter period.

@@ -12,7 +12,8 @@ Ports
 =================  ====  ====  ======================================================
 Port               Dir   Bits  Function
 =================  ====  ====  ======================================================
-``clk``            in    1     clock, 118.8 MHz in operation, 50 MHz in scan shift
+``clk``            in    1     clock, 118.8 MHz in operation (142.56 MHz in release
+                               3.0), 50 MHz in scan shift
 ``rst_n``          in    1     reset, asserted low asynchronously
 ``test_mode``      in    1     1 in every test mode, 0 in operation
 ``scan_en``        in    1     scan shift enable, 0 in operation
@@ -288,3 +289,10 @@ One pixel a clock in and out. At the mission's frame timing the output rows 0 to
 leave at the input's line rate and rows 795 to 799 at the flush's, so a frame's
 1,024,000 output beats span 1,151,231 cycles, 9.69 ms at 118.8 MHz, which is 105.7
 Mpixel/s.
+
+Release 3.0, the 120 frames/s grade, runs the same frame of 1,440 by 825 clocks at
+142.56 MHz (a period of 7.014 ns). Its beat timing in cycles is unchanged, so the
+1,024,000 output beats span 8.075 ms, which is 126.8 Mpixel/s, and the frame period
+carries 122.88 Mpixel/s on average, the rate that the camera's 120 frames/s mode
+sends. The testbench's workload run measures the first of these figures (output beats
+of a frame over the time from its first to its last), which must reach 122.88 Mpixel/s.

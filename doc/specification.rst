@@ -148,7 +148,9 @@ the same condition that sets ``m_axis_tvalid`` in the next cycle (a beat, not a 
 start, whose item lies inside the image), so it loads only for an output beat and holds
 otherwise. The configuration shadow banks are gated on their write strobes, and the active set on
 its frame-start load. ``m_axis_tvalid``, ``frame_error``, ``s_axis_tready``, the input
-registers, the SRAM read-data capture and frame control load on every cycle.
+registers, hole fill's read-data capture and frame control load on every cycle. Each
+word of a line buffer's read data is captured through a gate of its own, which opens in
+the cycle after that word's read.
 
 ``rst_n`` resets every flop asynchronously. ``dpf_reset_sync`` releases the internal
 reset two rising edges after ``rst_n`` rises, and with ``test_mode`` at 1 passes
@@ -568,3 +570,164 @@ hold slack          +0.050 ns    release 2.0's +0.060 ns at the fast corner, les
 
 All six stand as goals in ``dpf_eco``, the counts on the frozen comparison's figures and
 the slack on the sign-off run's worst slack over every corner and mode.
+
+120 frames/s grade
+------------------
+
+The camera's 120 frames/s mode sends the same 1280 x 800 image in the same frame of
+1,440 by 825 clocks, so the block runs at 142.56 MHz, a period of 7.014 ns. Release 3.0
+is that speed grade: release 2.1's function (the released RTL with ``eco/rtl.patch``),
+synthesized and laid out again for 7.014 ns in release 2.0's outline and with its pins,
+so that the chip takes either grade in the same place with the same LEF. The RTL,
+testbench and cases stay as released, only the functional constraints are new, and the
+targets other than the period and the rate stay as they are: 250 ps and 50 ps of uncertainty, 5% derates, 3.4 ns of input
+and 4.2 ns of output delay, scan shift at 50 MHz in eight balanced chains, 3% static
+drop, Metal1 to TopMetal1, and the weight stage in one cycle. The sustained rate must
+reach 122.88 Mpixel/s. ``OUTLINE=120fps`` builds the grade in its own folders, and its
+sign-off configuration is ``dpf_120fps``.
+
+What the grade keeps and changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: figures/layout_120fps.png
+   :width: 600
+
+
+===================================  ========================================================
+Item                                 In the grade
+===================================  ========================================================
+RTL, testbench, cases                release 2.1's patched copies; the bench runs at 7.014 ns
+constraints                          ``constraints/dpf_120fps_func.sdc`` (release 2.1's
+                                     functional file with the period and the reset's
+                                     one-period bound at 7.014 ns); shift mode unchanged
+die, core, macro places, channels    release 2.0's; the trial below met every path class
+                                     but the memory read in this arrangement
+pins, LEF                            release 2.0's, held by the ``[frozen]`` comparison
+supply grid and feed points          release 2.0's
+netlist, placement, clock tree,      new, from synthesis for 7.014 ns
+chains, routing
+SRAM clock pins                      clocked early against their capture registers
+SRAM inputs driven from afar         a buffer at the pin edge (below)
+===================================  ========================================================
+
+Trial
+~~~~~
+
+Release 2.1's RTL was synthesized for 7.014 ns with the release's script (27,524 cells)
+and placed in the compact outline with release 2.0's scripts (``runs/speed_grade.rst``).
+Only the memory reads failed, at placement and after a first clock tree. Release 2.0's
+routed layout, timed at 7.014 ns with its extracted wires, fails in more classes, since
+its cells were sized for 8.417 ns:
+
+==========================  =========================  =========================  =========================
+Class                       Release 2.0 routed         Trial, placed              Trial, first tree
+==========================  =========================  =========================  =========================
+SRAM read, line buffer      944, -0.337 ns             944, -0.361 ns             944, -0.360 ns
+SRAM read, hole fill        175, -0.387 ns             175, -0.327 ns             175, -0.381 ns
+weight stage                80, -0.376 ns              met                        met (+0.153 ns)
+line-buffer word (W1, W2)   3, -0.672 ns               met                        met
+other                       26, -0.546 ns              met                        met
+==========================  =========================  =========================  =========================
+
+Figures are failing setup endpoints and the worst slack at the slow corner.
+
+Path budgets at 7.014 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory read is the one path that synthesis and sizing cannot shorten. The macro's
+slow view gives 6.42 to 6.73 ns from ``A_CLK`` to ``A_DOUT`` over its tables, 6.48 to
+6.49 ns at the tree's clock slew (182 ps) and the layout's loads, and 6.80 to 6.82 ns
+with the 5% late derate. The capture flop asks 0.31 to 0.34 ns of setup. With 250 ps of
+uncertainty, and 0.05 to 0.08 ns for the derate on the longer clock path of the capture
+register, the read needs
+
+    offset >= 6.82 + 0.34 + 0.25 + 0.08 - 7.014 = 0.48 ns
+
+between the SRAM's clock pin and its earliest capture register at the slow corner. The
+plan aims each SRAM 0.70 ns ahead of its earliest capture register and never less, and
+holds the routed offset to 0.50 to 1.00 ns. The offset is taken from the SRAM's inputs,
+which lose it and the launch registers' skew. Their setup is at most 0.97 ns in the
+slow view (``A_MEN`` and ``A_WEN`` at the 0.38 ns slew limit), and negative for
+``A_ADDR`` and ``A_DIN``. The worst of them in the trial, the memory enable of H0, H1 and
+C, which comes from ``u_input`` through hole fill's access logic, had 2.0 ns of setup
+slack with no offset, so 1.00 ns is the most that the band allows.
+
+====================================  ==================  ================================================
+Path class                            Need at 7.014 ns    Arrangement
+====================================  ==================  ================================================
+SRAM read, ``A_CLK`` to capture       offset >= 0.48 ns   SRAM clock 0.70 ns or more before the earliest
+                                                          capture register (slow), 0.50 to 1.00 ns routed
+SRAM inputs, setup                    offset + skew       launch registers in the channel; the offset comes
+                                      <= 2.0 ns           from their slack
+SRAM inputs, hold                     0.42 ns fast,       the offset adds to hold, so few delay cells
+                                      1.10 ns slow        remain; an input driven from over 150 um away
+                                                          gets a buffer at the pin edge for its 0.38 ns
+                                                          slew limit
+weight stage                          one cycle           synthesis for 7.014 ns, sizing; no multicycle
+                                                          path and no second stage
+horizontal fill recurrences           one cycle           synthesis and sizing; they met in the trial
+divider, two bits a stage             one cycle           synthesis and sizing; met in the trial
+line-buffer words (W1 to W2, W3 to    one cycle           the W1 to W2 word crosses W1 and W2 (over 400 um
+W4)                                                       where no cell can stand): buffer at the W2 pin
+                                                          edge; the W3 to W4 word is buffered in the
+                                                          central column
+input ports                           3.4 ns outside      registered at the west edge, 3.36 ns left
+output ports                          4.2 ns outside      driven from registers at the east edge, 2.56 ns
+                                                          left
+====================================  ==================  ================================================
+
+The routed figures of each class are in ``runs/speed_grade.rst``.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The offset is built into the clock tree by ``flow/sram_clock.tcl``, which the clock-tree
+stage runs where the settings give ``sram_clock_advance``. The SRAM clock pins are found
+as the macro pins on the clock port's net. They leave the tree builder, which then
+balances the registers alone. For each SRAM the script then finds the capture registers
+(the registers that ``A_DOUT`` reaches), and walks up the tree from one of them to the
+root, starting above the word's clock gate in the line buffers (hole fill's capture
+registers have none). A buffer of its own beside the macro drives ``A_CLK``, and its
+input is moved up that walk until the arrival at ``A_CLK`` is at or before the aim (the
+earliest capture register less 0.70 ns). The stage fails if the root is reached first.
+The SRAM is never fed below a clock gate, so its clock does not stop with a capture
+enable. The offsets are reported after the tree (``reports/sram_clock.rpt``) and
+measured on the routed layout by ``make clock-tree`` at every corner and mode, where they
+are listed against the plan and left out of the register skew. At the slow corner each
+must lie between 0.50 and 1.00 ns.
+
+The tree builder bounds the skew at the registers to 0.15 ns (with its own reserve for
+routing), and the sign-off command holds the port registers to 3% of the period or
+500 ps of their mean arrival at every corner. The tapped nets gain one load each, and
+the kit's fanout limit of 8 on clock nets is held by sign-off's electrical check.
+
+At the fast corner the tree's delays shrink to about 45% and so does the offset. The
+read then has over 2 ns of margin (clock to ``A_DOUT`` 2.35 ns against the same period),
+and hold at the SRAM inputs gains the offset, so it needs fewer delay cells than
+release 2.0, not more. The capture registers' hold is met by the memory's 2.2 ns from
+the clock to its outputs at the fast corner. In shift mode the SRAMs take no part: no
+chain passes through them and the capture registers shift from their scan inputs.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. Release 2.1 used 78.5 mW at the typical corner on
+the workload's activity at 118.8 MHz, so the grade is planned near 94 mW at 142.56 MHz.
+Release 2.1's static drop was 0.068% on VDD and 0.067% on VSS, so the grade's should be
+near 0.082%, on the same grid and feed points. That is inside the block's 0.1% share of
+the chip's 3% (Integration, "Supply"), as well as the limit. Both are measured by the
+sign-off run on the grade's own activity.
+
+Ports and hand-off
+~~~~~~~~~~~~~~~~~~
+
+The port budgets are absolute, so the block's own share of each port path shrinks by
+the 1.403 ns cut from the period: 7.014 - 3.4 - 0.25 = 3.36 ns for an input to its
+register, and 7.014 - 4.2 - 0.25 = 2.56 ns from the clock to an output. Both are
+single registers at the edge, with under 1 ns of path. The port registers keep the
+sign-off command's skew bound against the mean arrival.
+
+For the chip the grade changes the clock period in its SDC (7.014 ns), the Liberty
+models (their arcs come from the new layout), the GDS, netlist and parasitics, and the
+test patterns (new chains). The LEF, pins, supply pins and feed points, and the chain
+count stay as in release 2.0.
