@@ -592,6 +592,9 @@ What the grade keeps and changes
 .. image:: figures/layout_120fps.png
    :width: 600
 
+The picture is the grade's routed layout, drawn from its GDS by ``make OUTLINE=120fps
+layout-picture``.
+
 
 ===================================  ========================================================
 Item                                 In the grade
