@@ -54,37 +54,29 @@ cells: $(foreach taps,$(SYNTH_TAPS),$(call synth_dir,$(taps))/dpf.v)
 equiv: $(NETLIST)
 	THREADS=$(THREADS) EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" EQCHECK_REMOVE_PORTS="$(EQCHECK_REMOVE_PORTS)" EQCHECK_CONTROL_RULE="$(EQCHECK_CONTROL_RULE)" tools/eqcheck.sh $(NETLIST) $(EQCHECK_DIR) $(KERNEL_TAPS) $(EQCHECK_HINTS) -- $(EQCHECK_RTL)
 
-# release 2.1: the patched RTL copies through the same script
+# Release 2.1's patched RTL copies through the same script, for release 2.1 with the
+# released constraints and for release 3.0 with the grade's.
+# patched_synth(folder, constraints)
+define patched_synth
+$(1)/inputs.sha256: FORCE $(ECO_DIR)/applied
+	mkdir -p $$(@D)
+	sha256sum $(ECO_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl > $$@.new
+	echo "KERNEL_TAPS $(KERNEL_TAPS)" >> $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(1)/dpf.v: $(1)/inputs.sha256
+	rm -rf $$(@D)/stages
+	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $$(@D) $(KERNEL_TAPS) $(ECO_DIR)/rtl $(2) 2>&1 | tee $$(@D)/synth.log
+endef
+
 ECO_SYNTH_DIR := $(BUILD)/synth_eco
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/dpf.v
+$(eval $(call patched_synth,$(ECO_SYNTH_DIR),))
 
-$(ECO_SYNTH_DIR)/inputs.sha256: FORCE $(ECO_DIR)/applied
-	mkdir -p $(@D)
-	sha256sum $(ECO_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl > $@.new
-	echo "KERNEL_TAPS $(KERNEL_TAPS)" >> $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	rm -rf $(@D)/stages
-	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $(@D) $(KERNEL_TAPS) $(ECO_DIR)/rtl 2>&1 | tee $(@D)/synth.log
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# release 3.0: the patched RTL copies for the 120 frames/s grade's period
 GRADE_SYNTH_DIR := $(BUILD)/synth_120fps
 GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/dpf.v
-GRADE_FUNC_SDC := constraints/dpf_120fps_func.sdc
+$(eval $(call patched_synth,$(GRADE_SYNTH_DIR),$(GRADE_FUNC_SDC)))
 
-$(GRADE_SYNTH_DIR)/inputs.sha256: FORCE $(ECO_DIR)/applied
-	mkdir -p $(@D)
-	sha256sum $(ECO_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl > $@.new
-	echo "KERNEL_TAPS $(KERNEL_TAPS)" >> $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/inputs.sha256
-	rm -rf $(@D)/stages
-	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $(@D) $(KERNEL_TAPS) $(ECO_DIR)/rtl $(GRADE_FUNC_SDC) 2>&1 | tee $(@D)/synth.log
-
-.PHONY: grade-synth
+.PHONY: eco-synth grade-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
 grade-synth: $(GRADE_SYNTH_NETLIST)
