@@ -20,6 +20,12 @@ EQCHECK_RTL = $(ECO_RTL)
 EQCHECK_HINTS = $(BUILD)/synth_120fps/stages
 signoff-outline early: grade-sources
 
+# release 2.0's routed database, which the frozen comparison starts from
+signoff-outline: $(BUILD)/pnr_compact/final.def
+
+$(BUILD)/pnr_compact/final.def: FORCE
+	$(MAKE) --no-print-directory OUTLINE=compact route
+
 # release 2.0's pins, from its floorplan
 $(PNR_PIN_DEF): FORCE
 	$(MAKE) --no-print-directory OUTLINE=compact $(BUILD)/pnr_compact/1_floorplan.odb
