@@ -5,7 +5,8 @@ Integration
 one of two outlines with the same netlist, ports and timing: release 1.0's, fixed at
 RTL freeze, and the compact outline of release 2.0 (Specification, "Compact outline").
 Release 2.1 is the compact layout with a functional ECO at the output (see `Release
-2.1`_).
+2.1`_), and release 3.0 the same function laid out again for 142.56 MHz in the compact
+outline with the same pins (see `Release 3.0`_).
 This document gives what the chip needs to place, connect, supply, time and test
 either. Port behaviour is specified in the Interface document.
 
@@ -344,3 +345,42 @@ OUTLINE=eco views`` builds the views of release 2.1 in ``build/views_eco/``. Tes
 patterns made for release 2.0 must be made again: shifting is unchanged, but a capture
 with ``fill_pixel[11:0]`` at 0 and a nonzero confidence loads 0 where release 2.0 loads
 the confidence.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 120 frames/s speed grade: release 2.1's function at 142.56 MHz (a
+period of 7.014 ns), synthesized and laid out again in release 2.0's outline with its
+pins (Specification, "120 frames/s grade"). The chip takes either grade in the same
+place. Its SDC changes the period of ``clk`` to 7.014 ns and the reset's bound to one
+period, and keeps the port delays (3.4 ns in, 4.2 ns out) in absolute time.
+
+=====================  ==========================================================
+View or figure         Release 3.0 against release 2.1
+=====================  ==========================================================
+outline, pins          unchanged: die, pin layers, places and sizes, and the
+                       obstructions of Metal1 to TopMetal1, checked by ``make
+                       OUTLINE=120fps lef-compare``
+LEF                    replace: the same geometry, but the antenna figures of
+                       41 pins follow the new wiring and cells, so the chip's
+                       antenna check must read the grade's file
+supply pins, feeds     unchanged straps and the same 208 feed points of each net
+                       (``signoff/dpf_120fps_feeds.toml``)
+chain definitions      replace: eight chains of 669, 669 and 6 x 668 flops on
+                       the same ports, stitched anew by place; test patterns
+                       must be made again
+GDS, netlist, SPEF     replace
+Liberty                replace, at the new period; the port timing is within
+                       1.5 ps (slow) and 1.4 ps (fast) of the routed layout
+                       (``make OUTLINE=120fps port-timing``)
+SDC                    replace: period 7.014 ns
+timing reports         replace
+=====================  ==========================================================
+
+The SRAM clock pins are clocked early against their capture registers inside the
+block, 0.75 to 0.92 ns at the slow corner, 0.47 to 0.57 ns at the typical and 0.30 to
+0.37 ns at the fast corner (``make OUTLINE=120fps clock-tree``). The chip sees none of
+this at the ports: the register insertion delay is 1.65 to 1.87 ns slow, 1.02 to
+1.16 ns typical and 0.66 to 0.75 ns fast, and the port budgets count from the mean
+arrival at the port registers as before. ``make OUTLINE=120fps views`` builds the
+grade's views in ``build/views_120fps/``.

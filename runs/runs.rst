@@ -79,4 +79,18 @@ e3a4aaf    release 2.1,          ECO        +0.731     0.000     +0.064     n/a 
            functional ECO                                        (fast)
 5812e0c    release 2.1 sign-off  sign-off   +0.791     0.000     +0.060     n/a         0      2.454        ``signoff.rst``,
            (``dpf_eco``)                                         (fast)                                     ``functional_eco.rst``
+168f997    120 frames/s trial,   global     -0.361     -385.071  -0.635     69          not    2.454        ``speed_grade.rst``
+           7.014 ns              placement                                              run
+168f997    120 frames/s trial,   clock      -0.381     -326.070  -0.369     n/a         n/a    2.454        ``speed_grade.rst``
+           first tree            tree                            (fast)
+before     SRAMs 0.60 ns before  global     -0.150     -5.244    +0.100     5           n/a    2.454        ``speed_grade.rst``
+5430645    the capture mean      route                           (fast)
+before     0.70 ns before the    global     +0.280     0.000     +0.003     1           n/a    2.454        ``speed_grade.rst``
+5430645    earliest capture      route                           (fast)
+before     launch registers in   global     -0.113     -0.258    +0.028     93          n/a    2.454        ``speed_grade.rst``
+5430645    pin-edge strips       route                           (fast)
+5430645    pin-edge buffers      ECO        +0.104     0.000     +0.059     7           0      2.454        ``speed_grade.rst``
+                                                                 (fast)
+e3b0a7e    release 2.0's pins,   ECO        +0.073     0.000     +0.054     3           0      2.454        ``speed_grade.rst``
+           grade's margins                                       (fast)
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
