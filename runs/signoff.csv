@@ -13,6 +13,20 @@ dpf,setup_slack_ns,1.04778
 dpf,synth_cells,27517
 dpf,timed_endpoints,28118
 dpf,wire_length_um,2.12044e+06
+dpf_120fps,bench_mpixels_per_s,126.82
+dpf_120fps,cell_area_um2,611340
+dpf_120fps,core_area_um2,2.45369e+06
+dpf_120fps,die_area_um2,2.52403e+06
+dpf_120fps,excepted_endpoints,27
+dpf_120fps,exceptions,7
+dpf_120fps,hold_slack_ns,0.077327
+dpf_120fps,max_delays_ns,7.014
+dpf_120fps,period_ns,7.014
+dpf_120fps,power_mw,94.1862
+dpf_120fps,setup_slack_ns,0.116903
+dpf_120fps,synth_cells,27516
+dpf_120fps,timed_endpoints,28118
+dpf_120fps,wire_length_um,2.17526e+06
 dpf_compact,bench_mpixels_per_s,105.68
 dpf_compact,cell_area_um2,616678
 dpf_compact,core_area_um2,2.45369e+06

@@ -1,6 +1,67 @@
 Sign-off
 ========
 
+120 frames/s grade (release 3.0)
+--------------------------------
+
+``signoff run signoff/dpf_120fps.toml`` first ran on the grade's first complete layout
+(commit ``2af4359``, with the scripts that followed it uncommitted). Every check that
+finished passed but one::
+
+    FAIL  frozen       2 of 4 items passed, 203 s
+            fail pins: 68 changes: clk (was Metal2 1055.42 0.0 1055.62 0.72, is Metal2 1083.26 0.0 1083.46 0.72), ...
+            fail pin_order: 58 changes: clk (was bottom edge after scan_out[1], is bottom edge after scan_out[5]), ...
+
+Its timing, clocks and electrical checks passed with the SRAM offsets in place. The pin
+placer had placed the new netlist's pins by its own connections, so the grade's
+floorplan now takes every pin from release 2.0's floorplan DEF (``runs/speed_grade.rst``).
+That run was stopped in its DRC deck, since its layout was no longer the grade's.
+
+On commit ``3de46b2`` ``make OUTLINE=120fps signoff-outline`` rebuilt the grade
+(``final.def`` SHA-256 ``0607c2fc...``, the same as the layout of ``runs/speed_grade.rst``)
+and release 2.0's database (``b26024d5...``, as released), and ran the sign-off command,
+the views, the own checks and the port timing. The sign-off command passed every check
+but ``record``, since ``runs/signoff.csv`` had no row for ``dpf_120fps`` yet. The run
+was repeated with ``--record`` on the same build (21 minutes, most of them in the kit's
+DRC deck), which wrote the 14 figures of ``dpf_120fps``::
+
+    SIGNOFF PASS dpf_120fps: 31 passed; not applicable: rebuilt, levels, record
+
+Lines of its ``report.json``::
+
+    setup/func/slow_1p08V_125C   0.1169 ns, u_jbf.window_row[2].window_column[3].guide_held.held_guide[0]$_DFF_PP0_/Q to u_jbf.lane_row[3].lane_column[5].lane.u_tap.weight[2]$_DFF_PP0_/D
+    hold/func/fast_1p32V_m40C    0.077327 ns, u_linebuf.port[3].launch_word[16]$_DFF_PP0_/Q to u_linebuf.u_w3.u_macro/A_DIN[16]
+    output_setup/func/slow       1.1537 ns, u_output.frame_error$_DFF_PP0_/Q to frame_error
+    output_hold/func/fast        0.15844 ns, u_output.m_axis_tuser$_DFF_PP0_/Q to m_axis_tuser
+    setup/shift/slow_1p08V_125C  8.0185 ns
+    port_skew/func/slow/clk      0.10517 ns (at most 0.5), mean 1.704; 0 of 73 port registers over
+    slew/func/typ                54.78 ps (at most 150)
+    drop/VDD                     0.079917 % (at most 3), 0.959 mV
+    drop/VSS                     0.0765 % (at most 3), 0.918 mV
+    frozen                       4 of 4 items passed: ports, pins, pin_order, outline
+    goals                        bench_mpixels_per_s 126.82 (at least 122.88), die_area_um2 2.524e+06 (at most 2.56e+06)
+    faults                       6 of 6 items passed
+
+The own checks on the same build::
+
+    xcheck-rtl       XCHECK PASS
+    xcheck-netlist   XCHECK PASS
+    scan-shift       SCAN PASS
+    clock-tree       slew       7841 pins   worst 63.9 ps at clkbuf_0_u_jbf__00590_/A, 0 over the limit
+    outline          outline unchanged and floorplan targets met on the final layout
+    topmetal2        TopMetal2 clear
+    weight-stage     WEIGHT PASS: 4320 pairs of one cycle, worst slack 0.073 ns
+    feeds-check      feeds: signoff/dpf_120fps_feeds.toml matches the layout (VDD 208, VSS 208)
+    equiv-final      Verdict: EQUIVALENT (exit 0)
+    lef-compare      outline, pins and obstructions equal to build/views_compact/dpf.lef
+
+The clock-tree check listed the SRAM offsets at the slow corner between 0.748 ns (H0)
+and 0.920 ns (W1), inside the plan's band of 0.50 to 1.00 ns, and it failed on the same
+layout with the band set to 0.95 to 1.00 ns in a scratch copy of the settings (8 offsets
+outside). ``make OUTLINE=120fps lef-compare-case`` passed, the check having rejected the
+copy with the clock pin moved. ``make OUTLINE=120fps port-timing`` found the Liberty
+models within 1.5 ps (slow) and 1.4 ps (fast) of the routed layout.
+
 Release 2.1 run
 ---------------
 

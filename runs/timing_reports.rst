@@ -112,3 +112,37 @@ here (``make weight-stage``, ``weight_stage_path.rpt``)::
 
 The check found 4,320 pairs of a window register (610 in all) and a weight register
 (144) that logic joins, and every one is timed as a one-cycle setup check on ``clk``.
+
+Release 3.0
+-----------
+
+The grade's reports, from ``make OUTLINE=120fps views`` on the same layout as its
+sign-off run (``build/views_120fps/reports/``, constraints at 7.014 ns). Here the flow's
+extraction is the more pessimistic: the sign-off command gave the same weight-stage path
++0.117 ns and the worst fast hold +0.077 ns.
+
+============================  =====================================  =========
+Path                          Report                                 Slack
+============================  =====================================  =========
+worst setup, ``func``, slow   ``func_slow_setup.rpt``, group clk     +0.073 ns
+(weight stage)
+SRAM read (H0)                ``func_slow_sram_read.rpt``            +0.343 ns
+worst hold, ``func``, fast    ``func_fast_hold.rpt``, group clk      +0.065 ns
+worst path, ``shift``, slow   ``shift_slow_setup.rpt``               +8.028 ns
+weight stage, slow            ``build/checks_120fps/weight_stage/``  +0.073 ns
+                              ``weight_stage_path.rpt``
+============================  =====================================  =========
+
+The read of H0 starts 0.59 ns before its capture register's clock, which is what
+leaves it positive at the shorter period::
+
+    0.930    0.930   clock network delay (propagated)
+    0.000    0.930 ^ u_holefill.u_h0.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    6.764    7.694 ^ u_holefill.u_h0.u_macro/A_DOUT[25] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    0.000    7.694 ^ u_holefill.h0_capture[25]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+    7.014    7.014   clock clk (rise edge)
+    1.519    8.533   clock network delay (propagated)
+   -0.250    8.283   clock uncertainty
+    0.074    8.357   clock reconvergence pessimism
+   -0.320    8.037   library setup time
+             0.343   slack (MET)
