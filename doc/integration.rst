@@ -384,3 +384,9 @@ this at the ports: the register insertion delay is 1.65 to 1.87 ns slow, 1.02 to
 1.16 ns typical and 0.66 to 0.75 ns fast, and the port budgets count from the mean
 arrival at the port registers as before. ``make OUTLINE=120fps views`` builds the
 grade's views in ``build/views_120fps/``.
+
+The grade draws more current through the same feed points. The sign-off run of
+``dpf_120fps`` gave 94.19 mW at the typical corner on the workload's activity at
+142.56 MHz (78.45 mW for release 2.1 at 118.8 MHz), which is 78.5 mA at 1.2 V, or
+0.38 mA on average at each of the 208 feed points of a net, and a static drop of 0.080%
+on ``VDD`` and 0.077% on ``VSS``, inside the block's share of 0.1% on each rail.
