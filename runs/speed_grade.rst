@@ -54,19 +54,19 @@ The aim was moved to the earliest capture register and to 0.70 ns. The walk up t
 tree first kept the nearer of the last two nets, which left C 0.66 ns ahead. It now stops
 at the first net at or above the aim, so no SRAM is clocked short of the plan.
 
-==========================  ====================  ===========  ===========  ===========
-SRAM                        Tree net              Earliest     A_CLK        Offset
-                                                  capture
-==========================  ====================  ===========  ===========  ===========
-``u_linebuf.u_w0``          ``clknet_3_0_0_clk``  1.871 ns     1.016 ns     0.855 ns
-``u_linebuf.u_w1``          ``clknet_3_0_0_clk``  1.876 ns     1.017 ns     0.859 ns
-``u_linebuf.u_w2``          ``clknet_3_2__f_clk`` 1.860 ns     1.088 ns     0.772 ns
-``u_linebuf.u_w3``          ``clknet_3_2__f_clk`` 1.866 ns     1.089 ns     0.777 ns
-``u_linebuf.u_w4``          ``clknet_4_3__f_clk`` 1.837 ns     1.094 ns     0.743 ns
-``u_holefill.u_h0``         ``clknet_leaf_4_clk`` 1.791 ns     1.036 ns     0.755 ns
-``u_holefill.u_h1``         ``clknet_leaf_0_clk`` 1.808 ns     0.898 ns     0.910 ns
-``u_holefill.u_c``          ``clknet_2_0__f_clk`` 1.790 ns     0.865 ns     0.925 ns
-==========================  ====================  ===========  ===========  ===========
+==========================  ======================  ===========  ===========  ===========
+SRAM                        Tree net                Earliest     A_CLK        Offset
+                                                    capture
+==========================  ======================  ===========  ===========  ===========
+``u_linebuf.u_w0``          ``clknet_3_0_0_clk``    1.871 ns     1.016 ns     0.855 ns
+``u_linebuf.u_w1``          ``clknet_3_0_0_clk``    1.876 ns     1.017 ns     0.859 ns
+``u_linebuf.u_w2``          ``clknet_3_2__f_clk``   1.860 ns     1.088 ns     0.772 ns
+``u_linebuf.u_w3``          ``clknet_3_2__f_clk``   1.866 ns     1.089 ns     0.777 ns
+``u_linebuf.u_w4``          ``clknet_4_3__f_clk``   1.837 ns     1.094 ns     0.743 ns
+``u_holefill.u_h0``         ``clknet_leaf_4_clk``   1.791 ns     1.036 ns     0.755 ns
+``u_holefill.u_h1``         ``clknet_leaf_0_clk``   1.808 ns     0.898 ns     0.910 ns
+``u_holefill.u_c``          ``clknet_2_0__f_clk``   1.790 ns     0.865 ns     0.925 ns
+==========================  ======================  ===========  ===========  ===========
 
 These are the clock-tree stage's figures on placement estimates
 (``reports/sram_clock.rpt``, planned 0.70 ns). The routed figures at every corner are
@@ -91,8 +91,9 @@ dropped.
 
 The fix that stands (``sram_input_reach`` in ``flow/outline_120fps.tcl``) gives every
 SRAM input whose driver is more than 150 um away a ``sg13g2_buf_4`` in the channel at
-the pin, held by ``set_dont_touch``. It buffered 112 inputs, and global route then
-met setup (+0.271 ns) with 7 gcells of overflow. The slew repair at global route keeps a
+the pin, held by ``set_dont_touch``. It buffered 112 inputs in that run (105 in the kept
+layout, whose pins and placement differ), and global route then met setup (+0.271 ns)
+with 7 gcells of overflow. The slew repair at global route keeps a
 fifth of each limit in hand (``grt_slew_margin``), since two nets over the macros had
 come within 0.15 ns of their limit on the detailed routes.
 
@@ -127,7 +128,7 @@ offset 0.70 ns, earliest        +0.280      not run     +0.003      1           
 launch registers in strips      -0.113      not run     +0.028      93          dropped
 pin-edge buffers                +0.271      +0.104      +0.059      7           pins
                                                                                 moved
-release 2.0's pins              not kept   +0.007      +0.051      not kept    thin
+release 2.0's pins              not kept    +0.007      +0.051      not kept    thin
 margins read, never short       +0.326      +0.073      +0.054      3           kept
 ==============================  ==========  ==========  ==========  ==========  ========
 
