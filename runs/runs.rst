@@ -93,4 +93,6 @@ before     launch registers in   global     -0.113     -0.258    +0.028     93  
                                                                  (fast)
 e3b0a7e    release 2.0's pins,   ECO        +0.073     0.000     +0.054     3           0      2.454        ``speed_grade.rst``
            grade's margins                                       (fast)
+b709df4    release 3.0 sign-off  sign-off   +0.117     0.000     +0.077     3           0      2.454        ``signoff.rst``,
+           (``dpf_120fps``)                                      (fast)                                     ``speed_grade.rst``
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

@@ -1,6 +1,39 @@
 Sign-off
 ========
 
+Release 3.0 run
+---------------
+
+``make signoff`` ran from an empty build folder on commit ``b709df4``, in a clean clone.
+It synthesized the released RTL, release 2.1's patched copies and the same copies for
+7.014 ns, ran the flow of each layout to its routed database and GDS, applied the ECO
+to the compact database, and for each of the four layouts ran the sign-off command,
+the hand-off views, the block's own checks and the port timing. It took 106 minutes and
+no step failed::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_compact: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_120fps: 32 passed; not applicable: rebuilt, levels
+
+Every ``record`` check passed (16 of 16 each). The three released ``final.def`` came out
+byte for byte as released: release 1.0 ``f94dbc85...``, release 2.0 ``b26024d5...`` and
+release 2.1 ``342698af...``. The grade's was ``0607c2fc...``, the layout of the
+``--record`` run below, with the same figures (setup +0.1169 ns, hold +0.077327 ns,
+126.82 Mpixel/s, 94.19 mW, drop 0.080%). Every own check passed on all four layouts,
+``eco-wires`` on release 2.1's and ``lef-compare`` on the grade's, and so did the port
+timing of each. The grade's SRAM offsets at the slow corner were again 0.748 to
+0.920 ns, and its weight stage +0.073 ns by the own check.
+
+The release bars then ran on that build (``signoff run signoff/dpf_120fps.toml --release
+--out build/signoff_release_120fps``)::
+
+    SIGNOFF PASS dpf_120fps: 32 passed; not applicable: rebuilt, levels
+
+It passed in 12 minutes with nothing open and the same figures. As for the earlier
+releases, its DRC left out the kit's extra rules, which it runs only for a release under
+10,000 cells, and the density rules.
+
 120 frames/s grade (release 3.0)
 --------------------------------
 
