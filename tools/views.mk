@@ -17,8 +17,10 @@ FINAL_CHAINS_DEF ?= $(PNR_DIR)/views/scan_chains.def
 FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
 
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func shift
+VIEW_MODES ?= func shift
 LIBERTY_CORNERS := slow fast
+# test modes whose timing the chip's models carry beside the functional one
+LIBERTY_TEST_MODES ?=
 
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -28,10 +30,11 @@ XCHECK_RTL ?= $(sort $(wildcard rtl/*.v))
 
 views_spef := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/dpf_$(corner).spef)
 views_liberty := $(foreach corner,$(LIBERTY_CORNERS),$(VIEWS_DIR)/lib/dpf_$(corner).lib)
+views_test_liberty := $(foreach mode,$(LIBERTY_TEST_MODES),$(foreach corner,$(LIBERTY_CORNERS),$(VIEWS_DIR)/lib/dpf_$(mode)_$(corner).lib))
 views_sdc := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/dpf_$(mode).sdc)
 views_timing := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/reports/$(mode)_$(corner).rpt))
 views_all := $(VIEWS_DIR)/dpf.gds $(VIEWS_DIR)/dpf.lef $(VIEWS_DIR)/dpf.v $(VIEWS_DIR)/scan_chains.txt \
-             $(VIEWS_DIR)/scan_chains.def $(views_spef) $(views_liberty) $(views_sdc) $(views_timing)
+             $(VIEWS_DIR)/scan_chains.def $(views_spef) $(views_liberty) $(views_test_liberty) $(views_sdc) $(views_timing)
 
 view_env = VIEWS_DB=$(FINAL_ODB) VIEWS_OUT=$(VIEWS_DIR)
 
@@ -73,6 +76,12 @@ mode_sdc = $(if $(filter func,$1),$(FUNC_SDC),constraints/dpf_$1.sdc)
 
 $(VIEWS_DIR)/lib/dpf_%.lib: $(VIEWS_DIR)/spef/dpf_%.spef $(FUNC_SDC) constraints/dpf_common.sdc flow/views.tcl
 	$(call view_session,liberty,liberty_$*,$*,func,$(FUNC_SDC))
+
+define test_liberty
+$(VIEWS_DIR)/lib/dpf_$1_$2.lib: $(VIEWS_DIR)/spef/dpf_$2.spef $(call mode_sdc,$1) constraints/dpf_common.sdc flow/views.tcl
+	$$(call view_session,liberty,liberty_$1_$2,$2,$1,$(call mode_sdc,$1))
+endef
+$(foreach mode,$(LIBERTY_TEST_MODES),$(foreach corner,$(LIBERTY_CORNERS),$(eval $(call test_liberty,$(mode),$(corner)))))
 
 define sdc_view
 $(VIEWS_DIR)/sdc/dpf_$1.sdc: $(VIEWS_DIR)/spef/dpf_slow.spef $(call mode_sdc,$1) constraints/dpf_common.sdc flow/views.tcl
