@@ -48,6 +48,8 @@ OUTLINES = {
 # release 2.1 changes logic only, in the compact outline, and release 3.0 keeps that outline
 OUTLINES["eco"] = OUTLINES["compact"]
 OUTLINES["120fps"] = OUTLINES["compact"]
+# release 3.1 adds spare cells to release 3.0 in the same outline
+OUTLINES["spares"] = OUTLINES["compact"]
 
 # side that an SRAM's pin edge faces in each DEF orientation, south as drawn
 TURNED = {"N": "south", "FS": "north", "S": "north", "FN": "south",
@@ -292,7 +294,10 @@ def main():
     checker.check(supply_layers == {TOP_SIGNAL_LAYER}, f"supply pins on {sorted(supply_layers)}")
 
     # scan: every register a scan flop, and later every flop on one of the chains
-    flops = {n: c[0] for n, c in design["components"].items() if re.match(r"sg13g2_s?dfrbp", c[0])}
+    # spare flops stand outside the chains
+    spare = settings.get("spare_prefix")
+    flops = {n: c[0] for n, c in design["components"].items() if re.match(r"sg13g2_s?dfrbp", c[0])
+             and not (spare and n.startswith(spare + "_"))}
     plain = [n for n, m in flops.items() if not m.startswith("sg13g2_sdf")]
     checker.check(flops and not plain, f"{len(flops)} registers, all scan flops {plain[:3]}")
 

@@ -47,6 +47,10 @@ proc hold_endpoints {target} {
     return $found
 }
 
+if {[info exists capture_hold]} {
+    source [file dirname [info script]]/capture_view.tcl
+}
+
 set report [open $out/reports/eco.rpt w]
 set added 0
 set resized 0
@@ -59,8 +63,17 @@ for {set round 0} {1} {incr round} {
     lassign [extracted_timing eco_$round] setup hold_slow hold_fast limits
     puts $report [format "round %d: setup %.3f ns, hold %.3f ns slow and %.3f ns fast, %d slew, capacitance and fanout violations" \
         $round $setup $hold_slow $hold_fast $limits]
+
+    # the capture mode's late inputs, where the outline times a scan capture
+    set capture_endpoints {}
+    if {[info exists capture_hold]} {
+        capture_view
+        set capture_endpoints [hold_endpoints $eco_hold_target]
+        functional_view
+        puts $report "round $round: [dict size $capture_endpoints] inputs under the hold target in capture"
+    }
     set clean [expr {$setup >= $eco_setup_target && $hold_slow >= $eco_hold_target
-        && $hold_fast >= $eco_hold_target && $limits == 0}]
+        && $hold_fast >= $eco_hold_target && $limits == 0 && [dict size $capture_endpoints] == 0}]
     if {$clean || $round == $eco_rounds} {
         break
     }
@@ -83,6 +96,11 @@ for {set round 0} {1} {incr round} {
     # A delay cell in front of each late input moves only that pin. Hold repair on
     # these few ends also padded every end near the target, 20 buffers an end.
     set endpoints [hold_endpoints $eco_hold_target]
+    dict for {name slack} $capture_endpoints {
+        if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+            dict set endpoints $name $slack
+        }
+    }
     set index 0
     dict for {name slack} $endpoints {
         set pin [get_pins $name]

@@ -74,6 +74,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# spare cells where the outline asks for them, held in place before legalization
+if {[info exists spare_cells]} {
+    source [file dirname [info script]]/spares.tcl
+}
+
 detailed_placement
 global_connect
 tee -variable placement_log {check_placement -verbose}

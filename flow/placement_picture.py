@@ -17,6 +17,7 @@ STYLE = {
     "macros": (2, 0x303a48, 0),
     "channels": (3, 0xd9a441, 1),
     "overflow": (4, 0xd02020, 0),
+    "spares": (5, 0x1f9e4a, 0),
 }
 
 
@@ -51,6 +52,20 @@ def main():
             width, height = height, width
         kind = "macros" if master == settings["sram_master"] else "cells"
         top.shapes(layers[kind]).insert(db.Box(x, y, x + width, y + height))
+
+    # spare clusters, drawn larger than they are so that they show
+    prefix = settings.get("spare_prefix")
+    clusters = {}
+    for name, (master, status, x, y, orient) in design["components"].items():
+        if prefix and name.startswith(prefix + "_") and master in sizes:
+            cluster = name.split("_")[1]
+            width, height = (round(value * dbu) for value in sizes[master])
+            box = clusters.setdefault(cluster, [x, y, x + width, y + height])
+            box[0], box[1] = min(box[0], x), min(box[1], y)
+            box[2], box[3] = max(box[2], x + width), max(box[3], y + height)
+    margin = 6 * dbu
+    for x0, y0, x1, y1 in clusters.values():
+        top.shapes(layers["spares"]).insert(db.Box(x0 - margin, y0 - margin, x1 + margin, y1 + margin))
 
     # channel outlines, from "set channels {NAME {x0 y0 x1 y1} ...}"
     words = open(args.channels).read().replace("{", " ").replace("}", " ").split()[2:]

@@ -60,6 +60,14 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $setup_margin
 
+# the capture mode's hold, where the outline times a scan capture
+if {[info exists capture_hold]} {
+    source [file dirname [info script]]/capture_view.tcl
+    capture_view
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    functional_view
+}
+
 detailed_placement
 tee -variable placement_log {check_placement -verbose}
 if {[regexp {violation|not placed|overlap} $placement_log]} {

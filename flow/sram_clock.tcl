@@ -52,6 +52,7 @@ foreach iterm $sram_clock_iterms {
     $iterm connect [odb_net [lindex $sources 0]]
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $clock_pin \
         -buffer_name ${macro}_clock -net_name ${macro}_clock]
+    dict set sram_clock_buffers $macro [get_full_name $buffer]
     set input [[$block findInst [get_full_name $buffer]] findITerm A]
     estimate_parasitics -placement
     set chosen [lindex $sources 0]
@@ -68,6 +69,46 @@ foreach iterm $sram_clock_iterms {
         fail "$macro cannot be clocked $sram_clock_advance ns before its capture registers"
     }
     lappend sram_clock_rows [list $macro [get_full_name $chosen] $captures]
+}
+
+# A tree net that the SRAM buffers take past the fanout limit gets a second driver, a
+# twin of its own beside it on the same input, which takes the SRAM buffers over.
+proc input_iterms {net} {
+    return [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+}
+set twins 0
+foreach net [lsort -unique [lmap row $sram_clock_rows {lindex $row 1}]] {
+    set tree_net [$block findNet $net]
+    if {[llength [input_iterms $tree_net]] <= $cts_cluster_size} {
+        continue
+    }
+    set driver [$tree_net getFirstOutput]
+    if {$driver eq "NULL"} {
+        fail "tree net $net is over the fanout limit and has no driver to copy"
+    }
+    set driver_inst [$driver getInst]
+    set feed [[lindex [lsearch -all -inline -not [lmap iterm [$driver_inst getITerms] \
+        {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}] 0] getNet]
+    if {[llength [input_iterms $feed]] >= $cts_cluster_size} {
+        fail "tree net $net is over the fanout limit and the net above it is full"
+    }
+    set twin [odb::dbInst_create $block [$driver_inst getMaster] [$driver_inst getName]_sram]
+    $twin setLocation {*}[$driver_inst getLocation]
+    $twin setOrient [$driver_inst getOrient]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block ${net}_sram]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $feed
+    [$twin findITerm X] connect $twin_net
+    foreach row $sram_clock_rows {
+        if {[lindex $row 1] ne $net} {
+            continue
+        }
+        set buffer_input [[$block findInst [dict get $sram_clock_buffers [lindex $row 0]]] findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect $twin_net
+    }
+    incr twins
 }
 
 # offsets as built, after every SRAM is joined

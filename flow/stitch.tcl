@@ -97,6 +97,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+
+    # spare flops stay off the chains
+    if {[info exists spare_prefix] && [string match ${spare_prefix}_* $name]} {
+        continue
+    }
     if {[string match $sync_first_stage $name]} {
         set sync_first $inst
     } elseif {[string match $sync_second_stage $name]} {

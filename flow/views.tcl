@@ -69,9 +69,11 @@ if {$view eq "sdc"} {
     exit
 }
 
+# the functional model of a corner is dpf_CORNER, a test mode's dpf_MODE_CORNER
 if {$view eq "liberty"} {
     file mkdir $out/lib
-    write_timing_model -library_name dpf_$corner -cell_name dpf $out/lib/dpf_$corner.lib
+    set library [expr {$mode eq "func" ? "dpf_$corner" : "dpf_${mode}_$corner"}]
+    write_timing_model -library_name $library -cell_name dpf $out/lib/$library.lib
     exit
 }
 
@@ -102,6 +104,18 @@ if {$view eq "timing"} {
     # the worst paths from the input ports and to the output ports, against their budgets
     report_checks -path_delay min_max -from [all_inputs] -fields {slew cap fanout} -digits 3 > ${base}_inputs.rpt
     report_checks -path_delay min_max -to [all_outputs] -fields {slew cap fanout} -digits 3 > ${base}_outputs.rpt
+
+    # in capture, scan_en's worst paths to the scan flops and to the clock gates
+    if {$mode eq "capture"} {
+        set gate_pins {}
+        foreach gate [get_cells * -filter "ref_name == $clock_gate_cell"] {
+            lappend gate_pins [get_pins [get_full_name $gate]/SCE]
+        }
+        report_checks -path_delay min_max -from [get_ports scan_en] -fields {slew cap fanout} -digits 3 \
+            > ${base}_scan_en.rpt
+        report_checks -path_delay min_max -from [get_ports scan_en] -to $gate_pins -fields {slew cap fanout} -digits 3 \
+            > ${base}_scan_en_gates.rpt
+    }
     exit
 }
 
