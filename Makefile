@@ -7,8 +7,9 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # The layout: frozen (release 1.0, fixed at RTL freeze) or compact (release 2.0), or
-# eco (release 2.1: the compact database with the functional ECO of eco/), or 120fps
-# (release 3.0: the 120 frames/s grade in the compact outline).
+# eco (release 2.1: the compact database with the functional ECO of eco/), 120fps
+# (release 3.0: the 120 frames/s grade in the compact outline), or spares (release 3.1:
+# the grade with spare cells and a timed scan capture).
 # Each builds in its own folders and signs off with its own configuration.
 OUTLINE ?= frozen
 export OUTLINE
@@ -21,16 +22,18 @@ PNR_DIR := $(BUILD)/pnr$(OUTLINE_SUFFIX)
 VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
 CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(OUTLINE_NAME).toml
-OUTLINE_BASE := $(if $(filter eco 120fps,$(OUTLINE)),compact)
-OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) flow/outline_$(OUTLINE).tcl
+OUTLINE_BASE := $(if $(filter eco 120fps spares,$(OUTLINE)),compact)
+OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) $(if $(filter spares,$(OUTLINE)),flow/outline_120fps.tcl) \
+    flow/outline_$(OUTLINE).tcl
 MACRO_ARRANGEMENT := $(or $(OUTLINE_BASE),$(OUTLINE))
 SETTINGS_FILES := --settings flow/settings.tcl $(addprefix --settings ,$(OUTLINE_FILES))
 OUTLINE_SETTINGS := $(SETTINGS_FILES) --outline $(OUTLINE)
 
 # Release 3.0, the 120 frames/s grade (OUTLINE=120fps): release 2.1's RTL synthesized
-# and laid out again for 7.014 ns in the compact outline, with the same pins
+# and laid out again for 7.014 ns in the compact outline, with the same pins. Release 3.1
+# (OUTLINE=spares) lays out the same netlist again with spare cells.
 GRADE_FUNC_SDC := constraints/dpf_120fps_func.sdc
-ifeq ($(OUTLINE),120fps)
+ifneq ($(filter 120fps spares,$(OUTLINE)),)
 PNR_NETLIST := $(BUILD)/synth_120fps/dpf.v
 PNR_SDC := $(GRADE_FUNC_SDC)
 PNR_PIN_DEF := $(BUILD)/pnr_compact/1_floorplan.def
@@ -39,6 +42,12 @@ FUNC_PERIOD := 7.014
 endif
 FUNC_SDC ?= constraints/dpf_func.sdc
 FUNC_PERIOD ?= 8.417
+
+# release 3.1 also times the scan capture, and models it for the chip
+ifeq ($(OUTLINE),spares)
+VIEW_MODES := func shift capture
+LIBERTY_TEST_MODES := capture
+endif
 
 include eco/eco.mk
 include grade/grade.mk
@@ -53,9 +62,39 @@ include model/cases.mk
 ifeq ($(OUTLINE),eco)
 OWN_CHECKS += eco-wires
 endif
-ifeq ($(OUTLINE),120fps)
+ifneq ($(filter 120fps spares,$(OUTLINE)),)
 OWN_CHECKS += lef-compare
 endif
+ifeq ($(OUTLINE),spares)
+OWN_CHECKS += spare-check
+endif
+
+# spare cells of release 3.1 against the plan, and the spare list of its views
+SPARE_CHECK = python3 scripts/check_spares.py $(SETTINGS_FILES) --chains $(FINAL_CHAINS)
+
+.PHONY: spare-check spare-check-case
+spare-check: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
+	$(SPARE_CHECK) --def $(FINAL_DEF)
+
+ifeq ($(OUTLINE),spares)
+views: $(VIEWS_DIR)/spare_cells.txt
+endif
+
+$(VIEWS_DIR)/spare_cells.txt: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
+	mkdir -p $(@D)
+	$(SPARE_CHECK) --def $(FINAL_DEF) --list $@ > $(CHECKS_DIR)/spare_list.log
+
+# a copy of the layout with one spare's input moved onto the rst_n net, which the check must reject
+spare-check-case: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
+	mkdir -p $(CHECKS_DIR)/spare_case
+	sed -e 's/ ( spare_00_nand2_2 A )//' -e 's/^\(    - rst_n ( PIN rst_n )\)/\1 ( spare_00_nand2_2 A )/' $(FINAL_DEF) \
+	    > $(CHECKS_DIR)/spare_case/final.def
+	[ $$(grep -c 'spare_00_nand2_2 A' $(CHECKS_DIR)/spare_case/final.def) = 1 ] && grep -q '^    - rst_n ( PIN rst_n ) ( spare_00_nand2_2 A )' $(CHECKS_DIR)/spare_case/final.def \
+	    || { echo "the bad copy was not made"; exit 1; }
+	if $(SPARE_CHECK) --def $(CHECKS_DIR)/spare_case/final.def > $(CHECKS_DIR)/spare_case/check.txt; then \
+	    echo "spare input on rst_n not rejected"; exit 1; fi
+	grep 'FAIL' $(CHECKS_DIR)/spare_case/check.txt
+	grep -q 'FAIL  every spare input on a tie cell of its cluster' $(CHECKS_DIR)/spare_case/check.txt
 
 .PHONY: help ci lint bench-signoff mutants early check-floorplan
 
@@ -146,10 +185,10 @@ port-timing: $(FINAL_DEF) $(VIEWS_DIR)/dpf.lef $(views_spef) $(views_liberty) sc
 .PHONY: ci-outline ci-run ci-summary
 ci-outline: place equiv-placed early check-floorplan check-chains
 
-CI_OUTLINES ?= frozen compact 120fps
+CI_OUTLINES ?= frozen compact 120fps spares
 ci_suffix = $(if $(filter frozen,$1),,_$1)
 
-ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff grade-bench-signoff
+ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff grade-bench-signoff spares-bench-signoff
 	for outline in $(CI_OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-outline || exit 1; done
 
 # release 2.1's design and bench on the patched copies
@@ -162,10 +201,16 @@ eco-bench-signoff: eco-sources
 grade-bench-signoff: grade-sources
 	signoff run signoff/dpf_120fps.toml --only lock,design,bench --out $(BUILD)/signoff_120fps_bench
 
+# release 3.1's lock, and the grade's design and bench under its configuration
+.PHONY: spares-bench-signoff
+spares-bench-signoff: grade-sources
+	signoff run signoff/dpf_spares.toml --only lock,design,bench --out $(BUILD)/signoff_spares_bench
+
 ci-summary:
 	@python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
 	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS)) \
 	    --eco-signoff $(BUILD)/signoff_eco_bench/report.json --grade-signoff $(BUILD)/signoff_120fps_bench/report.json \
+	    --spares-signoff $(BUILD)/signoff_spares_bench/report.json \
 	    $(foreach o,$(CI_OUTLINES),--early $o:$(BUILD)/signoff_early$(call ci_suffix,$o)/report.json \
 	        $(foreach v,$(call equiv_verdicts,$(BUILD)/pnr$(call ci_suffix,$o)),--equiv $o:$v) \
 	        --floorplan $o:$(BUILD)/pnr$(call ci_suffix,$o)/reports/check_floorplan.txt \

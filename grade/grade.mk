@@ -14,7 +14,7 @@ $(GRADE_DIR)/design.json: $(ECO_DIR)/applied $(GRADE_PATCH)
 	mv $@.new $@
 
 # the checks of the grade's layout take release 2.1's RTL as their reference
-ifeq ($(OUTLINE),120fps)
+ifneq ($(filter 120fps spares,$(OUTLINE)),)
 XCHECK_RTL := $(ECO_RTL)
 EQCHECK_RTL = $(ECO_RTL)
 EQCHECK_HINTS = $(BUILD)/synth_120fps/stages

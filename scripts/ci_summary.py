@@ -13,6 +13,7 @@ Sources (all given on the command line):
   --eco-signoff FILE  report.json of release 2.1's sign-off run on its patched copies
   --grade-signoff FILE  report.json of release 3.0's sign-off run at 7.014 ns
                     (checks lock, design, bench)
+  --spares-signoff FILE  report.json of release 3.1's sign-off run (checks lock, design, bench)
   --bench-log FILE  one bench run's log, whose last line is BENCH PASS (repeatable)
 Per outline, given as OUTLINE:FILE and repeatable:
   --early           report.json of the early sign-off run on the placed layout
@@ -158,6 +159,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--eco-signoff", required=True)
     parser.add_argument("--grade-signoff", required=True)
+    parser.add_argument("--spares-signoff", required=True)
     parser.add_argument("--early", action="append", required=True)
     parser.add_argument("--bench-log", action="append", default=[])
     parser.add_argument("--equiv", action="append", default=[])
@@ -169,6 +171,7 @@ def main():
     signoff_checks(summary, "sign-off", args.signoff, ["lock", "design", "bench", "coverage", "mutants"])
     signoff_checks(summary, "sign-off of release 2.1", args.eco_signoff, ["lock", "design", "bench"])
     signoff_checks(summary, "sign-off of release 3.0", args.grade_signoff, ["lock", "design", "bench"])
+    signoff_checks(summary, "sign-off of release 3.1", args.spares_signoff, ["lock", "design", "bench"])
     bench_logs(summary, args.bench_log)
     for outline, paths in by_outline(args.early).items():
         for path in paths:
