@@ -147,6 +147,8 @@ PLACED_EQUIV_REPORTS = $(PNR_DIR)/eqcheck/report_test_mode_0.json $(PNR_DIR)/eqc
 equiv-final: $(PNR_DIR)/final.v
 	$(MAKE) -o $(PNR_DIR)/final.v equiv NETLIST=$(PNR_DIR)/final.v EQCHECK_REMOVE_PORTS=scan_out \
 	    EQCHECK_CONTROL_RULE=off EQCHECK_DIR=$(PNR_DIR)/eqcheck_final
+	@echo "routed netlist against the RTL: test_mode 0 $$(cat $(PNR_DIR)/eqcheck_final/verdict_test_mode_0.txt)," \
+	    "test_mode 1 $$(cat $(PNR_DIR)/eqcheck_final/verdict_test_mode_1.txt)"
 
 # the placed netlist is up to date here, so the inner make must not chase its inputs again
 equiv-placed: $(PLACED_NETLIST)
