@@ -48,8 +48,8 @@ OUTLINES = {
 # release 2.1 changes logic only, in the compact outline, and release 3.0 keeps that outline
 OUTLINES["eco"] = OUTLINES["compact"]
 OUTLINES["120fps"] = OUTLINES["compact"]
-# release 3.1 adds spare cells to release 3.0 in the same outline
-OUTLINES["spares"] = OUTLINES["compact"]
+# release 3.1 adds the spare clusters' 12,487 um2 to release 3.0 in the same core
+OUTLINES["spares"] = dict(OUTLINES["compact"], utilization=0.7177)
 
 # side that an SRAM's pin edge faces in each DEF orientation, south as drawn
 TURNED = {"N": "south", "FS": "north", "S": "north", "FN": "south",

@@ -24,3 +24,8 @@ set spare_cluster_count 62
 
 # repair and routed ECO: the capture mode's hold as well as the functional mode's
 set capture_hold 1
+
+# clock tree: a tree net whose slew at the SRAM clock buffers passes this (ns, slow
+# corner, placement estimate) gets a driver of its own for them; 0.20 ns keeps the
+# routed slew under the 150 ps limit at the typical corner
+set sram_clock_tap_slew 0.20

@@ -71,15 +71,28 @@ foreach iterm $sram_clock_iterms {
     lappend sram_clock_rows [list $macro [get_full_name $chosen] $captures]
 }
 
-# A tree net that the SRAM buffers take past the fanout limit gets a second driver, a
-# twin of its own beside it on the same input, which takes the SRAM buffers over.
+# A tree net that the SRAM buffers take past the fanout limit, or whose slew at their
+# inputs passes the bound that the settings give, gets a second driver of the SRAM clock
+# buffer's cell beside its own on the same input, which takes the SRAM buffers over.
 proc input_iterms {net} {
     return [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
 }
+proc tap_slew {net} {
+    set worst 0.0
+    foreach row $::sram_clock_rows {
+        if {[lindex $row 1] eq $net} {
+            set pin [get_pins [dict get $::sram_clock_buffers [lindex $row 0]]/A]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $worst
+}
 set twins 0
+estimate_parasitics -placement
 foreach net [lsort -unique [lmap row $sram_clock_rows {lindex $row 1}]] {
     set tree_net [$block findNet $net]
-    if {[llength [input_iterms $tree_net]] <= $cts_cluster_size} {
+    set slow_edge [expr {[info exists sram_clock_tap_slew] && [tap_slew $net] > $sram_clock_tap_slew}]
+    if {[llength [input_iterms $tree_net]] <= $cts_cluster_size && !$slow_edge} {
         continue
     }
     set driver [$tree_net getFirstOutput]
@@ -92,7 +105,7 @@ foreach net [lsort -unique [lmap row $sram_clock_rows {lindex $row 1}]] {
     if {[llength [input_iterms $feed]] >= $cts_cluster_size} {
         fail "tree net $net is over the fanout limit and the net above it is full"
     }
-    set twin [odb::dbInst_create $block [$driver_inst getMaster] [$driver_inst getName]_sram]
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] [$driver_inst getName]_sram]
     $twin setLocation {*}[$driver_inst getLocation]
     $twin setOrient [$driver_inst getOrient]
     $twin setPlacementStatus PLACED
