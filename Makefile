@@ -66,7 +66,7 @@ ifneq ($(filter 120fps spares,$(OUTLINE)),)
 OWN_CHECKS += lef-compare
 endif
 ifeq ($(OUTLINE),spares)
-OWN_CHECKS += spare-check
+OWN_CHECKS += spare-check spare-check-case
 endif
 
 # spare cells of release 3.1 against the plan, and the spare list of its views
@@ -81,7 +81,7 @@ views: $(VIEWS_DIR)/spare_cells.txt
 endif
 
 $(VIEWS_DIR)/spare_cells.txt: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(CHECKS_DIR)
 	$(SPARE_CHECK) --def $(FINAL_DEF) --list $@ > $(CHECKS_DIR)/spare_list.log
 
 # a copy of the layout with one spare's input moved onto the rst_n net, which the check must reject
@@ -218,3 +218,16 @@ ci-summary:
 
 ci: ci-run
 	@$(MAKE) --no-print-directory -s ci-summary
+
+# register inputs by setup slack on the routed layout, the basis of the spare-cell distance
+.PHONY: endpoint-slack
+endpoint-slack: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/endpoint_slack.tcl
+	SLACK_DEF=$(FINAL_DEF) SLACK_SPEF=$(VIEWS_DIR)/spef/dpf_slow.spef SLACK_SDC=$(FUNC_SDC) \
+	    $(STA_SHELL) -threads $(THREADS) -no_init -exit scripts/endpoint_slack.tcl
+
+# setup endpoints of the routed layout by path class, under a bound of slack (ns)
+.PHONY: endpoint-classes
+CLASS_BOUND ?= 1.2
+endpoint-classes: $(FINAL_ODB) scripts/endpoint_classes.tcl
+	$(pnr_env) CLASS_BOUND=$(CLASS_BOUND) $(LAYPNR_REPORT) -log $(PNR_DIR)/logs/classes.log scripts/endpoint_classes.tcl > /dev/null
+	cat $(PNR_DIR)/reports/final_classes.rpt

@@ -16,6 +16,7 @@ from check_floorplan import expand, read_def, read_lef_sizes, read_settings  # n
 CLOCK_GATE = "sg13g2_slgcp"
 CLOCK_THROUGH = {"sg13g2_buf": ("A", "X"), "sg13g2_inv": ("A", "Y")}
 REGISTER = re.compile(r"sg13g2_s?dfrbp")
+FANOUT_LIMIT = 8
 
 
 def main():
@@ -156,11 +157,26 @@ def main():
           f" over {len(registers)} registers")
 
     if args.list:
+        # reset nets that can take one more load, for a spare flop's RESET_B
+        reset_nets = {pins_of[(name, "RESET_B")] for name, entry in components.items()
+                      if REGISTER.match(entry[0]) and name not in spares and (name, "RESET_B") in pins_of}
+        room = {}
+        for net in reset_nets:
+            loads = [inst for inst, pin in design["nets"][net] if inst in components and (inst, pin) != driver_of.get(net)]
+            if len(loads) < FANOUT_LIMIT:
+                room[net] = [centre(inst) for inst in loads]
         with open(args.list, "w") as stream:
             stream.write("# spare cells: instance, cell, x and y of the lower left corner (um), orientation, cluster\n")
             for name in sorted(spares, key=lambda n: (cluster_of.get(n, -1), n)):
                 master, status, x, y, orient = components[name]
                 stream.write(f"{name} {master} {x / dbu:.2f} {y / dbu:.2f} {orient} {cluster_of.get(name, -1)}\n")
+            stream.write(f"# clusters: cluster, x and y of the centre (um), the nearest reset net with fewer than "
+                         f"{FANOUT_LIMIT} loads and its distance to the centre (um)\n")
+            for cluster, box in sorted(centres.items()):
+                px, py = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                nearest = min(((abs(px - x) + abs(py - y), net) for net, points in room.items() for x, y in points),
+                              default=(float("inf"), "none"))
+                stream.write(f"cluster {cluster} {px:.2f} {py:.2f} {nearest[1]} {nearest[0]:.1f}\n")
 
     print(f"spares {len(spares)} cells in {len(clusters)} clusters, {len(spare_flops)} flops")
     if failures:
