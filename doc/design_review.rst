@@ -258,3 +258,72 @@ The review also worked through, and found sound, SRAM input setup and hold at bo
 corners, the capture registers' hold, the enables of the clock gates, scan shift at
 50 MHz, the port budgets (3.364 ns and 2.564 ns), the hole-fill recurrences, the power
 estimate and the frame and reset figures at the shorter period.
+
+Spare cells and scan capture
+----------------------------
+
+The plan of release 3.1 (Specification, "Spare cells and scan capture") was reviewed
+against the requirements, the specification and the interface alone, with the kit's
+Liberty and LEF views for figures. The layout had been placed, routed and run through
+the sign-off command once before the review. No finding changed the layout: SR5 added
+the reset nets to the spare list, the others changed the documents.
+
+========  ========  ==================================  ==================================  ======================================
+Finding   Severity  Failing case                        Fix                                 Covered by
+========  ========  ==================================  ==================================  ======================================
+SR1       high      The spare flop is on the ungated    A stage register built from the     Document only; a later change that
+                    tree and loads every clock, so a    spare flop takes the cluster's      uses a flop is simulated with the
+                    stage register made from it loses   multiplexer as its load enable      bench and timed by sign-off.
+                    item i-1 and passes item i twice    (``Q`` to ``A0``, enable to
+                    when a cycle without a beat falls   ``S``). No spare clock gate, since
+                    between two beats.                  the flop must stay on the
+                                                        ungated tree.
+SR2       medium    Release 2.1's change is fifteen     The claim is corrected: three       Document only.
+                    gates, not two clusters' worth;     clusters at 147, 235 and 323 um.
+                    a multi-bit register takes a flop   The mix stays at one of each,
+                    from as many clusters.              because the count is held near
+                                                        1.5% of the cells; such changes
+                                                        are timed at their distances.
+SR3       medium    The delay behind 150 um leaves      Redone from Liberty with the far    ``make OUTLINE=120fps endpoint-slack``
+                    out the cluster row's half-length   cell, the driver and the setup:     (slack shares of release 3.0);
+                    (26.6 um), the driver's slowing     NAND2 0.57 ns, XNOR 0.93 ns, OAI    ``make OUTLINE=spares spare-check``
+                    (0.13 to 0.24 ns) and the slow      1.05 ns, against 91.4% of the       (farthest register 145.3 um).
+                    edge's added setup: a NAND2 costs   register inputs with 1.1 ns or
+                    0.57 ns, an OAI 1.05 ns.            more. The 150 um target stands.
+SR4       medium    A view at the functional period     The view gives ``scan_en`` only     Repair log: 14 capture endpoints
+                    with ``scan_en``'s 8.0 ns maximum   its minimum delay, so its paths     repaired from +0.038 to +0.100 ns;
+                    would fail setup by 1.6 ns, and     carry no setup check there; said    routed ECO stage: one delay cell
+                    hold repair would then add no       in the plan. No delay cell in the   (``runs/spares.rst``); sign-off
+                    delay; a metal change cannot add    clusters, to hold the count; a      ``slack`` in ``capture``.
+                    delay either.                       later change fixes hold with the
+                                                        buffer or the inverters.
+SR5       medium    Connecting a spare flop's           The spare list gives each           ``make OUTLINE=spares views``
+                    ``RESET_B`` or ``SCE`` to a leaf    cluster's nearest reset net with    (``spare_cells.txt``: 94 um at most).
+                    at eight loads breaks the fanout    fewer than eight loads. Spare
+                    limit, and a chain through the      flops are not cut into chains
+                    flop needs two lockup latches.      (reason in the plan), and the
+                                                        scan statement names them.
+SR6       medium    With ``rst_n`` held, the reset      A reset pattern with the clock      Interface, "Scan test"; document
+                    pins' stuck-inactive faults are     stopped covers those faults; the    only.
+                    untested in capture, and no mode    rule that ``rst_n`` changes in
+                    times ``rst_n`` in test mode.       test mode only with ``clk``
+                                                        stopped is stated, so no recovery
+                                                        or removal timing applies.
+SR7       medium    The interface states no capture     Interface "Scan test" gives the     ``make OUTLINE=spares views`` (capture
+                    protocol or ``scan_en`` timing at   protocol and ``scan_en``'s setup    Liberty, SDC, reports, spare list);
+                    the pin; "netlist is release        and hold from the capture models;   Integration, "Release 3.1".
+                    3.0's" is wrong for the layout;     the synthesized netlist is meant
+                    the spare list and the ATPG         and said; the views hold the
+                    treatment of spare flops and        spare list; Integration states
+                    SRAMs are missing.                  what ATPG must model.
+SR8       low       The spare flops' clock power is     Corrected: about 0.22 mW from the   Sign-off ``power`` of ``dpf_spares``
+                    about 0.22 mW from their internal   Liberty's internal energy; 1.7%     against ``dpf_120fps``
+                    energy, not 25 uW, and 1.7% counts  for the spares and 2.4% with the    (``runs/signoff.rst``).
+                    the spares without their 248 tie    tie cells.
+                    cells.
+========  ========  ==================================  ==================================  ======================================
+
+The review also worked through, and found sound, the cluster grid and counts, the area
+and leakage, a one-gate change on an output port path (about 1.0 ns against 2.564 ns),
+a changed compare in a hole-fill recurrence from clusters up to 295 um away, the chain
+lengths and tie fanouts, and ``scan_en``'s setup and hold inside the block in capture.

@@ -12,11 +12,12 @@ Ports
 =================  ====  ====  ======================================================
 Port               Dir   Bits  Function
 =================  ====  ====  ======================================================
-``clk``            in    1     clock, 118.8 MHz in operation (142.56 MHz in release
-                               3.0), 50 MHz in scan shift
+``clk``            in    1     clock, 118.8 MHz in operation (142.56 MHz in releases
+                               3.0 and 3.1), 50 MHz in scan shift and capture
 ``rst_n``          in    1     reset, asserted low asynchronously
 ``test_mode``      in    1     1 in every test mode, 0 in operation
-``scan_en``        in    1     scan shift enable, 0 in operation
+``scan_en``        in    1     scan shift enable, 0 in operation and for the
+                               capture edge
 ``scan_in``        in    8     scan chain inputs
 ``scan_out``       out   8     scan chain outputs
 ``s_axis_tvalid``  in    1     input beat present
@@ -281,6 +282,30 @@ reset and after it, ``m_axis_tvalid`` and ``frame_error`` are 0 until output is 
 ``rst_n`` until the first output beat after it. Reset returns every register to its reset value and abandons any frame without output.
 The SRAM contents are not reset, and no output depends on them before they are
 written in the frame.
+
+Scan test
+---------
+
+A scan pattern runs with ``test_mode`` at 1 and ``rst_n`` at 1 throughout, on the
+tester's clock of 50 MHz. The chains are loaded with ``scan_en`` at 1, ``scan_en`` falls
+for exactly one rising edge of ``clk`` (the capture), and rises again before the chains
+are unloaded. The stream ports keep their functional timing in capture. With
+``test_mode`` at 1 the reset synchronizer is bypassed, so ``rst_n`` resets every
+register directly, and it may change only while ``clk`` is stopped. A reset pattern
+pulses ``rst_n`` with the clock stopped and then unloads the chains.
+
+In release 3.1 ``scan_en`` is timed for the capture edge. At the block's pin, against
+the rising edge of ``clk`` at its pin, its capture Liberty models give:
+
+=========================  ================  ================
+``scan_en``                slow, 1.08 V      fast, 1.32 V
+=========================  ================  ================
+setup (rise, fall)         6.08, 5.84 ns     2.28, 2.16 ns
+hold (rise, fall)          -0.64, -0.41 ns   -0.17, -0.08 ns
+=========================  ================  ================
+
+Figures are at the smallest input slew of the models. The chip's test tree may take up
+to 8.0 ns of the 20 ns period ahead of the block, which leaves the setup met.
 
 Throughput
 ----------

@@ -156,7 +156,8 @@ the cycle after that word's read.
 reset two rising edges after ``rst_n`` rises, and with ``test_mode`` at 1 passes
 ``rst_n`` straight through, so that scan controls every reset.
 
-Every flop is scanned, in eight chains of equal length within one flop. The scan ports
+Every flop is scanned, in eight chains of equal length within one flop (release 3.1's
+spare flops stand outside them, see "Spare cells and scan capture"). The scan ports
 stand in the RTL, with ``scan_out`` tied low, and the layout flow swaps every flop for
 its scan twin after the floorplan and stitches the chains by location after global
 placement. A lockup latch (``sg13g2_dllrq_1``, open while the clock is low) joins two
@@ -734,3 +735,176 @@ For the chip the grade changes the clock period in its SDC (7.014 ns), the Liber
 models (their arcs come from the new layout), the GDS, netlist and parasitics, and the
 test patterns (new chains). The LEF, pins, supply pins and feed points, and the chain
 count stay as in release 2.0.
+
+Spare cells and scan capture
+----------------------------
+
+Release 3.1 is the grade of release 3.0 with two things that a production block carries:
+spare cells, so that a late functional change can be made in the metal layers alone, and
+a timed scan capture. Its RTL, synthesized netlist, functional and shift constraints,
+outline and pins are release 3.0's. The layout is new: the spare cells are placed after
+global placement, and placement, chains, clock tree and routing follow from there. A
+third mode, ``capture``, joins ``func`` and ``shift``. ``OUTLINE=spares`` builds it in
+its own folders, with release 3.0's settings read before its own
+(``flow/outline_spares.tcl``), and its sign-off configuration is ``dpf_spares``. The
+release after it is a metal-only change on its routed database that may use these spares
+and nothing else: no cell is placed, moved, removed or resized, and the base layers stay
+as they are.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds one of each of the cells below, in one row of 53.3 um, with its own
+tie cells.
+
+=====================  =========================================================
+Cell                   Use in a late change
+=====================  =========================================================
+``sg13g2_inv_2``       inverting a select, an enable or a control bit
+``sg13g2_nand2_2``     gating a signal with a condition (an AND with the inverter)
+``sg13g2_nor2_2``      forcing a bit to 0 or merging two conditions
+``sg13g2_a21oi_1``     an added term in a select or a next-state equation
+``sg13g2_o21ai_1``     the dual of the AOI, for a qualified clear
+``sg13g2_xnor2_1``     a changed compare bit or a polarity under control
+``sg13g2_mux2_1``      a bypass, a second source for a register, or the load
+                       enable of the cluster's flop
+``sg13g2_buf_8``       driving a few hundred micrometres to a far load
+``sg13g2_sdfrbp_1``    a register added to a pipeline, with the block's reset
+``sg13g2_tielo`` x 3   every spare input, at most eight on a tie cell
+``sg13g2_tiehi``       the spare flop's reset, held inactive
+=====================  =========================================================
+
+A cluster holds five two-input or three-input gates, so a change of more gates takes the
+nearest clusters in turn. Release 2.1's change, a 12-bit zero detect that gates four
+register inputs, is fifteen gates, and from the output registers in the east of channel E
+the three nearest clusters stand 147, 235 and 323 um away. A register of several bits
+takes a flop from as many clusters. Such changes are timed as made, at their real
+distances.
+
+A spare serves a change only if the wire to it and back still meets 7.014 ns. A cluster
+whose centre is *d* away (along the axes) has its far cell up to *d* + 26.6 um away, and
+the change adds about twice that to the net that it breaks. At the flow's estimate of
+0.173 fF/um, *d* = 150 um gives 353 um and 61 fF. In the slow Liberty the spare then
+takes 0.29 ns (``sg13g2_nand2_2``, falling) to 0.73 ns (``sg13g2_o21ai_1``, rising), the
+driver of the broken net slows by 0.13 to 0.24 ns (drive 1) for the 31 fF to the spare,
+and the wire adds about 0.02 ns. The spare's slow output edge raises the setup of a
+capturing flop by up to 0.20 ns (0.32 ns at 0.1 ns of slew, 0.52 ns at 0.9 ns). A NAND2
+change at the farthest point costs about 0.57 ns in all, an XNOR 0.93 ns and an OAI
+1.05 ns. On release 3.0's routed layout at the slow corner (``make OUTLINE=120fps
+endpoint-slack``), 15,627 of the 16,681 timed register inputs (93.7%) have at least
+0.5 ns of slack, 15,303 (91.7%) at least 1.0 ns and 15,246 (91.4%) at least 1.1 ns. The
+rest are the SRAM reads, the weight stage and the words between macros, which no spare
+serves at any distance. A distance of 150 um therefore admits a one-gate change of any
+kind of the cluster at over 91% of the register inputs, and it is the target: no
+register may stand farther than 150 um from the centre of its nearest cluster.
+
+The clusters are placed by ``flow/spares.tcl``, which the placement stage runs after
+global placement and before legalization. It finds the standard-cell area by query, as
+the core less every macro and its halo, in rectangles. Each rectangle gets the fewest
+clusters in a regular grid for which no point of it lies more than 150 um from a cluster
+centre, so that half the column pitch and half the row pitch add to 150 um at most:
+
+========================  ==================  ========  ===============
+Region                    Size, um            Grid      Farthest point
+========================  ==================  ========  ===============
+channels A and D          789.5 x 233.4       5 x 2     137.3 um
+channels B and E          789.5 x 206.9       9 x 1     147.3 um
+central column            399.8 x 1,239.8     3 x 8     144.1 um
+========================  ==================  ========  ===============
+
+That gives 62 clusters with 558 spares (1.7% of release 3.0's 33,633 cells) and 248 tie
+cells (806 cells in all, 2.4%). Each cluster stands in the row nearest its grid point,
+its cells abutted and fixed, and legalization moves the placed cells out of its way. The
+stage fails if the grid does not give the planned count.
+
+.. image:: figures/placement_spares.png
+   :width: 600
+
+The picture is release 3.1's placement, with the spare clusters in green, drawn larger
+than they are (``make OUTLINE=spares placement-picture``).
+
+Every spare input is tied through a tie cell of its own cluster, and every output is
+left open. The gates, the tie cells and the tie nets are marked don't-touch, so that no
+repair sizes, buffers or removes them. The spare flop is left free, because the tree
+builder must connect it: its clock pin is on the clock port's net before the tree is
+built, so that it becomes a sink of the ungated tree and is balanced with the registers.
+Its ``D``, ``SCD`` and ``SCE`` are tied low and its ``RESET_B`` high, because a flop
+held in reset has no clock arc and would leave the tree. The chain stitching skips the
+spare flops, so the chains stay at 669, 669 and 6 x 668, and every functional register
+is scanned while the spare flops are not.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+The spare flop loads on every clock, while the pipeline's stage registers are gated on
+``beat``. A stage register built from it therefore takes the cluster's multiplexer as its
+load enable: ``Q`` to ``A0``, the new data to ``A1`` and the stage's enable to ``S``, so
+that it holds in every cycle without a beat like the gated registers around it. The
+metal change moves ``RESET_B`` from the tie cell to a reset net that has fewer than
+eight loads, because the reset tree's leaves are built to the kit's fanout limit, and
+the spare list of the views gives the nearest such net to every cluster (94 um at most
+in the first layout). ``SCD`` and ``SCE`` stay tied, so the flop is on no chain: the
+patterns neither load nor observe it, and the faults of the logic that feeds it are
+tested only where a scan flop captures them. A spare flop is not cut into a chain, since
+that would take a ninth load on a ``scan_en`` leaf, two lockup latches between its
+ungated clock and the gated branches around it, and new patterns. A spare gate in a path
+that a scan flop captures is tested like any other gate.
+
+The spares cost 12,487 um2 (2.0% of release 3.0's cell area) and 0.18 uW of leakage at
+the typical corner. The 62 spare flops clock on every edge. Their clock pins take
+21 fJ of internal energy and 4.2 fJ of charge a cycle at the typical corner, about
+0.22 mW at 142.56 MHz, with their share of the tree on top. ``make OUTLINE=spares
+spare-check`` checks the routed layout against this plan: the counts by cell and
+cluster, every spare input on a tie cell of its cluster and every output open, the spare
+flops on the ungated tree and on no chain, and the distance from every register to its
+nearest cluster.
+
+Scan capture
+~~~~~~~~~~~~
+
+A pattern loads the chains in shift mode, drops ``scan_en`` for one capture edge, and
+raises it again to unload. ``capture`` times that edge on the tester's 50 MHz clock
+(``constraints/dpf_capture.sdc``):
+
+==========================  ===========================================================
+Item                        In capture
+==========================  ===========================================================
+clock                       ``clk``, 20 ns, uncertainty 250 ps and 50 ps
+``test_mode``               1: the reset synchronizer is bypassed
+``rst_n``                   held at 1 by the tester (below)
+``scan_en``                 timed from its port, 8.0 ns at most and 0.0 ns at least
+                            after the mean clock arrival
+stream ports                their functional budgets, 3.4 ns in and 4.2 ns out
+``scan_in``, ``scan_out``   3.4 ns in and 4.2 ns out, as in the other modes
+==========================  ===========================================================
+
+``scan_en`` reaches the select of every scan flop and the test enable of every clock
+gate. Its fall before the capture edge is a setup check at each of them, with 20 - 8.0 -
+0.25 = 11.75 ns for the block's tree and the pin's setup, which a tree of eight loads a
+buffer meets many times over at the slow corner. Its rise after the capture edge is a
+hold check at the fast corner: the earliest arrival at a pin must come after that pin's
+clock, and the tester gives nothing after the mean clock arrival. The repair stage and
+the routed ECO stage time this hold in a capture view of the functional session
+(``flow/capture_view.tcl``). The view sets ``test_mode`` to 1 and ``rst_n`` to 1, frees
+``scan_en`` and gives it only the minimum input delay of the capture constraints. Hold
+does not depend on the period, and with no maximum delay on ``scan_en`` its paths carry
+no setup check at the functional period, so hold repair is free to add delay there. The
+view's hold endpoints are repaired like the functional ones, and the mode itself is
+judged by the sign-off run with the capture constraints.
+
+``rst_n`` is held inactive by the tester through load, capture and unload. With
+``test_mode`` at 1 it reaches every flop's reset through the synchronizer's bypass, so a
+pulse during a pattern would be an asynchronous event that no pattern needs: the reset
+values are loaded and observed through the chains like any other state. The reset pins'
+faults are covered by a reset pattern of their own, in which ``rst_n`` falls and rises
+while ``clk`` is stopped and the chains are then unloaded. No clock edge comes near
+either change of ``rst_n``, so that pattern needs no recovery or removal timing, and the
+tester must keep this rule: in test mode ``rst_n`` changes only while ``clk`` is
+stopped. The functional mode times the reset tree from the synchronizer to every reset
+pin (recovery and removal at 7.014 ns).
+
+The chip's capture timing is the capture Liberty model at the slow and fast corners
+(``dpf_capture_slow.lib``, ``dpf_capture_fast.lib``), which carries ``scan_en``'s setup
+and hold arcs beside the stream ports', and the capture SDC of the views. The spare list
+(``spare_cells.txt``) gives every spare's instance, cell, place and cluster, and each
+cluster's nearest reset net with room for a load.

@@ -85,7 +85,7 @@ The own checks on the same build::
     topmetal2        TopMetal2 clear
     weight-stage     WEIGHT PASS: 4320 pairs of one cycle, worst slack 0.073 ns
     feeds-check      feeds: signoff/dpf_120fps_feeds.toml matches the layout (VDD 208, VSS 208)
-    equiv-final      Verdict: EQUIVALENT (exit 0)
+    equiv-final      equal with test_mode at 0 and at 1 (verdict files of the check)
     lef-compare      outline, pins and obstructions equal to build/views_compact/dpf.lef
 
 The clock-tree check listed the SRAM offsets at the slow corner between 0.748 ns (H0)
@@ -261,7 +261,7 @@ The own checks on the compact layout, from the same run::
     topmetal2        TopMetal2 clear
     weight-stage     WEIGHT PASS: 4320 pairs of one cycle, worst slack 1.027 ns
     feeds-check      feeds: signoff/dpf_compact_feeds.toml matches the layout (VDD 208, VSS 208)
-    equiv-final      Verdict: EQUIVALENT (exit 0)
+    equiv-final      equal with test_mode at 0 and at 1 (verdict files of the check)
 
 The port timing of the compact outline's Liberty models agrees with its routed layout
 within 4.0 ps at the slow corner and 1.8 ps at the fast one (``make OUTLINE=compact
@@ -341,7 +341,7 @@ them, all equal. Own checks, from ``make checks``::
     topmetal2        TopMetal2 clear
     weight-stage     WEIGHT PASS: 4320 pairs of one cycle, worst slack 1.153 ns
     feeds-check      feeds: signoff/dpf_feeds.toml matches the layout (VDD 280, VSS 280)
-    equiv-final      Verdict: EQUIVALENT (exit 0)
+    equiv-final      equal with test_mode at 0 and at 1 (verdict files of the check)
 
 The views' own timing reads the worst output setup slack as 1.991 ns, 0.162 ns below
 the sign-off command's 2.153 ns, with the same budget of 4.2 ns counted from the mean
@@ -385,7 +385,7 @@ Routed netlist against the RTL
 
 The sign-off command's ``rtl`` check proves 17,962 of the 18,331 compare points of the
 routed netlist and rests 369 hole-fill registers on 20,000 random cycles. The own
-check ``equiv-final`` proves them all: in the release run it gave EQUIVALENT for
+check ``equiv-final`` proves them all: in the release run its verdict was 'equal' for
 ``test_mode`` at 0 and at 1 (``scan_en`` held at 0). The scan outputs, which the RTL ties low, are taken off both sides, and the
 control rule is off because the 58 lockup latches have no partner in the RTL. The
 placed netlist's proof in the landing checks keeps the rule on. When the check was

@@ -3,7 +3,7 @@
 
 Release 3.0 runs release 2.1's function at 7.014 ns in the compact outline
 (Specification, "120 frames/s grade"). These runs took the grade from the trial to a
-routed layout that meets timing. Every run used eight threads, and laypnr's stages are
+routed layout that meets timing. Every run used eight threads, and the layout tool's stages are
 repeatable, so a run of the same scripts gives the same database. Figures are at the
 slow corner unless a corner is named, and the class tables count setup endpoints below
 a bound, as ``write_endpoint_classes`` in ``flow/checks.tcl`` sorts them.
@@ -100,7 +100,7 @@ come within 0.15 ns of their limit on the detailed routes.
 Routing and the routed ECO stage
 --------------------------------
 
-The router's stage ended on laypnr's end checks, which failed it on one setup endpoint
+The router's stage ended on the layout tool's end checks, which failed it on one setup endpoint
 (-0.194 ns) and six slews that the routed ECO stage after it repairs. That stage now ends
 on placement, routing and antenna checks, and slack and limits are judged after the ECO
 stage (``tools/route_stage.tcl``). The released layouts met both anyway.
