@@ -298,7 +298,7 @@ SR4       medium    A view at the functional period     The view gives ``scan_en
                     delay either.                       later change fixes hold with the
                                                         buffer or the inverters.
 SR5       medium    Connecting a spare flop's           The spare list gives each           ``make OUTLINE=spares views``
-                    ``RESET_B`` or ``SCE`` to a leaf    cluster's nearest reset net with    (``spare_cells.txt``: 94 um at most).
+                    ``RESET_B`` or ``SCE`` to a leaf    cluster's nearest reset net with    (``spare_cells.txt``: 80 um at most).
                     at eight loads breaks the fanout    fewer than eight loads. Spare
                     limit, and a chain through the      flops are not cut into chains
                     flop needs two lockup latches.      (reason in the plan), and the

@@ -205,11 +205,12 @@ scan_out              each chain ends on a configuration register
 
 The chain lengths, latches and shift figures are from ``make scan-shift``, which
 shifts random data through every chain of the routed netlist, and from the sign-off
-command's ``slack`` check in the mode ``shift``. ``scan_en`` and ``test_mode`` are
-held constant by case analysis in both timed modes, so no path from them is timed.
-They must settle with the clock stopped, or at least one shift period before the next
-rising edge of ``clk``. ``scan_en`` has its own buffer tree with at most eight loads a
-buffer. Capture at speed is not a timed mode of the block.
+command's ``slack`` check in the mode ``shift``. In releases 1.0 to 3.0 ``scan_en`` and
+``test_mode`` are held constant by case analysis in both timed modes, so no path from
+them is timed. They must settle with the clock stopped, or at least one shift period
+before the next rising edge of ``clk``. ``scan_en`` has its own buffer tree with at most
+eight loads a buffer. Release 3.1 times the capture edge on the tester's clock
+("Release 3.1" below), and at-speed capture is not a timed mode of any release.
 
 Timing models
 -------------
@@ -390,3 +391,61 @@ The grade draws more current through the same feed points. The sign-off run of
 142.56 MHz (78.45 mW for release 2.1 at 118.8 MHz), which is 78.5 mA at 1.2 V, or
 0.38 mA on average at each of the 208 feed points of a net, and a static drop of 0.080%
 on ``VDD`` and 0.077% on ``VSS``, inside the block's share of 0.1% on each rail.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's grade laid out again with 62 clusters of spare cells for
+metal-only changes, and with a timed scan capture on the tester's 50 MHz clock
+(Specification, "Spare cells and scan capture"). The chip takes it in release 2.0's
+place with the same LEF geometry, pins, supply and feed points. ``make OUTLINE=spares
+views`` builds its views in ``build/views_spares/``.
+
+=====================  ==========================================================
+View or figure         Release 3.1 against release 3.0
+=====================  ==========================================================
+outline, pins          unchanged: die, pin layers, places and sizes, and the
+                       obstructions of Metal1 to TopMetal1, checked by ``make
+                       OUTLINE=spares lef-compare``
+LEF                    replace: the same geometry, but the antenna figures of
+                       49 pins follow the new wiring and cells
+supply pins, feeds     unchanged straps and the same 208 feed points of each net
+                       (``signoff/dpf_spares_feeds.toml``)
+chain definitions      replace: eight chains of 669, 669 and 6 x 668 flops on the
+                       same ports, stitched anew; the spare flops are on none, and
+                       test patterns must be made again
+GDS, netlist, SPEF     replace: the netlist holds 558 spare cells and 248 tie
+                       cells (``spare_*``)
+Liberty                replace: ``dpf_slow.lib`` and ``dpf_fast.lib`` for the
+                       functional mode, within 1.9 ps (slow) and 1.3 ps (fast) of
+                       the routed layout (``make OUTLINE=spares port-timing``), and
+                       new ``dpf_capture_slow.lib`` and ``dpf_capture_fast.lib``
+                       with ``scan_en``'s setup and hold for the capture edge
+SDC                    replace: ``func`` (7.014 ns), ``shift``, and new
+                       ``capture`` (20 ns, ``scan_en`` timed, 8.0 ns outside)
+timing reports         replace, for the three modes; in capture also
+                       ``scan_en``'s paths to the scan flops and clock gates
+spare list             new: ``spare_cells.txt``, each spare's instance, cell,
+                       place, orientation and cluster, and each cluster's nearest
+                       reset net with room for a load
+=====================  ==========================================================
+
+A capture pattern runs with ``test_mode`` and ``rst_n`` at 1, and ``scan_en`` low for
+exactly one rising edge (Interface, "Scan test"). ``scan_en`` may arrive up to 8.0 ns
+after the clock at the block's registers, so the chip's test tree has 40% of the
+tester's period. The capture mode met setup by 3.94 ns (``scan_en`` to a clock gate's
+test enable, slow) and hold by 0.070 ns (fast) in the sign-off run. For test-pattern
+generation the 62 spare flops are flops outside every chain, with ``D`` tied low and
+``Q`` open, so they neither control nor observe anything. The SRAMs stay black boxes as
+in earlier releases, and the registers that capture their read data see unknown values
+in a capture cycle unless the patterns write the memories first.
+
+The SRAM clock pins are clocked 0.76 to 0.93 ns ahead of their earliest capture
+register at the slow corner, 0.47 to 0.58 ns at the typical and 0.31 to 0.38 ns at the
+fast corner, and the register insertion delay is 1.69 to 1.89 ns slow, 1.04 to 1.17 ns
+typical and 0.67 to 0.76 ns fast (``make OUTLINE=spares clock-tree``). The sign-off
+run gave 94.77 mW at the typical corner on the workload's activity at 142.56 MHz
+(94.19 mW for release 3.0), which is 79.0 mA at 1.2 V, or 0.38 mA on average at each of
+the 208 feed points of a net, and a static drop of 0.064% on ``VDD`` and 0.089% on
+``VSS``, inside the block's share of 0.1% on each rail.
+

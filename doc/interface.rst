@@ -300,12 +300,13 @@ the rising edge of ``clk`` at its pin, its capture Liberty models give:
 =========================  ================  ================
 ``scan_en``                slow, 1.08 V      fast, 1.32 V
 =========================  ================  ================
-setup (rise, fall)         6.08, 5.84 ns     2.28, 2.16 ns
-hold (rise, fall)          -0.64, -0.41 ns   -0.17, -0.08 ns
+setup (rise, fall)         5.96, 5.25 ns     2.22, 1.88 ns
+hold (rise, fall)          -0.45, -0.21 ns   -0.07, +0.01 ns
 =========================  ================  ================
 
 Figures are at the smallest input slew of the models. The chip's test tree may take up
-to 8.0 ns of the 20 ns period ahead of the block, which leaves the setup met.
+to 8.0 ns of the 20 ns period ahead of the block, which leaves the setup met, and a
+falling ``scan_en`` must stay for 0.01 ns after the clock edge at the fast corner.
 
 Throughput
 ----------

@@ -842,8 +842,8 @@ load enable: ``Q`` to ``A0``, the new data to ``A1`` and the stage's enable to `
 that it holds in every cycle without a beat like the gated registers around it. The
 metal change moves ``RESET_B`` from the tie cell to a reset net that has fewer than
 eight loads, because the reset tree's leaves are built to the kit's fanout limit, and
-the spare list of the views gives the nearest such net to every cluster (94 um at most
-in the first layout). ``SCD`` and ``SCE`` stay tied, so the flop is on no chain: the
+the spare list of the views gives the nearest such net to every cluster (80 um at most
+in the released layout). ``SCD`` and ``SCE`` stay tied, so the flop is on no chain: the
 patterns neither load nor observe it, and the faults of the logic that feeds it are
 tested only where a scan flop captures them. A spare flop is not cut into a chain, since
 that would take a ninth load on a ``scan_en`` leaf, two lockup latches between its

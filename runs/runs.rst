@@ -95,4 +95,11 @@ e3b0a7e    release 2.0's pins,   ECO        +0.073     0.000     +0.054     3   
            grade's margins                                       (fast)
 b709df4    release 3.0 sign-off  sign-off   +0.117     0.000     +0.077     3           0      2.454        ``signoff.rst``,
            (``dpf_120fps``)                                      (fast)                                     ``speed_grade.rst``
+dcd7930    release 3.1, spares   global     -0.361     -384.518  -0.661     37          not    2.454        ``spares.rst``
+           placed                placement                                              run
+dcd7930    release 3.1, first    sign-off   +0.188     0.000     +0.087     n/a         0      2.454        ``spares.rst``
+           layout                                                (fast)
+774df39    release 3.1, kept     sign-off   +0.117     0.000     +0.070     6           0      2.454        ``signoff.rst``,
+           layout                                                (fast)                                     ``spares.rst``
+           (``dpf_spares``)
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

@@ -55,3 +55,17 @@ dpf_eco,setup_slack_ns,0.791396
 dpf_eco,synth_cells,27542
 dpf_eco,timed_endpoints,28118
 dpf_eco,wire_length_um,2.19402e+06
+dpf_spares,bench_mpixels_per_s,126.82
+dpf_spares,cell_area_um2,626616
+dpf_spares,core_area_um2,2.45369e+06
+dpf_spares,die_area_um2,2.52403e+06
+dpf_spares,excepted_endpoints,27
+dpf_spares,exceptions,9
+dpf_spares,hold_slack_ns,0.069803
+dpf_spares,max_delays_ns,7.014
+dpf_spares,period_ns,7.014
+dpf_spares,power_mw,94.7721
+dpf_spares,setup_slack_ns,0.117471
+dpf_spares,synth_cells,27516
+dpf_spares,timed_endpoints,44928
+dpf_spares,wire_length_um,2.2001e+06

@@ -34,6 +34,58 @@ It passed in 12 minutes with nothing open and the same figures. As for the earli
 releases, its DRC left out the kit's extra rules, which it runs only for a release under
 10,000 cells, and the density rules.
 
+Spare cells and scan capture (release 3.1)
+------------------------------------------
+
+``signoff run signoff/dpf_spares.toml`` first ran on release 3.1's first layout (the
+scripts of commit ``dcd7930``). Every check passed but ``record``, since
+``runs/signoff.csv`` had no row for ``dpf_spares`` yet, but two own checks failed on
+that layout (``runs/spares.rst``), and the layout was built again. On the kept layout
+(the scripts of commit ``774df39``) the run was made with ``--record`` (22 minutes,
+most of them in the kit's DRC deck), which wrote the 14 figures of ``dpf_spares``::
+
+    SIGNOFF PASS dpf_spares: 31 passed; not applicable: rebuilt, levels, record
+
+Lines of its ``report.json``::
+
+    setup/func/slow_1p08V_125C       0.11747 ns, u_jbf.window_row[2].window_column[3].guide_held.held_guide[0]$_DFF_PP0_/Q to u_jbf.lane_row[1].lane_column[2].lane.u_tap.weight[3]$_DFF_PP0_/D
+    hold/func/fast_1p32V_m40C        0.069803 ns, scan_in[0] to u_config.shadow_width[7]$_DFF_PP1_/SCD
+    output_setup/func/slow           1.0114 ns, u_output.frame_error$_DFF_PP0_/Q to frame_error
+    output_hold/func/fast            0.1572 ns, u_output.m_axis_tdata[7]$_DFF_PP0_/Q to m_axis_tdata[7]
+    setup/shift/slow_1p08V_125C      8.0676 ns
+    setup/capture/slow_1p08V_125C    3.9401 ns, scan_en to u_linebuf.u_stage_gate.u_cell/SCE
+    hold/capture/fast_1p32V_m40C     0.069803 ns, scan_in[0] to u_config.shadow_width[7]$_DFF_PP1_/SCD
+    port_skew/func/slow/clk          0.12896 ns (at most 0.5), mean 1.757; 0 of 73 port registers over
+    port_skew/capture/slow/clk       0.13867 ns (at most 0.6), mean 1.757; 0 of 5346 port registers over
+    slew/func/typ                    54.667 ps (at most 150)
+    drop/VDD                         0.063583 % (at most 3), 0.763 mV
+    drop/VSS                         0.089 % (at most 3), 1.07 mV
+    frozen                           4 of 4 items passed: ports, pins, pin_order, outline
+    goals                            bench_mpixels_per_s 126.82 (at least 122.88), die_area_um2 2.524e+06 (at most 2.56e+06)
+    faults                           6 of 6 items passed
+
+Power was 94.77 mW at the typical corner (release 3.0: 94.19 mW), with 34,926 placed
+cells (33,633). The own checks on the same build::
+
+    xcheck-rtl       XCHECK PASS
+    xcheck-netlist   XCHECK PASS
+    scan-shift       SCAN PASS
+    clock-tree       slew       8053 pins   worst 88.1 ps at u_holefill.u_h0.u_macro_clock7057/A, 0 over the limit
+    outline          outline unchanged and floorplan targets met on the final layout
+    topmetal2        TopMetal2 clear
+    weight-stage     WEIGHT PASS: 4320 pairs of one cycle, worst slack 0.067 ns
+    feeds-check      feeds: signoff/dpf_spares_feeds.toml matches the layout (VDD 208, VSS 208)
+    equiv-final      routed netlist against the RTL: test_mode 0 equal, test_mode 1 equal
+    lef-compare      outline, pins and obstructions equal to build/views_compact/dpf.lef
+    spare-check      SPARES PASS
+    spare-check-case (the bad copy rejected)
+
+The clock-tree check ran in the three modes and listed the SRAM offsets at the slow
+corner between 0.757 ns (C) and 0.931 ns (W3), and the worst clock-pin slew at the
+typical corner as 133.1 ps. ``make OUTLINE=spares port-timing`` found the functional
+Liberty models within 1.9 ps (slow) and 1.3 ps (fast) of the routed layout; the capture
+models are not compared by it.
+
 120 frames/s grade (release 3.0)
 --------------------------------
 

@@ -146,3 +146,39 @@ leaves it positive at the shorter period::
     0.074    8.357   clock reconvergence pessimism
    -0.320    8.037   library setup time
              0.343   slack (MET)
+
+Release 3.1
+-----------
+
+Release 3.1's reports, from ``make OUTLINE=spares views`` on the same layout as its
+sign-off run (``build/views_spares/reports/``). The sign-off command gave the weight
+stage +0.117 ns and the worst fast hold +0.070 ns.
+
+================================  ======================================  =========
+Path                              Report                                  Slack
+================================  ======================================  =========
+worst setup, ``func``, slow       ``func_slow.rpt``                       +0.066 ns
+SRAM read (C)                     ``func_slow_sram_read.rpt``             +0.311 ns
+worst hold, ``func``, fast        ``func_fast.rpt``                       +0.076 ns
+worst path, ``shift``, slow       ``shift_slow.rpt``                      +8.066 ns
+worst setup, ``capture``, slow    ``capture_slow.rpt``                    +3.996 ns
+``scan_en`` hold, fast            ``capture_fast_scan_en.rpt``            +0.589 ns
+``scan_en`` to a clock gate,      ``capture_fast_scan_en_gates.rpt``      +0.951 ns
+hold, fast
+weight stage, slow                ``build/checks_spares/weight_stage/``   +0.067 ns
+                                  ``weight_stage_path.rpt``
+================================  ======================================  =========
+
+The capture mode's worst setup is ``scan_en``'s fall into the line buffer's stage clock
+gate, with the 8.0 ns of the chip's test tree outside the block and the delay cell
+that repair put at the root of the ``scan_en`` tree::
+
+    1.812    1.812   clock network delay (propagated)
+    8.000    9.812 ^ input external delay
+    0.005    9.817 ^ scan_en (in)
+    1.176   10.993 ^ scan_enable_buffer_4_0/X (sg13g2_dlygate4sd2_1)
+    0.012   15.959 ^ u_linebuf.u_stage_gate.u_cell/SCE (sg13g2_slgcp_1)
+    0.537   20.537   clock network delay (propagated)
+   -0.250   20.287   clock uncertainty
+   -0.332   19.955   library setup time
+             3.996   slack (MET)
