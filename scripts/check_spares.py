@@ -11,7 +11,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from check_floorplan import expand, read_def, read_lef_sizes, read_settings  # noqa: E402
+from check_floorplan import Checker, expand, read_def, read_lef_sizes, read_settings  # noqa: E402
 
 CLOCK_GATE = "sg13g2_slgcp"
 CLOCK_THROUGH = {"sg13g2_buf": ("A", "X"), "sg13g2_inv": ("A", "Y")}
@@ -41,12 +41,8 @@ def main():
     design = read_def(args.def_path)
     dbu = design["dbu"]
     components = design["components"]
-    failures = []
-
-    def check(condition, message):
-        print(("ok    " if condition else "FAIL  ") + message)
-        if not condition:
-            failures.append(message)
+    checker = Checker()
+    check = checker.check
 
     # spares by cluster
     spares = {name: entry for name, entry in components.items() if name.startswith(prefix)}
@@ -179,8 +175,8 @@ def main():
                 stream.write(f"cluster {cluster} {px:.2f} {py:.2f} {nearest[1]} {nearest[0]:.1f}\n")
 
     print(f"spares {len(spares)} cells in {len(clusters)} clusters, {len(spare_flops)} flops")
-    if failures:
-        print(f"SPARES FAIL: {len(failures)} checks failed")
+    if checker.failures:
+        print(f"SPARES FAIL: {len(checker.failures)} checks failed")
         return 1
     print("SPARES PASS")
     return 0
