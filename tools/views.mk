@@ -184,7 +184,7 @@ checks:
 
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_OUTLINES ?= frozen compact eco 120fps
+SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares
 
 .PHONY: signoff-outline
 
