@@ -279,7 +279,7 @@ SR1       high      The spare flop is on the ungated    A stage register built f
                     between two beats.                  the flop must stay on the
                                                         ungated tree.
 SR2       medium    Release 2.1's change is fifteen     The claim is corrected: three       Document only.
-                    gates, not two clusters' worth;     clusters at 147, 235 and 323 um.
+                    gates, not two clusters' worth;     clusters, about 90 to 270 um away.
                     a multi-bit register takes a flop   The mix stays at one of each,
                     from as many clusters.              because the count is held near
                                                         1.5% of the cells; such changes
@@ -290,11 +290,11 @@ SR3       medium    The delay behind 150 um leaves      Redone from Liberty with
                     (0.13 to 0.24 ns) and the slow      1.05 ns, against 91.4% of the       (farthest register 145.3 um).
                     edge's added setup: a NAND2 costs   register inputs with 1.1 ns or
                     0.57 ns, an OAI 1.05 ns.            more. The 150 um target stands.
-SR4       medium    A view at the functional period     The view gives ``scan_en`` only     Repair log: 14 capture endpoints
-                    with ``scan_en``'s 8.0 ns maximum   its minimum delay, so its paths     repaired from +0.038 to +0.100 ns;
-                    would fail setup by 1.6 ns, and     carry no setup check there; said    routed ECO stage: one delay cell
-                    hold repair would then add no       in the plan. No delay cell in the   (``runs/spares.rst``); sign-off
-                    delay; a metal change cannot add    clusters, to hold the count; a      ``slack`` in ``capture``.
+SR4       medium    A view at the functional period     The view gives ``scan_en`` only     Repair logs: 14 and 15 capture
+                    with ``scan_en``'s 8.0 ns maximum   its minimum delay, so its paths     endpoints under the margin, met by
+                    would fail setup by 1.6 ns, and     carry no setup check there; said    the repair (``runs/spares.rst``);
+                    hold repair would then add no       in the plan. No delay cell in the   sign-off ``slack`` in ``capture``.
+                    delay; a metal change cannot add    clusters, to hold the count; a
                     delay either.                       later change fixes hold with the
                                                         buffer or the inverters.
 SR5       medium    Connecting a spare flop's           The spare list gives each           ``make OUTLINE=spares views``

@@ -776,8 +776,8 @@ Cell                   Use in a late change
 
 A cluster holds five two-input or three-input gates, so a change of more gates takes the
 nearest clusters in turn. Release 2.1's change, a 12-bit zero detect that gates four
-register inputs, is fifteen gates, and from the output registers in the east of channel E
-the three nearest clusters stand 147, 235 and 323 um away. A register of several bits
+register inputs, is fifteen gates, and in release 3.1's layout the three clusters
+nearest the confidence bits of the output register stand about 90 to 270 um away. A register of several bits
 takes a flop from as many clusters. Such changes are timed as made, at their real
 distances.
 
@@ -880,8 +880,9 @@ stream ports                their functional budgets, 3.4 ns in and 4.2 ns out
 
 ``scan_en`` reaches the select of every scan flop and the test enable of every clock
 gate. Its fall before the capture edge is a setup check at each of them, with 20 - 8.0 -
-0.25 = 11.75 ns for the block's tree and the pin's setup, which a tree of eight loads a
-buffer meets many times over at the slow corner. Its rise after the capture edge is a
+0.25 = 11.75 ns for the block's tree and the pin's setup. The tree of eight loads a
+buffer needs under 2 ns of that; after the functional repair it needs up to 7.3 ns,
+which still leaves 3.9 ns at the slow corner (``runs/spares.rst``). Its rise after the capture edge is a
 hold check at the fast corner: the earliest arrival at a pin must come after that pin's
 clock, and the tester gives nothing after the mean clock arrival. The repair stage and
 the routed ECO stage time this hold in a capture view of the functional session
