@@ -102,4 +102,7 @@ dcd7930    release 3.1, first    sign-off   +0.188     0.000     +0.087     n/a 
 774df39    release 3.1, kept     sign-off   +0.117     0.000     +0.070     6           0      2.454        ``signoff.rst``,
            layout                                                (fast)                                     ``spares.rst``
            (``dpf_spares``)
+cb2d7a4    release 3.1 from      sign-off   +0.117     0.000     +0.070     6           0      2.454        ``signoff.rst``
+           empty, five                                           (fast)
+           configurations
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

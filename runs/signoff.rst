@@ -1,6 +1,40 @@
 Sign-off
 ========
 
+Release 3.1 run
+---------------
+
+``make signoff`` ran from an empty build folder on commit ``cb2d7a4``, in a clean clone.
+It synthesized the released RTL, release 2.1's patched copies and the same copies for
+7.014 ns, ran the flow of each layout to its routed database and GDS, applied the ECO
+to the compact database, and for each of the five layouts ran the sign-off command, the
+hand-off views, the block's own checks and the port timing. It took 147 minutes and no
+step failed::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_compact: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_120fps: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_spares: 32 passed; not applicable: rebuilt, levels
+
+Every ``record`` check passed (16 of 16 each). The four released ``final.def`` came out
+byte for byte as released: release 1.0 ``f94dbc85...``, release 2.0 ``b26024d5...``,
+release 2.1 ``342698af...`` and release 3.0 ``0607c2fc...``. Release 3.1's was
+``390c7d42...``, the layout of its ``--record`` run below, with the same figures (setup
++0.11747 ns, hold +0.069803 ns, 126.82 Mpixel/s, 94.77 mW). Every own check passed on
+all five layouts, ``eco-wires`` on release 2.1's, ``lef-compare`` on release 3.0's and
+3.1's, and ``spare-check`` and ``spare-check-case`` on release 3.1's, and so did the
+port timing of each.
+
+The release bars then ran on that build (``signoff run signoff/dpf_spares.toml
+--release --out build/signoff_release_spares``)::
+
+    SIGNOFF PASS dpf_spares: 32 passed; not applicable: rebuilt, levels
+
+It passed in 12 minutes with nothing open and the same figures. As for the earlier
+releases, its DRC left out the kit's extra rules, which it runs only for a release under
+10,000 cells, and the density rules.
+
 Release 3.0 run
 ---------------
 
