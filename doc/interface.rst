@@ -13,7 +13,7 @@ Ports
 Port               Dir   Bits  Function
 =================  ====  ====  ======================================================
 ``clk``            in    1     clock, 118.8 MHz in operation (142.56 MHz in releases
-                               3.0 and 3.1), 50 MHz in scan shift and capture
+                               3.0 to 3.2), 50 MHz in scan shift and capture
 ``rst_n``          in    1     reset, asserted low asynchronously
 ``test_mode``      in    1     1 in every test mode, 0 in operation
 ``scan_en``        in    1     scan shift enable, 0 in operation and for the
@@ -29,7 +29,8 @@ Port               Dir   Bits  Function
 ``m_axis_tdata``   out   16    disparity [11:0], confidence [15:12]
 ``m_axis_tuser``   out   1     first pixel of a frame
 ``m_axis_tlast``   out   1     last pixel of a line
-``frame_error``    out   1     one-cycle pulse for each malformed input event
+``frame_error``    out   1     1 for one cycle for each malformed beat (see
+                               `Malformed input`_)
 =================  ====  ====  ======================================================
 
 A beat is transferred on a rising edge of ``clk`` where ``s_axis_tvalid`` and
@@ -135,7 +136,8 @@ Requests that meet
   ahead of the frame-start beat, even in the cycle before it, applies to that frame, and
   a write after it applies to the next.
 * A configuration beat during a frame or its flush changes only the shadow copy, and
-  applies from the next accepted frame start.
+  applies from the next accepted frame start. From release 3.2, one taken while a frame
+  is in progress is also reported as malformed input (see `Malformed input`_).
 
 Filtering
 ---------
@@ -247,7 +249,8 @@ Malformed input
 
 If a beat that is malformed in one of the ways below is taken on the rising edge that
 ends cycle ``t``, ``frame_error`` is 1 in cycle ``t + 3`` only. Two causes in one beat
-give one pulse.
+give one pulse. Malformed beats taken in consecutive cycles give ``frame_error`` at 1 for
+as many consecutive cycles, so events are counted as cycles at 1, not as rising edges.
 
 ================================  ===============================================
 Case                              Outcome
@@ -261,7 +264,15 @@ its flush is in progress          the beat starts a new frame
 pixel beat without frame start    pulse on the first such beat after the frame's
 while the block is idle or        last pixel, or after reset; the beat and every
 flushing                          later one up to the next frame start are dropped
+configuration beat while a frame  release 3.2 only: pulse; the write goes to the
+is in progress                    shadow copy as usual
 ================================  ===============================================
+
+A configuration beat is taken while a frame is in progress when, in stream order, it
+comes after the frame's start beat and before the first of the frame's last pixel (row
+``height - 1``, column ``width - 1``, by count), the next frame start and a reset. One taken during the flush, while the block is
+idle, or among the pixels dropped after a frame's last pixel raises nothing. Releases
+1.0 to 3.1 take every configuration beat without a pulse.
 
 When a frame is abandoned, every output pixel whose beat came before the new frame
 start leaves as usual, and no other pixel of the old frame leaves. The new frame is

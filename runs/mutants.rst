@@ -40,3 +40,50 @@ coverage``). The one branch not taken was the filter's lone centre (``u_jbf``,
 valid centre with a weight sum of 0, which the Interface document says passes
 unchanged. The ``dr4_weights`` case now holds such windows beside windows with weight
 sums of 1 and 2, and coverage is 100% of lines and branches.
+
+Release 3.2
+-----------
+
+Release 3.2 reports a configuration beat taken while a frame is in progress as malformed
+input (Interface, "Malformed input"). Its four faults are planted in the frame control of
+the patched copies (``build/metal/rtl/dpf_frame.v``), and each must fail the bench. The
+run ``metal_config`` follows ``malformed`` in one simulation
+(``+test=malformed +next=metal_config``). Release 3.2's testbench holds ``s_axis_tuser``
+and ``s_axis_tlast`` at the last beat's value while ``s_axis_tvalid`` is 0, as it already
+held ``s_axis_tdata``. Without that, ``tuser[1]`` is 0 in every idle cycle and a decode
+that leaves out ``in_valid`` cannot be seen at the ports.
+
+========================  ==============================  ==============================  ==========================
+Fault                     Change                          Runs that fail                  ``metal_config``
+========================  ==============================  ==============================  ==========================
+``metal_config_ignored``  the error term removed          ``config``, ``dr3_frames``,     8 mismatches, first
+                                                          ``metal_config``,               cycle 7: expected
+                                                          ``random_1``, ``random_2``      ``frame_error`` 1, got 0
+``metal_state_decode``    ``state != IDLE``               ``dr1_idle``, ``dr6_gaps``,     6 mismatches, first
+                                                          ``metal_config``,               cycle 136: expected
+                                                          ``random_1``, ``random_2``,     ``frame_error`` 0, got 1
+                                                          ``eco_invalid``
+``metal_term_left_out``   ``in_valid`` left out           ``metal_config``                6 mismatches, first
+                                                                                          cycle 1301: expected
+                                                                                          ``frame_error`` 0, got 1
+``metal_wrong_cycle``     one more register, one cycle    ``config``, ``dr3_frames``,     15 mismatches, first
+                          late                            ``metal_config``,               cycle 7: expected
+                                                          ``random_1``, ``random_2``      ``frame_error`` 1, got 0
+========================  ==============================  ==============================  ==========================
+
+Cycle 7 is the pulse of the write taken in the cycle after the first frame start, cycle
+136 that of the write just after the frame's last pixel, and cycles 1301 to 1304 follow
+a write at a row end with four idle cycles after it. The other runs gained pulses when
+the patched model regenerated them, because their writes that fall inside a frame (a
+write just after a frame start in ``config``, settings for the next frame sent while a
+short frame is still open in ``dr3_frames`` and the random runs) are now malformed. Only
+``metal_config`` catches the missing ``in_valid``.
+
+The run (``signoff run --only lock,design,bench,faults --out build/signoff_metal_faults``)
+ended ``PASS  faults  4 of 4 items passed, 84 s``. The sign-off configuration of release
+3.2 could not be read at the time, because its feeds file had not been made, so the run
+used a copy of it that includes only the locked limits, the common settings and these
+faults. The command names the first failing run in its own order, which is
+``malformed,next=metal_config`` for ``metal_term_left_out``, ``dr1_idle`` for
+``metal_state_decode`` and ``dr3_frames`` for the other two. Mutants and coverage were
+not run for release 3.2.
