@@ -119,3 +119,40 @@ bench-eco: $(SIM_DIR)/eco/obj/dpf_tb $(ECO_DIR)/design.json
 bench-eco-released: $(SIM_DIR)/eco_released/obj/dpf_tb
 	echo +test=eco_invalid > $(SIM_DIR)/eco_released/runs.txt
 	$(call eco_bench_runs,eco_released,$(SIM_DIR)/eco_released/runs.txt)
+
+# release 3.2: the patched bench runs the metal configuration's plusargs and metal_config
+# alone on the patched RTL, and metal_config alone on release 2.1's RTL, where it must fail
+METAL_BENCH_TB = $(METAL_DIR)/tb/dpf_tb.sv
+
+$(METAL_BENCH_TB) $(METAL_DIR)/design.json: $(METAL_DIR)/applied
+
+$(eval $(call bench_build,metal,$(METAL_RTL) $(wildcard tb/cells/*.v) $(SRAM_MODELS),$(METAL_BENCH_TB)))
+$(eval $(call bench_build,metal_released,$(ECO_RTL) $(wildcard tb/cells/*.v) $(SRAM_MODELS),$(METAL_BENCH_TB)))
+
+.PHONY: bench-metal bench-metal-released bench-metal-netlist
+
+bench-metal: $(SIM_DIR)/metal/obj/dpf_tb $(METAL_DIR)/design.json
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(METAL_DIR)/design.json > $(SIM_DIR)/metal/runs.txt
+	echo +test=metal_config >> $(SIM_DIR)/metal/runs.txt
+	$(call eco_bench_runs,metal,$(SIM_DIR)/metal/runs.txt)
+
+bench-metal-released: $(SIM_DIR)/metal_released/obj/dpf_tb
+	echo +test=metal_config > $(SIM_DIR)/metal_released/runs.txt
+	$(call eco_bench_runs,metal_released,$(SIM_DIR)/metal_released/runs.txt)
+
+# metal_config on a routed netlist (NETLIST=.../dpf.v), four-state from X with the kit's
+# cell models; the log is named after the netlist's folder
+METAL_NETLIST_LOG = $(abspath $(SIM_DIR))/metal_netlist/$(notdir $(patsubst %/,%,$(dir $(NETLIST)))).log
+
+bench-metal-netlist: $(METAL_BENCH_TB)
+	@[ "$(origin NETLIST)" = "command line" ] && [ -f "$(NETLIST)" ] \
+	    || { echo "give a routed netlist: make bench-metal-netlist NETLIST=build/views_spares/dpf.v"; exit 1; }
+	@mkdir -p $(SIM_DIR)/metal_netlist
+	@start=$$(date +%s.%N); \
+	(cd $(BENCH_ROOT) && $(POPPY) sim --threads $(SIM_THREADS) -nospecify $(abspath $(KIT_MODELS) $(NETLIST) $(METAL_BENCH_TB)) \
+	    --top dpf_tb +test=metal_config < /dev/null > $(METAL_NETLIST_LOG) 2>&1); status=$$?; \
+	end=$$(date +%s.%N); \
+	last=$$(grep -v -e '^- ' -e '^poppy: warning' $(METAL_NETLIST_LOG) | tail -n 1); \
+	printf '%-12s %-30s %6.1f s  %s\n' netlist "$(NETLIST)" $$(awk "BEGIN { print $$end - $$start }") "$$last"; \
+	[ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(METAL_NETLIST_LOG)

@@ -55,28 +55,34 @@ equiv: $(NETLIST)
 	THREADS=$(THREADS) EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" EQCHECK_REMOVE_PORTS="$(EQCHECK_REMOVE_PORTS)" EQCHECK_CONTROL_RULE="$(EQCHECK_CONTROL_RULE)" tools/eqcheck.sh $(NETLIST) $(EQCHECK_DIR) $(KERNEL_TAPS) $(EQCHECK_HINTS) -- $(EQCHECK_RTL)
 
 # Release 2.1's patched RTL copies through the same script, for release 2.1 with the
-# released constraints and for release 3.0 with the grade's.
-# patched_synth(folder, constraints)
+# released constraints and for release 3.0 with the grade's, and release 3.2's copies
+# with the grade's.
+# patched_synth(folder, constraints, folder of the copies)
 define patched_synth
-$(1)/inputs.sha256: FORCE $(ECO_DIR)/applied
+$(1)/inputs.sha256: FORCE $(3)/applied
 	mkdir -p $$(@D)
-	sha256sum $(ECO_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl > $$@.new
+	sha256sum $(addprefix $(3)/,$(sort $(wildcard rtl/*.v))) $(wildcard constraints/*.sdc) tools/synth.tcl > $$@.new
 	echo "KERNEL_TAPS $(KERNEL_TAPS)" >> $$@.new
 	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(1)/dpf.v: $(1)/inputs.sha256
 	rm -rf $$(@D)/stages
-	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $$(@D) $(KERNEL_TAPS) $(ECO_DIR)/rtl $(2) 2>&1 | tee $$(@D)/synth.log
+	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $$(@D) $(KERNEL_TAPS) $(3)/rtl $(2) 2>&1 | tee $$(@D)/synth.log
 endef
 
 ECO_SYNTH_DIR := $(BUILD)/synth_eco
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/dpf.v
-$(eval $(call patched_synth,$(ECO_SYNTH_DIR),))
+$(eval $(call patched_synth,$(ECO_SYNTH_DIR),,$(ECO_DIR)))
 
 GRADE_SYNTH_DIR := $(BUILD)/synth_120fps
 GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/dpf.v
-$(eval $(call patched_synth,$(GRADE_SYNTH_DIR),$(GRADE_FUNC_SDC)))
+$(eval $(call patched_synth,$(GRADE_SYNTH_DIR),$(GRADE_FUNC_SDC),$(ECO_DIR)))
 
-.PHONY: eco-synth grade-synth
+METAL_SYNTH_DIR := $(BUILD)/synth_metal
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/dpf.v
+$(eval $(call patched_synth,$(METAL_SYNTH_DIR),$(GRADE_FUNC_SDC),$(METAL_DIR)))
+
+.PHONY: eco-synth grade-synth metal-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
 grade-synth: $(GRADE_SYNTH_NETLIST)
+metal-synth: $(METAL_SYNTH_NETLIST)
