@@ -8,8 +8,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # The layout: frozen (release 1.0, fixed at RTL freeze) or compact (release 2.0), or
 # eco (release 2.1: the compact database with the functional ECO of eco/), 120fps
-# (release 3.0: the 120 frames/s grade in the compact outline), or spares (release 3.1:
-# the grade with spare cells and a timed scan capture).
+# (release 3.0: the 120 frames/s grade in the compact outline), spares (release 3.1:
+# the grade with spare cells and a timed scan capture), or metal (release 3.2: release
+# 3.1's database with the metal-only change of eco/metal).
 # Each builds in its own folders and signs off with its own configuration.
 OUTLINE ?= frozen
 export OUTLINE
@@ -22,18 +23,19 @@ PNR_DIR := $(BUILD)/pnr$(OUTLINE_SUFFIX)
 VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
 CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(OUTLINE_NAME).toml
-OUTLINE_BASE := $(if $(filter eco 120fps spares,$(OUTLINE)),compact)
-OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) $(if $(filter spares,$(OUTLINE)),flow/outline_120fps.tcl) \
-    flow/outline_$(OUTLINE).tcl
+OUTLINE_BASE := $(if $(filter eco 120fps spares metal,$(OUTLINE)),compact)
+OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) $(if $(filter spares metal,$(OUTLINE)),flow/outline_120fps.tcl) \
+    $(if $(filter metal,$(OUTLINE)),flow/outline_spares.tcl) flow/outline_$(OUTLINE).tcl
 MACRO_ARRANGEMENT := $(or $(OUTLINE_BASE),$(OUTLINE))
 SETTINGS_FILES := --settings flow/settings.tcl $(addprefix --settings ,$(OUTLINE_FILES))
 OUTLINE_SETTINGS := $(SETTINGS_FILES) --outline $(OUTLINE)
 
 # Release 3.0, the 120 frames/s grade (OUTLINE=120fps): release 2.1's RTL synthesized
 # and laid out again for 7.014 ns in the compact outline, with the same pins. Release 3.1
-# (OUTLINE=spares) lays out the same netlist again with spare cells.
+# (OUTLINE=spares) lays out the same netlist again with spare cells, and release 3.2
+# (OUTLINE=metal) changes its metal.
 GRADE_FUNC_SDC := constraints/dpf_120fps_func.sdc
-ifneq ($(filter 120fps spares,$(OUTLINE)),)
+ifneq ($(filter 120fps spares metal,$(OUTLINE)),)
 PNR_NETLIST := $(BUILD)/synth_120fps/dpf.v
 PNR_SDC := $(GRADE_FUNC_SDC)
 PNR_PIN_DEF := $(BUILD)/pnr_compact/1_floorplan.def
@@ -43,40 +45,52 @@ endif
 FUNC_SDC ?= constraints/dpf_func.sdc
 FUNC_PERIOD ?= 8.417
 
-# release 3.1 also times the scan capture, and models it for the chip
-ifeq ($(OUTLINE),spares)
+# releases 3.1 and 3.2 also time the scan capture, and model it for the chip
+ifneq ($(filter spares metal,$(OUTLINE)),)
 VIEW_MODES := func shift capture
 LIBERTY_TEST_MODES := capture
 endif
 
 include eco/eco.mk
 include grade/grade.mk
+include eco/metal.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
+include tools/metal.mk
 include tools/views.mk
+include tools/checks_metal.mk
 include model/cases.mk
 
 # release 2.1 also checks what the router touched, and release 3.0 its LEF against release 2.0's
 ifeq ($(OUTLINE),eco)
 OWN_CHECKS += eco-wires
 endif
-ifneq ($(filter 120fps spares,$(OUTLINE)),)
+ifneq ($(filter 120fps spares metal,$(OUTLINE)),)
 OWN_CHECKS += lef-compare
 endif
 ifeq ($(OUTLINE),spares)
 OWN_CHECKS += spare-check spare-check-case
 endif
 
-# spare cells of release 3.1 against the plan, and the spare list of its views
-SPARE_CHECK = python3 scripts/check_spares.py $(SETTINGS_FILES) --chains $(FINAL_CHAINS)
+# release 3.2 also checks the spares that it used, what the router touched, the capture of
+# the changed register and the masks that changed
+ifeq ($(OUTLINE),metal)
+OWN_CHECKS += spare-check spare-check-case spare-change-case eco-wires eco-wires-case capture-test capture-test-case \
+    mask-compare mask-compare-case
+endif
+
+# spare cells of release 3.1 against the plan, and the spare list of its views; release
+# 3.2's against the change too
+SPARE_CHECK = python3 scripts/check_spares.py $(SETTINGS_FILES) --chains $(FINAL_CHAINS) \
+    $(if $(filter metal,$(OUTLINE)),--base $(BUILD)/pnr_spares/final.def)
 
 .PHONY: spare-check spare-check-case
 spare-check: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
 	$(SPARE_CHECK) --def $(FINAL_DEF)
 
-ifeq ($(OUTLINE),spares)
+ifneq ($(filter spares metal,$(OUTLINE)),)
 views: $(VIEWS_DIR)/spare_cells.txt
 endif
 
@@ -95,6 +109,23 @@ spare-check-case: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
 	    echo "spare input on rst_n not rejected"; exit 1; fi
 	grep 'FAIL' $(CHECKS_DIR)/spare_case/check.txt
 	grep -q 'FAIL  every spare input on a tie cell of its cluster' $(CHECKS_DIR)/spare_case/check.txt
+
+# a copy of release 3.2's layout with the multiplexer's A1 moved from state[0] to state[1],
+# which the check must reject
+.PHONY: spare-change-case
+spare-change-case: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
+	mkdir -p $(CHECKS_DIR)/spare_change_case
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	    text = text.replace(" ( spare_09_mux2_1 A1 )", "", 1); \
+	    text = text.replace("\n    - _0649_ ", "\n    - _0649_ ( spare_09_mux2_1 A1 ) ", 1); \
+	    open(sys.argv[2], "w").write(text)' $(FINAL_DEF) $(CHECKS_DIR)/spare_change_case/final.def
+	[ $$(grep -c 'spare_09_mux2_1 A1' $(CHECKS_DIR)/spare_change_case/final.def) = 1 ] \
+	    && grep -q '^    - _0649_ ( spare_09_mux2_1 A1 )' $(CHECKS_DIR)/spare_change_case/final.def \
+	    || { echo "the bad copy was not made"; exit 1; }
+	if $(SPARE_CHECK) --def $(CHECKS_DIR)/spare_change_case/final.def > $(CHECKS_DIR)/spare_change_case/check.txt; then \
+	    echo "multiplexer input on state[1] not rejected"; exit 1; fi
+	grep 'FAIL' $(CHECKS_DIR)/spare_change_case/check.txt
+	grep -q 'FAIL  the used spares connected as planned' $(CHECKS_DIR)/spare_change_case/check.txt
 
 .PHONY: help ci lint bench-signoff mutants early check-floorplan
 

@@ -774,7 +774,7 @@ Cell                   Use in a late change
 ``sg13g2_tiehi``       the spare flop's reset, held inactive
 =====================  =========================================================
 
-A cluster holds five two-input or three-input gates, so a change of more gates takes the
+A cluster holds six two-input or three-input gates, so a change of more gates takes the
 nearest clusters in turn. Release 2.1's change, a 12-bit zero detect that gates four
 register inputs, is fifteen gates, and in release 3.1's layout the three clusters
 nearest the confidence bits of the output register stand about 90 to 270 um away. A register of several bits
@@ -909,3 +909,239 @@ The chip's capture timing is the capture Liberty model at the slow and fast corn
 and hold arcs beside the stream ports', and the capture SDC of the views. The spare list
 (``spare_cells.txt``) gives every spare's instance, cell, place and cluster, and each
 cluster's nearest reset net with room for a load.
+
+Metal-only ECO (release 3.2)
+----------------------------
+
+Release 3.2 reports a configuration beat that arrives while a frame is in progress
+(Interface, "Malformed input"). It is release 3.1's routed database with a change in
+the metal and via layers alone: three spare cells of one cluster are connected, and no
+cell is placed, moved, removed or resized. ``OUTLINE=metal`` builds it in its own folders
+from release 3.1's rebuilt database, and its sign-off configuration is ``dpf_metal``.
+The chip replaces the masks of Metal1 to Metal4 and Via1 to Via3, and keeps every other
+mask of release 3.1.
+
+Change
+~~~~~~
+
+The frame unit's error register takes one more term. Every other register, port and
+net keeps its function.
+
+==================  ==============================================================
+Register            Next state
+==================  ==============================================================
+``u_frame.error``   ``start_error | line_error | stray_error | config_error``, with
+                    ``config_error = in_valid & in_user[1] & (state == FRAME)``
+==================  ==============================================================
+
+``in_valid`` and ``in_user`` are the input register's outputs, so the beat taken at the
+end of cycle ``t`` is seen in cycle ``t + 1``, and ``state`` is ``FRAME`` from the cycle
+after a frame start up to the beat of the frame's last pixel. A reset returns ``state`` to
+``IDLE``. The error register loads in cycle ``t + 1`` and ``u_output.frame_error`` one
+cycle later, so the pulse is in cycle ``t + 3`` as for the other malformed cases. The
+configuration unit is unchanged, so the write still reaches the shadow copy. A beat
+cannot be a configuration beat and a pixel beat at once, so ``config_error`` never meets
+another term: all three need ``in_user[1]`` at 0.
+
+The patches in ``eco/metal`` carry the change on release 2.1's patched copies:
+``rtl.patch`` (``dpf_frame``), ``model.patch`` (the model's error pulse),
+``cases.patch`` (the case generator, with the run ``metal_config``), ``tb.patch`` (the
+bench's case folder, and ``tuser`` and ``tlast`` held while ``tvalid`` is 0) and
+``design.patch`` (the design description of the copies, with the grade's period). ``make
+metal-sources`` copies ``build/eco`` and applies them under ``build/metal``. The cases of
+release 3.2 are in ``tests/cases/metal``.
+
+Mapping
+~~~~~~~
+
+In release 3.1's netlist the error register's ``D`` is driven by one OAI gate
+(``u_frame._398_``) that ORs the three old terms, ``state`` is two flops with the RTL's
+code (``IDLE`` 0, ``FRAME`` 1, ``GAP`` 2, ``RUN`` 3), and ``in_valid & in_user[1]``
+exists as the configuration unit's write enable, one AND2 (``u_config._0310_``) beside
+the frame unit. The new term takes that AND's output, the two state bits and an OR into
+``D``. With the inverter, the NOR and the multiplexer of a cluster:
+
+=============  ============================  ================================================
+Spare          Inputs                        Output
+=============  ============================  ================================================
+``inv_2``      the write enable              ``metal_config_beat_n``: not a configuration
+               (``u_config._0238_``)         beat
+``nor2_2``     ``metal_config_beat_n``,      ``metal_config_beat_idle_frame``: a
+               ``state[1]``                  configuration beat while ``state`` is ``IDLE``
+                                             or ``FRAME``
+``mux2_1``     ``A0`` the old ``D`` net,     ``metal_error_next``, to the error register's
+               ``A1`` ``state[0]``,          ``D``
+               ``S`` the NOR's output
+=============  ============================  ================================================
+
+On a configuration beat in ``IDLE`` or ``FRAME`` the multiplexer passes ``state[0]``,
+which is 1 in ``FRAME`` and 0 in ``IDLE``, and the old ``D`` is 0 then. In ``GAP`` and
+``RUN`` and on any other beat it passes the old ``D``. The multiplexer thus takes the
+place of an OR gate at one gate delay on the old path. The stage finds the AND by its
+function, as the one AND2 whose inputs are the two registers' outputs, and the state bits
+by register name.
+
+The cluster is the one that adds the least wire: the sum of the distances along the axes
+from its centre to the error register's centre and to the centre of the nearest cell on
+each of the four nets that it reads. The stage computes it for all 62 clusters by query:
+
+=========  =====================  ===============  =====================
+Cluster    Centre, um             Added wire, um   To the register, um
+=========  =====================  ===============  =====================
+09         (718.9, 383.7)         345.7            107.5
+25         (864.8, 398.8)         385.1            68.6
+04         (718.9, 266.5)         885.1
+=========  =====================  ===============  =====================
+
+Cluster 09 stands 85 um west and 23 um south of the error register, 25 um from the AND
+and about 60 um from the state flops. Cluster 25 is nearer the error register but
+farther from the rest.
+
+Nets broken and made
+~~~~~~~~~~~~~~~~~~~~
+
+Nine nets are routed again: the four nets read (three gain a load, and the old ``D`` net
+trades the register for the multiplexer), the three new nets, and two tie nets of
+cluster 09 that lose the used spares' inputs. The third tie net of the cluster and the
+tie-high net keep their loads. The estimate is twice the distance along the axes from the
+cluster's centre to the nearest cell of the net, or for a new net the distance between
+its cells (10 um within the cluster). Beside it are the routed lengths of release 3.2
+(``runs/metal_eco.rst``).
+
+=====================================  =============  ===========  ==========
+Net                                    Release 3.1    Estimate     Routed
+=====================================  =============  ===========  ==========
+write enable (``u_config._0238_``)     154.3 um       +65 um       182.2 um
+``state[0]`` (``_0648_``)              67.2 um        +121 um      135.4 um
+``state[1]`` (``_0649_``)              47.7 um        +128 um      125.8 um
+old ``D`` (``u_frame._199_``)          25.7 um        +163 um      110.5 um
+``metal_config_beat_n``                new            10 um        4.3 um
+``metal_config_beat_idle_frame``       new            10 um        11.4 um
+``metal_error_next``                   new            108 um       105.3 um
+tie nets of cluster 09                 51.4, 41.5 um  fewer loads  52.7, 50.3 um
+=====================================  =============  ===========  ==========
+
+A net that only gains a load keeps its wires, and the router adds a branch to them, so
+that the masks change only near the change. The old ``D`` net and the tie nets lose a
+pin, so their wires go and they are routed anew. The router stays on Metal4 and below
+for every changed net whose wires do not already reach higher (all nine here), so that
+Metal5, TopMetal1 and their vias keep release 3.1's masks. The block carries no metal
+fill, so no fill changes with the wires.
+
+Timing
+~~~~~~
+
+Three kinds of path change. The old paths into the error register gain the multiplexer
+(``A0`` to ``X``, about 0.3 ns at the slow corner) and about 270 um of wire on two nets
+driven by small gates (about 0.2 ns more). In release 3.1 their worst setup slack is
++1.145 ns at 7.014 ns (``line_error``, from the column counter), so about +0.6 ns is
+left. The new path starts at ``in_valid`` or ``in_user[1]``, passes the AND and then the
+inverter, the NOR and the multiplexer's select, and has a few nanoseconds to spare. The
+state bits reach the multiplexer's ``A1`` through one gate. That path is new and is the
+shortest into the error register: release 3.1's shortest, from ``state[0]`` through two
+gates, had +0.283 ns of hold at the fast corner, and the new one is estimated at about
++0.2 ns, above the 50 ps margin. In ``capture`` the same paths have 20 ns, so setup holds
+with over 13 ns to spare, and hold is the functional one. Release 3.2's extracted layout
+gives:
+
+=====================================  ==========  ==========  ==========
+Worst path through                     Setup slow  Hold slow   Hold fast
+=====================================  ==========  ==========  ==========
+old ``D``, to the register             +0.566 ns   +1.251 ns   +0.439 ns
+``metal_error_next``                   +0.566 ns   +0.991 ns   +0.326 ns
+``state[0]``                           +1.736 ns   +0.679 ns   +0.207 ns
+``state[1]``                           +1.831 ns   +0.690 ns   +0.213 ns
+write enable                           +2.297 ns   +1.362 ns   +0.458 ns
+``metal_config_beat_idle_frame``       +4.429 ns   +1.048 ns   +0.348 ns
+=====================================  ==========  ==========  ==========
+
+If the nearest cluster misses a path, the next one by added wire (25) is taken
+(``PNR_METAL_CLUSTER``). A slow edge on a long new net takes the cluster's ``buf_8``. A
+hold miss takes two inverting spares of the cluster in series: its NAND with both inputs
+joined, and its XNOR with one input on a tie-low (an inverter). No cell is ever added for
+it.
+
+What the spares keep
+~~~~~~~~~~~~~~~~~~~~
+
+The change uses three of the 558 spares. Cluster 09 keeps its NAND, AOI, OAI, XNOR,
+``buf_8`` and flop with their tie cells, and every other cluster is untouched, so 555
+spares stay for the next change. The spare list of release 3.2's views marks the three
+used cells. ``make OUTLINE=metal spare-check`` checks the counts of what is left and that
+the used ones are connected as the table above says (``flow/outline_metal.tcl``), the old
+``D`` net taken from release 3.1's layout.
+
+ECO stage
+~~~~~~~~~
+
+The stage runs on release 3.1's rebuilt database (``build/pnr_spares/final.odb``), and
+only if that rebuild's DEF is the released one byte for byte (its SHA-256 is kept in
+``eco/metal.mk``):
+
+#. ``flow/metal_eco.tcl`` finds the clusters and the nets read by query, chooses the
+   cluster, checks that its three spares are unused (inputs on the cluster's tie cells,
+   outputs open), takes them off the tie cells and connects the change. It fails if any
+   cell was added, removed, moved or resized, lists the nets whose pins changed, takes the
+   wires off those that lost a pin, and writes the edited layout.
+#. ``flow/metal_route.tcl`` reads that layout as DEF into a scratch database and makes
+   every other net a special net whose wires and vias become fixed shapes, so that the
+   router can neither move nor reroute them. It routes the changed nets on Metal4 and
+   below. A second pass would route, with every layer open, the kept nets whose wires
+   reach higher, since the router takes off a kept wire above its top layer (none here).
+#. ``flow/metal_splice.py`` copies each pass's routes into the edited layout, and fails
+   unless every other line of the DEF (components, pins, supply nets and every other
+   net's wiring) equals release 3.1's. ``flow/metal_load.tcl`` reads the result, fails on
+   an antenna violation, and times the changed paths on the extracted wires in ``func``
+   and in the capture view.
+
+The final stage then writes the DEF, GDS, netlist and parasitics as for the other
+layouts.
+
+Targets
+~~~~~~~
+
+==================  ===========  ================================================================
+Figure              Target       Derivation
+==================  ===========  ================================================================
+cells added         0            a metal-only change
+cells removed       0            the spares stay in place, used or not
+cells moved         0            every cell is fixed
+cells resized       0            the stage resizes nothing
+nets rerouted       9            the four nets read, three new nets, two tie nets; the router
+                                 holds every other net
+setup slack         +0.107 ns    release 3.1's +0.117 ns at the slow corner (the weight stage),
+                                 less 0.01 ns; the changed paths keep about +0.6 ns
+hold slack          +0.060 ns    release 3.1's +0.070 ns at the fast corner, less 0.01 ns; the
+                                 new path from ``state[0]`` keeps about +0.2 ns
+==================  ===========  ================================================================
+
+All stand as goals in ``dpf_metal``, whose ``[frozen]`` comparison with release 3.1's
+rebuilt database keeps the base layers, the clock tree, the ports, pins, pin order and
+outline. ``make OUTLINE=metal mask-compare`` compares the two GDS files layer by layer
+and fails on any change outside the metal and via layers. ``make OUTLINE=metal
+eco-wires`` fails if a net outside the change was routed again.
+
+Test
+~~~~
+
+The new gates stand between scan flops: the input register, the state flops and the
+error register are all on the chains, and the configuration unit's AND is fed by two of
+them, so a capture pattern tests the new gates like any other. The error register's
+captured value changes where a loaded state has a configuration beat in ``FRAME``, so
+the chip's capture patterns are made again for release 3.2. ``make OUTLINE=metal
+capture-test`` loads the chains of the routed netlist with each of the states below,
+gives one capture edge, unloads, and checks the error register, so that each input of
+the three spares is seen at both values:
+
+============================================  ==========
+Loaded state                                  Error bit
+============================================  ==========
+configuration beat in ``FRAME``               1
+configuration beat in ``IDLE``                0
+configuration beat in ``GAP`` and in ``RUN``  0
+no beat (``in_valid`` 0) in ``FRAME``         0
+pixel beat in ``FRAME``, no line error        0
+pixel beat in ``IDLE`` (stray pixel)          1
+frame start in ``GAP``                        1
+pixel beat in ``FRAME`` with a line error     1
+============================================  ==========

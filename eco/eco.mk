@@ -42,24 +42,36 @@ eco-cases-check: eco-sources
 	python3 $(ECO_DIR)/model/gen_cases.py --out $(ECO_CASES_CHECK_DIR) --taps $(KERNEL_TAPS) --jobs $(CASES_JOBS)
 	diff -r -q $(ECO_CASES_DIR) $(ECO_CASES_CHECK_DIR)
 
-# what the router touched: the changed nets, a few neighbours, and no clock or port net
+# What the router touched: the changed nets, a few neighbours, and no clock or port net.
+# Release 3.2's router holds every other net, so it may touch no neighbour.
+ifeq ($(OUTLINE),metal)
+ECO_WIRES_START := $(BUILD)/pnr_spares/final.def
+ECO_WIRES_LAYOUT := $(BUILD)/pnr_metal
+ECO_WIRES_CHANGED := metal_nets.txt
+ECO_MAX_NEIGHBOURS := 0
+else
+ECO_WIRES_START := $(BUILD)/pnr_compact/final.def
+ECO_WIRES_LAYOUT := $(BUILD)/pnr_eco
+ECO_WIRES_CHANGED := eco_nets.txt
 ECO_MAX_NEIGHBOURS := 8
-ECO_WIRES_ARGS = --start $(BUILD)/pnr_compact/final.def --changed $(BUILD)/pnr_eco/reports/eco_nets.txt \
+endif
+ECO_WIRES_ARGS = --start $(ECO_WIRES_START) --changed $(ECO_WIRES_LAYOUT)/reports/$(ECO_WIRES_CHANGED) \
     --max-neighbours $(ECO_MAX_NEIGHBOURS)
+ECO_WIRES_CASE_DIR := $(BUILD)/checks$(notdir $(subst pnr,,$(ECO_WIRES_LAYOUT)))/eco_wires_case
 
 .PHONY: eco-wires eco-wires-case
-eco-wires: $(BUILD)/pnr_eco/final.def scripts/eco_wires.py
-	python3 scripts/eco_wires.py $(ECO_WIRES_ARGS) --final $(BUILD)/pnr_eco/final.def
+eco-wires: $(ECO_WIRES_LAYOUT)/final.def scripts/eco_wires.py
+	python3 scripts/eco_wires.py $(ECO_WIRES_ARGS) --final $(ECO_WIRES_LAYOUT)/final.def
 
 # a clock net changed by hand in a copy of the ECO's layout, which the check must reject
-eco-wires-case: $(BUILD)/pnr_eco/final.def scripts/eco_wires.py
-	mkdir -p $(BUILD)/checks_eco/eco_wires_case
-	sed -e '0,/( clkbuf_0_clk X )/s//( clkbuf_0_clk X ) ( eco_case_load A )/' $(BUILD)/pnr_eco/final.def \
-	    > $(BUILD)/checks_eco/eco_wires_case/final.def
-	if python3 scripts/eco_wires.py $(ECO_WIRES_ARGS) --final $(BUILD)/checks_eco/eco_wires_case/final.def \
-	    > $(BUILD)/checks_eco/eco_wires_case/check.txt; then echo "clknet_0_clk changed and not rejected"; exit 1; fi
-	cat $(BUILD)/checks_eco/eco_wires_case/check.txt
-	grep -q 'FAIL  clock or port net clknet_0_clk was rerouted' $(BUILD)/checks_eco/eco_wires_case/check.txt
+eco-wires-case: $(ECO_WIRES_LAYOUT)/final.def scripts/eco_wires.py
+	mkdir -p $(ECO_WIRES_CASE_DIR)
+	sed -e '0,/( clkbuf_0_clk X )/s//( clkbuf_0_clk X ) ( eco_case_load A )/' $(ECO_WIRES_LAYOUT)/final.def \
+	    > $(ECO_WIRES_CASE_DIR)/final.def
+	if python3 scripts/eco_wires.py $(ECO_WIRES_ARGS) --final $(ECO_WIRES_CASE_DIR)/final.def \
+	    > $(ECO_WIRES_CASE_DIR)/check.txt; then echo "clknet_0_clk changed and not rejected"; exit 1; fi
+	cat $(ECO_WIRES_CASE_DIR)/check.txt
+	grep -q 'FAIL  clock or port net clknet_0_clk was rerouted' $(ECO_WIRES_CASE_DIR)/check.txt
 
 # the new gates and their wiring, for the run record
 .PHONY: eco-picture

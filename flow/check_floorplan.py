@@ -50,6 +50,8 @@ OUTLINES["eco"] = OUTLINES["compact"]
 OUTLINES["120fps"] = OUTLINES["compact"]
 # release 3.1 adds the spare clusters' 12,487 um2 to release 3.0 in the same core
 OUTLINES["spares"] = dict(OUTLINES["compact"], utilization=0.7177)
+# release 3.2 changes only the metal of release 3.1
+OUTLINES["metal"] = OUTLINES["spares"]
 
 # side that an SRAM's pin edge faces in each DEF orientation, south as drawn
 TURNED = {"N": "south", "FS": "north", "S": "north", "FN": "south",

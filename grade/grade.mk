@@ -13,11 +13,14 @@ $(GRADE_DIR)/design.json: $(ECO_DIR)/applied $(GRADE_PATCH)
 	    || { echo "$(GRADE_PATCH) no longer applies to release 2.1's description"; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# the checks of the grade's layout take release 2.1's RTL as their reference
-ifneq ($(filter 120fps spares,$(OUTLINE)),)
+# the checks of the grade's layout take release 2.1's RTL as their reference; release
+# 3.2 sets its own
+ifneq ($(filter 120fps spares metal,$(OUTLINE)),)
+ifneq ($(OUTLINE),metal)
 XCHECK_RTL := $(ECO_RTL)
 EQCHECK_RTL = $(ECO_RTL)
 EQCHECK_HINTS = $(BUILD)/synth_120fps/stages
+endif
 signoff-outline early: grade-sources
 
 # release 2.0's routed database, which the frozen comparison starts from
@@ -30,11 +33,13 @@ $(BUILD)/pnr_compact/final.def: FORCE
 $(PNR_PIN_DEF): FORCE
 	$(MAKE) --no-print-directory OUTLINE=compact $(BUILD)/pnr_compact/1_floorplan.odb
 
-# the grade's LEF against release 2.0's: outline, pins and obstructions equal
-REFERENCE_LEF := $(BUILD)/views_compact/dpf.lef
+# the grade's LEF against release 2.0's, release 3.2's against release 3.1's: outline,
+# pins and obstructions equal
+REFERENCE_OUTLINE := $(if $(filter metal,$(OUTLINE)),spares,compact)
+REFERENCE_LEF := $(BUILD)/views_$(REFERENCE_OUTLINE)/dpf.lef
 
 $(REFERENCE_LEF): FORCE
-	$(MAKE) --no-print-directory OUTLINE=compact $@
+	$(MAKE) --no-print-directory OUTLINE=$(REFERENCE_OUTLINE) $@
 
 .PHONY: lef-compare lef-compare-case
 lef-compare: $(VIEWS_DIR)/dpf.lef $(REFERENCE_LEF) scripts/lef_compare.py

@@ -2,8 +2,9 @@
 """Spare cells of a routed layout against the plan in the outline's settings.
 
 Counts by cell, tie-offs and open outputs, placement status, the spare flops' clock and
-chains, and the farthest register from its nearest cluster. With --list it also writes
-the spare list of the hand-off views.
+chains, and the farthest register from its nearest cluster. Where the settings hold a
+metal-only change (metal_gates), the spares that it uses are checked against it and left
+out of the other checks. With --list it also writes the spare list of the hand-off views.
 """
 import argparse
 import os
@@ -19,12 +20,55 @@ REGISTER = re.compile(r"sg13g2_s?dfrbp")
 FANOUT_LIMIT = 8
 
 
+def tcl_list(text):
+    """Words and braced groups of a Tcl list, nested groups as lists."""
+    stack = [[]]
+    word = ""
+    for char in text:
+        if char == "{":
+            stack.append([])
+        elif char == "}":
+            if word:
+                stack[-1].append(word)
+                word = ""
+            group = stack.pop()
+            stack[-1].append(group)
+        elif char.isspace():
+            if word:
+                stack[-1].append(word)
+                word = ""
+        else:
+            word += char
+    if word:
+        stack[-1].append(word)
+    return stack[0]
+
+
+def metal_change(paths):
+    """The metal-only change of the settings: (register, [(gate, cell, [(pin, source)])]), or None."""
+    text = "\n".join(open(path).read() for path in paths)
+    start = re.search(r"^set metal_gates \{", text, re.M)
+    register = re.search(r"^set metal_register \{(\S+)\}", text, re.M)
+    if start is None or register is None:
+        return None
+    depth, index = 1, start.end()
+    while depth:
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        index += 1
+    words = tcl_list(text[start.end():index - 1])
+    gates = []
+    for gate, cell, inputs in zip(words[0::3], words[1::3], words[2::3]):
+        gates.append((gate, cell, list(zip(inputs[0::2], inputs[1::2]))))
+    return register.group(1), gates
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True, action="append", help="flow settings, then the outline's")
     parser.add_argument("--chains", required=True, help="chain definitions of the layout")
     parser.add_argument("--list", help="write the spare list here")
+    parser.add_argument("--base", help="layout before the metal-only change, for the nets that it broke")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -74,11 +118,69 @@ def main():
             if inst in components and pin in ("L_LO", "L_HI", "X", "Y", "Q", "Q_N", "GCLK"):
                 driver_of[net] = (inst, pin)
 
+    # spares used by a metal-only change, connected as its settings say
+    used = set()
+    change = metal_change(args.settings)
+    if change is not None:
+        register, gates = change
+        driving = {name for name, entry in spares.items() if entry[0] not in tie_cells and any(
+            len(design["nets"][pins_of[(name, pin)]]) > 1 for pin in ("X", "Y", "Q", "Q_N") if (name, pin) in pins_of)}
+        used_clusters = sorted({cluster_of.get(name) for name in driving})
+        check(len(used_clusters) == 1, f"the change uses one cluster: {used_clusters}")
+        cluster = used_clusters[0] if used_clusters else -1
+        planned = {f"{prefix}{cluster:02d}_{cell}": gate for gate, cell, _ in gates}
+        check(driving == set(planned), f"the used spares are the planned ones: {sorted(driving)}")
+        used = set(planned)
+        base_pins = {}
+        if args.base:
+            for net, pins in read_def(args.base)["nets"].items():
+                for inst, pin in pins:
+                    base_pins[(inst, pin)] = net
+        pins_by_inst = {}
+        for (inst, pin), net in pins_of.items():
+            pins_by_inst.setdefault(inst, []).append((pin, net))
+
+        def gate_output(function, nets):
+            """Output net of the one gate of that function whose inputs are exactly these nets."""
+            found = []
+            for name, entry in components.items():
+                if not entry[0].startswith(f"sg13g2_{function}_"):
+                    continue
+                pins = pins_by_inst.get(name, [])
+                if sorted(net for pin, net in pins if pin not in ("X", "Y")) == sorted(nets):
+                    found += [net for pin, net in pins if pin in ("X", "Y")]
+            return found[0] if len(found) == 1 else None
+
+        output_of = {}
+        for name in planned:
+            output_of[planned[name]] = pins_of.get((name, "X"), pins_of.get((name, "Y")))
+        wrong = []
+        for gate, cell, inputs in gates:
+            name = f"{prefix}{cluster:02d}_{cell}"
+            for pin, (kind, *source) in inputs:
+                if kind == "q":
+                    expected = pins_of.get((source[0], "Q"))
+                elif kind == "gate":
+                    expected = output_of.get(source[0])
+                elif kind == "old":
+                    expected = base_pins.get((register, "D"))
+                else:
+                    expected = gate_output(kind, [pins_of.get((name, "Q")) for name in source])
+                if expected is None or pins_of.get((name, pin)) != expected:
+                    wrong.append(f"{name}/{pin} on {pins_of.get((name, pin))}, planned {expected}")
+        last = output_of.get(gates[-1][0]) if gates else None
+        if last is None or pins_of.get((register, "D")) != last:
+            wrong.append(f"{register}/D on {pins_of.get((register, 'D'))}, planned {last}")
+        check(args.base and not wrong, f"the used spares connected as planned {wrong[:3]}")
+        for cell in spare_cells:
+            free = sum(1 for name, entry in spares.items() if entry[0] == cell and name not in used)
+            print(f"      {cell}: {free} free")
+
     clock_net = next((net for net, pins in design["nets"].items() if ("PIN", "clk") in pins), None)
     check(clock_net is not None, "the clk port has a net")
     untied, not_open, off_tree = [], [], []
     for name, (master, *_) in sorted(spares.items()):
-        if master in tie_cells:
+        if master in tie_cells or name in used:
             continue
         inputs = [pin for (inst, pin) in pins_of if inst == name]
         for pin in inputs:
@@ -162,10 +264,12 @@ def main():
             if len(loads) < FANOUT_LIMIT:
                 room[net] = [centre(inst) for inst in loads]
         with open(args.list, "w") as stream:
-            stream.write("# spare cells: instance, cell, x and y of the lower left corner (um), orientation, cluster\n")
+            stream.write("# spare cells: instance, cell, x and y of the lower left corner (um), orientation, cluster, "
+                         "and 'used' where a metal-only change took the cell\n")
             for name in sorted(spares, key=lambda n: (cluster_of.get(n, -1), n)):
                 master, status, x, y, orient = components[name]
-                stream.write(f"{name} {master} {x / dbu:.2f} {y / dbu:.2f} {orient} {cluster_of.get(name, -1)}\n")
+                mark = " used" if name in used else ""
+                stream.write(f"{name} {master} {x / dbu:.2f} {y / dbu:.2f} {orient} {cluster_of.get(name, -1)}{mark}\n")
             stream.write(f"# clusters: cluster, x and y of the centre (um), the nearest reset net with fewer than "
                          f"{FANOUT_LIMIT} loads and its distance to the centre (um)\n")
             for cluster, box in sorted(centres.items()):
@@ -174,7 +278,7 @@ def main():
                               default=(float("inf"), "none"))
                 stream.write(f"cluster {cluster} {px:.2f} {py:.2f} {nearest[1]} {nearest[0]:.1f}\n")
 
-    print(f"spares {len(spares)} cells in {len(clusters)} clusters, {len(spare_flops)} flops")
+    print(f"spares {len(spares)} cells in {len(clusters)} clusters, {len(spare_flops)} flops, {len(used)} used")
     if checker.failures:
         print(f"SPARES FAIL: {len(checker.failures)} checks failed")
         return 1
