@@ -3,6 +3,11 @@ SHELL := /bin/bash
 
 BUILD ?= build
 export TMPDIR ?= /tmp
+
+# Stamps and the layouts that a layout starts from are checked on every call, unless
+# PREBUILT is set: the sign-off lanes run side by side on a build that is complete, and
+# each then takes what it reads as it is.
+REMAKE := $(if $(PREBUILT),,FORCE)
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -93,6 +98,15 @@ spare-check: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
 ifneq ($(filter spares metal,$(OUTLINE)),)
 views: $(VIEWS_DIR)/spare_cells.txt
 endif
+
+# release 3.2's change list and mask list
+ifeq ($(OUTLINE),metal)
+views: $(VIEWS_DIR)/change_list.txt $(VIEWS_DIR)/masks.txt
+endif
+
+$(VIEWS_DIR)/change_list.txt: $(FINAL_DEF) $(BUILD)/pnr_spares/final.def scripts/change_list.py
+	mkdir -p $(@D)
+	python3 scripts/change_list.py --before $(BUILD)/pnr_spares/final.def --after $(FINAL_DEF) --out $@
 
 $(VIEWS_DIR)/spare_cells.txt: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
 	mkdir -p $(@D) $(CHECKS_DIR)
@@ -219,7 +233,8 @@ ci-outline: place equiv-placed early check-floorplan check-chains
 CI_OUTLINES ?= frozen compact 120fps spares
 ci_suffix = $(if $(filter frozen,$1),,_$1)
 
-ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff grade-bench-signoff spares-bench-signoff
+ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff grade-bench-signoff spares-bench-signoff \
+    metal-cases-check metal-bench-signoff
 	for outline in $(CI_OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-outline || exit 1; done
 
 # release 2.1's design and bench on the patched copies
@@ -237,11 +252,16 @@ grade-bench-signoff: grade-sources
 spares-bench-signoff: grade-sources
 	signoff run signoff/dpf_spares.toml --only lock,design,bench --out $(BUILD)/signoff_spares_bench
 
+# release 3.2's design and bench on its patched copies
+.PHONY: metal-bench-signoff
+metal-bench-signoff: metal-sources
+	signoff run signoff/dpf_metal.toml --only lock,design,bench --out $(BUILD)/signoff_metal_bench
+
 ci-summary:
 	@python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
 	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS)) \
 	    --eco-signoff $(BUILD)/signoff_eco_bench/report.json --grade-signoff $(BUILD)/signoff_120fps_bench/report.json \
-	    --spares-signoff $(BUILD)/signoff_spares_bench/report.json \
+	    --spares-signoff $(BUILD)/signoff_spares_bench/report.json --metal-signoff $(BUILD)/signoff_metal_bench/report.json \
 	    $(foreach o,$(CI_OUTLINES),--early $o:$(BUILD)/signoff_early$(call ci_suffix,$o)/report.json \
 	        $(foreach v,$(call equiv_verdicts,$(BUILD)/pnr$(call ci_suffix,$o)),--equiv $o:$v) \
 	        --floorplan $o:$(BUILD)/pnr$(call ci_suffix,$o)/reports/check_floorplan.txt \

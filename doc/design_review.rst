@@ -327,3 +327,73 @@ The review also worked through, and found sound, the cluster grid and counts, th
 and leakage, a one-gate change on an output port path (about 1.0 ns against 2.564 ns),
 a changed compare in a hole-fill recurrence from clusters up to 295 um away, the chain
 lengths and tie fanouts, and ``scan_en``'s setup and hold inside the block in capture.
+
+Metal-only ECO
+--------------
+
+The plan of release 3.2 (Specification, "Metal-only ECO (release 3.2)") and its RTL patch
+were reviewed against the requirements, the specification and the interface alone, with
+the kit's Liberty and LEF and the two layouts' DEF for figures. The stage had been
+written and run once before the review, with the change's input taken from
+``in_valid`` and ``in_user[1]`` through the cluster's NAND. MR2 changed the layout: the
+change now reads the configuration unit's write enable through the inverter, keeps the
+wires of nets that only gain a load, and routes under Metal4, so that seven masks change
+instead of nine. The other findings changed the documents, a check and the capture test.
+
+========  ========  ==================================  ==================================  ======================================
+Finding   Severity  Failing case                        Fix                                 Covered by
+========  ========  ==================================  ==================================  ======================================
+MR1       medium    The stage and the ``[frozen]``      The stage runs only if the          ECO stage (``flow/metal_splice.py``),
+                    comparison start from release       rebuilt DEF's SHA-256 equals the    seen failing on a wrong digest
+                    3.1's rebuilt database, so a        released one, kept in               (``runs/metal_eco.rst``); ``make
+                    rebuild that drifted from the       ``eco/metal.mk``.                   signoff`` checks the released
+                    taped-out layout would pass every                                       ``final.def`` of every release.
+                    check while the new masks miss
+                    the wafers.
+MR2       medium    The masks are not named, and        A net that only gains a load keeps  ``make OUTLINE=metal mask-compare``
+                    every changed net is ripped up      its wires; the router stays on      (``masks.txt``: Metal1 to Metal4,
+                    whole: ``in_valid``'s 550 um        Metal4 and below unless a kept      Via1 to Via3); ``eco-wires`` (no
+                    trunk moves for one new load, and   wire reaches higher; the change     neighbour rerouted).
+                    Metal5 and Via4 change (nine        reads the write enable beside the
+                    masks). Fill is not mentioned.      cluster instead of ``in_valid`` and
+                                                        ``in_user[1]``. The masks are named
+                                                        and the block has no metal fill.
+MR3       medium    "Hold only gains" is wrong: the     Corrected: the new path is the      ECO stage's timing report;
+                    new path from ``state[0]`` through  shortest into the register, and     sign-off ``slack`` in ``func`` and
+                    the multiplexer's ``A1`` is one     its hold is measured, +0.207 ns     ``capture``.
+                    gate, shorter than release 3.1's    at the fast corner.
+                    (two gates, +0.283 ns).
+MR4       medium    Both capture patterns drive the     The capture test loads eight        ``make OUTLINE=metal capture-test``;
+                    multiplexer's select to 1, so a     states, among them a stray pixel    bad copies with ``A0`` on a tie
+                    layout with ``A0`` on its tie or    in ``IDLE``, a frame start in       cell and ``S`` tied high fail it
+                    ``S`` stuck at 1 passes.            ``GAP`` and a line error, which     (``runs/metal_eco.rst``).
+                                                        need ``A0`` with ``S`` at 0.
+MR5       medium    The hold fallback pairs the         The fallback takes the cluster's    Document only.
+                    cluster's inverter with its NAND    NAND with its inputs joined and
+                    or NOR, which the change uses.      its XNOR with one input low.
+MR6       medium    Cluster 09 is 107.5 um from the     Corrected, and the rule says        The stage's cluster report
+                    register, not 122 um, cluster 25    cell centres, which the stage       (``reports/metal_eco.rpt``).
+                    68.6 um, not 54; the rule says      uses.
+                    pins but the sums use centres.
+MR7       low       The plan expects a few tens of      The final mapping leaves            ECO stage's timing report.
+                    picoseconds on ``in_valid`` but     ``in_valid`` untouched; the text
+                    its table shows 132 ps, and the     quotes the measured slack.
+                    new path's slack is +4.75 ns, not
+                    "2 ns before the edge".
+MR8       low       Malformed beats in consecutive      Interface: ``frame_error`` is 1     ``metal_config``: a configuration
+                    cycles give one long pulse, which   for one cycle per malformed beat,   beat right before an abandoning
+                    the port table's "one-cycle         and events are counted as cycles    frame start (two cycles at 1).
+                    pulse" contradicts.                 at 1.
+MR9       low       A frame cut off by a reset is       Interface: in progress ends at      ``metal_config``: a configuration
+                    "in progress" by the literal        the last pixel, the next frame      beat first after a reset that cut
+                    definition, though the RTL gives    start or a reset.                   a frame.
+                    no pulse after a reset.
+MR10      low       "A cluster holds five gates": it    Corrected.                          ``make OUTLINE=spares spare-check``
+                    holds six.                                                              (counts by cell).
+========  ========  ==================================  ==================================  ======================================
+
+The review also worked through, and found sound, every case of the interface against the
+patch (a configuration beat after a frame start, around the last pixel, in the flush,
+while idle, among dropped pixels, beside an abandoning frame start and after reset), the
+multiplexer form against the RTL term over all 256 input combinations, the nets rerouted,
+the cluster choice under its rule, the routed lengths and the targets.

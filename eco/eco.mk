@@ -15,7 +15,7 @@ ECO_CASES_CHECK_DIR := $(BUILD)/eco/cases-check
 eco-sources: $(ECO_DIR)/applied
 
 # the copies are made again only when a source or a patch changed its content
-$(ECO_DIR)/sources.sha256: FORCE
+$(ECO_DIR)/sources.sha256: $(REMAKE)
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_COPIED) $(ECO_PATCHES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

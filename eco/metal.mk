@@ -14,7 +14,7 @@ METAL_BASE_SHA256 := 390c7d4200e725b36db9537c6c8be3fcbb35263d08df92633fc7f3a8888
 
 metal-sources: $(METAL_DIR)/applied
 
-$(METAL_DIR)/sources.sha256: FORCE
+$(METAL_DIR)/sources.sha256: $(REMAKE)
 	@mkdir -p $(@D)
 	@sha256sum $(METAL_PATCHES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

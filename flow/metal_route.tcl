@@ -57,17 +57,21 @@ puts "held nets: $held, nets to route: [dict size $changed]"
 
 if {[dict size $changed] > 0} {
     set_routing_layers -signal $signal_layer_min-$top_layer -clock $clock_layer_min-$top_layer
+    set tech [[ord::get_db] getTech]
+    set change_level [[$tech findLayer $metal_layer_max] getRoutingLevel]
+    set top_level [[$tech findLayer $top_layer] getRoutingLevel]
     foreach {layer adjustment} $grt_adjustment {
-        set_global_routing_layer_adjustment $layer $adjustment
+        if {[[$tech findLayer $layer] getRoutingLevel] <= $top_level} {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
     }
 
-    # The second pass leaves the kept wires above the top layer where they are, and the
-    # global router gives their branches no room there.
+    # The second pass leaves the kept wires above the change's top layer where they are,
+    # and the global router gives their branches no room there.
     if {$pass == 2} {
-        set tech [[ord::get_db] getTech]
-        set top_level [[$tech findLayer $metal_layer_max] getRoutingLevel]
         foreach layer [$tech getLayers] {
-            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+            set level [$layer getRoutingLevel]
+            if {[$layer getType] eq "ROUTING" && $level > $change_level && $level <= $top_level} {
                 set_global_routing_layer_adjustment [$layer getName] 1.0
             }
         }

@@ -26,11 +26,11 @@ signoff-outline early: grade-sources
 # release 2.0's routed database, which the frozen comparison starts from
 signoff-outline: $(BUILD)/pnr_compact/final.def
 
-$(BUILD)/pnr_compact/final.def: FORCE
+$(BUILD)/pnr_compact/final.def: $(REMAKE)
 	$(MAKE) --no-print-directory OUTLINE=compact route
 
 # release 2.0's pins, from its floorplan
-$(PNR_PIN_DEF): FORCE
+$(PNR_PIN_DEF): $(REMAKE)
 	$(MAKE) --no-print-directory OUTLINE=compact $(BUILD)/pnr_compact/1_floorplan.odb
 
 # the grade's LEF against release 2.0's, release 3.2's against release 3.1's: outline,
@@ -38,7 +38,7 @@ $(PNR_PIN_DEF): FORCE
 REFERENCE_OUTLINE := $(if $(filter metal,$(OUTLINE)),spares,compact)
 REFERENCE_LEF := $(BUILD)/views_$(REFERENCE_OUTLINE)/dpf.lef
 
-$(REFERENCE_LEF): FORCE
+$(REFERENCE_LEF): $(REMAKE)
 	$(MAKE) --no-print-directory OUTLINE=$(REFERENCE_OUTLINE) $@
 
 .PHONY: lef-compare lef-compare-case
