@@ -23,19 +23,25 @@ capture-test-case: $(CAPTURE_CASE_NETLIST) $(CAPTURE_CASE_CHAINS) $(capture_sour
 	@log=$(CHECKS_DIR)/capture_case/capture.log; \
 	$(POPPY) sim --threads $(THREADS) $(call capture_args,$(CAPTURE_CASE_NETLIST),$(CHECKS_DIR)/capture_case) > $$log 2>&1; \
 	status=$$?; last=$$(grep -v '^poppy: warning' $$log | tail -n 1); \
-	grep -E '^(frame|idle): .*, expected' $$log; \
+	grep -E '^[a-z_]+: u_.*, expected' $$log; \
 	if [ $$status = 0 ] || [ "$$last" != "CAPTURE FAIL" ]; then \
 	    echo "release 3.1's netlist not rejected: $$last"; exit 1; fi; \
-	if [ "$$(grep -cE '^(frame|idle): .*, expected' $$log)" != 1 ] \
+	if [ "$$(grep -cE '^[a-z_]+: u_.*, expected' $$log)" != 1 ] \
 	    || ! grep -q '^frame: u_frame.error captured 0, expected 1$$' $$log; then \
 	    echo "release 3.1's netlist rejected for another reason"; exit 1; fi; \
 	echo "release 3.1's netlist rejected on u_frame.error"
 
 MASK_REFERENCE_GDS ?= $(BUILD)/pnr_spares/final.gds
 
-mask-compare: $(MASK_REFERENCE_GDS) $(FINAL_GDS) scripts/compare_masks.py
-	mkdir -p $(VIEWS_DIR)
-	$(PYTHON_EXE) scripts/compare_masks.py $(MASK_REFERENCE_GDS) $(FINAL_GDS) --threads $(THREADS) --out $(VIEWS_DIR)/masks.txt
+# the mask list of the views, written only when the compare passes
+$(VIEWS_DIR)/masks.txt: $(MASK_REFERENCE_GDS) $(FINAL_GDS) scripts/compare_masks.py
+	mkdir -p $(VIEWS_DIR) $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/compare_masks.py $(MASK_REFERENCE_GDS) $(FINAL_GDS) --threads $(THREADS) --out $@ \
+	    > $(CHECKS_DIR)/masks.log 2>&1; status=$$?; tail -n 3 $(CHECKS_DIR)/masks.log; exit $$status
+
+mask-compare: $(VIEWS_DIR)/masks.txt
+	cat $<
+	[ "$$(tail -n 1 $(CHECKS_DIR)/masks.log)" = "MASKS PASS" ]
 
 # The standard cell nearest the die centre is moved 3 um to the east. Its active, poly
 # and contact shapes move with it, which the compare must reject.

@@ -12,11 +12,14 @@ XCHECK_RTL := $(METAL_RTL)
 EQCHECK_RTL = $(METAL_RTL)
 EQCHECK_HINTS = $(METAL_SYNTH_DIR)/stages
 
-$(METAL_BASE).odb $(METAL_BASE).def $(FINAL_CHAINS) $(FINAL_CHAINS_DEF) $(FLOORPLAN_DEF): FORCE
+# the sign-off run reads the patched copies and compares with their synthesized netlist
+signoff-outline: metal-sources $(METAL_SYNTH_NETLIST)
+
+$(METAL_BASE).odb $(METAL_BASE).def $(FINAL_CHAINS) $(FINAL_CHAINS_DEF) $(FLOORPLAN_DEF): $(REMAKE)
 	$(MAKE) --no-print-directory OUTLINE=spares $(METAL_BASE).def $(FINAL_CHAINS) $(FLOORPLAN_DEF)
 
 # release 3.1's GDS and netlist, which the mask list and the capture test's bad input take
-$(METAL_BASE).gds $(BUILD)/views_spares/dpf.v $(BUILD)/views_spares/scan_chains.txt: FORCE
+$(METAL_BASE).gds $(BUILD)/views_spares/dpf.v $(BUILD)/views_spares/scan_chains.txt: $(REMAKE)
 	$(MAKE) --no-print-directory OUTLINE=spares $@
 
 # the change on the base, the changed nets routed in two passes with every other net

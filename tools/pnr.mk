@@ -53,7 +53,7 @@ floorplan: $(PNR_DIR)/3_pdn.odb
 
 # A stage runs again only when the content of an input changed: its stamp holds
 # their hashes and is rewritten only when these differ.
-$(PNR_DIR)/%.stamp: FORCE
+$(PNR_DIR)/%.stamp: $(REMAKE)
 	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
 	@sha256sum $(pnr_common) $(pnr_inputs_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

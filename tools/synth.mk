@@ -30,7 +30,7 @@ equiv_verdicts = $(foreach mode,0 1,$(1)/eqcheck/verdict_test_mode_$(mode).txt)
 synth: $(SYNTH_NETLIST)
 
 # a stage reruns when the content of its inputs changes, not their dates
-$(sort $(foreach taps,$(SYNTH_TAPS) $(KERNEL_TAPS),$(call synth_dir,$(taps))/inputs.sha256)): FORCE
+$(sort $(foreach taps,$(SYNTH_TAPS) $(KERNEL_TAPS),$(call synth_dir,$(taps))/inputs.sha256)): $(REMAKE)
 	mkdir -p $(@D)
 	sha256sum $(SYNTH_INPUTS) > $@.new
 	echo "KERNEL_TAPS $(or $(patsubst synth%,%,$(notdir $(@D))),$(KERNEL_TAPS))" >> $@.new
@@ -59,7 +59,7 @@ equiv: $(NETLIST)
 # with the grade's.
 # patched_synth(folder, constraints, folder of the copies)
 define patched_synth
-$(1)/inputs.sha256: FORCE $(3)/applied
+$(1)/inputs.sha256: $(REMAKE) $(3)/applied
 	mkdir -p $$(@D)
 	sha256sum $(addprefix $(3)/,$(sort $(wildcard rtl/*.v))) $(wildcard constraints/*.sdc) tools/synth.tcl > $$@.new
 	echo "KERNEL_TAPS $(KERNEL_TAPS)" >> $$@.new

@@ -184,15 +184,34 @@ checks:
 
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares
+SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares metal
+
+# Outlines whose sign-off runs go side by side once every layout is built, each lane a
+# comma-separated list taken in order. Three runs at once fit the machine's memory.
+SIGNOFF_LANES ?= frozen,eco compact,120fps spares,metal
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff-outline
 
-# every outline is rebuilt and judged, and the target fails if any of them failed
+# every outline is rebuilt to its views in turn, then judged in its lane, and the target
+# fails if any of them failed
 signoff:
+	@$(MAKE) --no-print-directory eco-sources grade-sources metal-sources metal-synth
+	@for outline in $(SIGNOFF_OUTLINES); do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline gds views || exit 1; \
+	done
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@for lane in $(SIGNOFF_LANES); do \
+	    ( for outline in $$(echo $$lane | tr , ' '); do \
+	        $(MAKE) --no-print-directory OUTLINE=$$outline PREBUILT=1 signoff-outline > $(SIGNOFF_LOGS)/$$outline.log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/$$outline.status; \
+	    done ) & \
+	done; \
+	wait
 	@status=0; \
 	for outline in $(SIGNOFF_OUTLINES); do \
-	    $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline || status=1; \
+	    cat $(SIGNOFF_LOGS)/$$outline.log; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$outline.status 2>/dev/null)" = 0 ] || { echo "$$outline failed"; status=1; }; \
 	done; \
 	exit $$status
 
