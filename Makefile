@@ -104,6 +104,15 @@ ifeq ($(OUTLINE),metal)
 views: $(VIEWS_DIR)/change_list.txt $(VIEWS_DIR)/masks.txt
 endif
 
+# the changed cells and nets on the layout, for the run record
+.PHONY: metal-picture
+metal-picture: $(BUILD)/pnr_metal/metal.png
+
+$(BUILD)/pnr_metal/metal.png: $(BUILD)/pnr_metal/final.gds $(BUILD)/views_metal/change_list.txt flow/metal_picture.py
+	$(PYTHON_EXE) flow/metal_picture.py --gds $(BUILD)/pnr_metal/final.gds --def $(BUILD)/pnr_metal/final.def \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --changes $(BUILD)/views_metal/change_list.txt \
+	    --top dpf --out $@
+
 $(VIEWS_DIR)/change_list.txt: $(FINAL_DEF) $(BUILD)/pnr_spares/final.def scripts/change_list.py
 	mkdir -p $(@D)
 	python3 scripts/change_list.py --before $(BUILD)/pnr_spares/final.def --after $(FINAL_DEF) --out $@

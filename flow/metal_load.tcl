@@ -4,7 +4,8 @@ source [file dirname [info script]]/capture_view.tcl
 set out $::env(PNR_OUT)
 set_thread_count $threads
 
-# the spliced layout becomes the stage's database
+# The edited database takes the changed nets' routes of the spliced layout, so that every
+# other wire stays as the released database holds it.
 define_corners slow fast
 foreach lib $slow_libs {
     read_liberty -corner slow $lib
@@ -12,11 +13,68 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_def $out/metal_routed.def
+read_db $out/metal_edit.odb
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+proc finish_net {encoder} {
+    if {$encoder ne ""} {
+        $encoder end
+    }
+}
+
+set wires_file [open $out/metal_wires.txt]
+set encoder ""
+set count 0
+while {[gets $wires_file line] >= 0} {
+    set words [split $line]
+    switch [lindex $words 0] {
+        net {
+            finish_net $encoder
+            set net [$block findNet [lindex $words 1]]
+            if {$net eq "NULL"} {
+                fail "no net [lindex $words 1] in the edited database"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set encoder [odb::dbWireEncoder]
+            $encoder begin [odb::dbWire_create $net]
+            incr count
+        }
+        path {
+            $encoder newPath [$tech findLayer [lindex $words 1]] ROUTED
+        }
+        point {
+            if {[llength $words] == 4} {
+                $encoder addPoint [lindex $words 1] [lindex $words 2] [lindex $words 3]
+            } else {
+                $encoder addPoint [lindex $words 1] [lindex $words 2]
+            }
+        }
+        via {
+            set via [$tech findVia [lindex $words 1]]
+            if {$via ne "NULL"} {
+                $encoder addTechVia $via
+            } else {
+                set via [$block findVia [lindex $words 1]]
+                if {$via eq "NULL"} {
+                    fail "no via [lindex $words 1]"
+                }
+                $encoder addVia $via
+            }
+        }
+        rect {
+            $encoder addRect {*}[lrange $words 1 4]
+        }
+        default {
+            fail "cannot read '$line' of the changed nets' routes"
+        }
+    }
+}
+finish_net $encoder
+close $wires_file
+puts "routes of $count changed nets encoded"
 
 check_supplies [list $power_net $ground_net]
 set antenna_count [check_antennas -report_file $out/reports/metal_antenna.rpt]

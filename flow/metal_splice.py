@@ -27,6 +27,36 @@ def net_statements(lines):
     return statements
 
 
+def wiring(statement):
+    """A net's routing as lines of path, point, via and rect, in the order of the DEF."""
+    text = " ".join(statement)
+    text = text[text.index("+ ROUTED") + len("+ ROUTED"):].rstrip().rstrip(";")
+    lines = []
+    for path in text.split(" NEW "):
+        tokens = path.replace("(", " ( ").replace(")", " ) ").split()
+        lines.append(f"path {tokens[0]}")
+        index, x, y = 1, None, None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                x = x if values[0] == "*" else values[0]
+                y = y if values[1] == "*" else values[1]
+                lines.append(" ".join(["point", x, y] + values[2:3]))
+                index = end + 1
+            elif token == "RECT":
+                end = tokens.index(")", index)
+                lines.append("rect " + " ".join(tokens[index + 2:end]))
+                index = end + 1
+            elif token in ("VIRTUAL", "TAPER", "TAPERRULE", "STYLE", "MASK", "+"):
+                raise ValueError(f"routing keyword {token} is not handled")
+            else:
+                lines.append(f"via {token}")
+                index += 1
+    return lines
+
+
 def without_nets(lines, names):
     """The lines with the named nets' statements and the NETS count taken out."""
     statements = net_statements(lines)
@@ -47,6 +77,7 @@ def main():
     parser.add_argument("--base", required=True, help="DEF of the database before the change")
     parser.add_argument("--base-sha256", required=True, help="digest of the released DEF that the base must equal")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--wires", help="write the changed nets' routing here, for the encoder of the next session")
     args = parser.parse_args()
 
     # the rebuilt base must be the released layout, or the new masks would not fit the wafers
@@ -94,6 +125,13 @@ def main():
         sys.exit(f"FAIL  the layout differs from the base outside the {len(changed)} changed nets")
     print(f"outside the changed nets the layout is the base's: {len(kept)} lines equal")
     open(args.out, "w").write("\n".join(out))
+    if args.wires:
+        spliced = net_statements(out)
+        with open(args.wires, "w") as stream:
+            for name in changed:
+                first, last = spliced[name]
+                stream.write(f"net {name}\n")
+                stream.write("\n".join(wiring(out[first:last + 1])) + "\n")
     print(f"{len(routed_names)} routed nets spliced into {args.out}")
 
 
