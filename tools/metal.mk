@@ -27,11 +27,11 @@ $(METAL_BASE).gds $(BUILD)/views_spares/dpf.v $(BUILD)/views_spares/scan_chains.
 pnr_inputs_metal_edit := flow/metal_eco.tcl $(METAL_BASE).odb $(PNR_SDC)
 pnr_inputs_metal_route := flow/metal_route.tcl flow/metal_splice.py tools/metal_route_stage.tcl $(PNR_DIR)/metal_edit.odb \
     $(METAL_BASE).def
-pnr_inputs_metal_load := flow/metal_load.tcl flow/metal_splice.py flow/capture_view.tcl $(PNR_DIR)/metal_route_2.def \
+pnr_inputs_metal_load := flow/metal_load.tcl flow/metal_splice.py flow/capture_view.tcl $(PNR_DIR)/metal_route_2.def $(PNR_DIR)/metal_edit.odb \
     $(METAL_BASE).def $(PNR_SDC)
 $(PNR_DIR)/metal_edit.stamp: $(METAL_BASE).odb
 $(PNR_DIR)/metal_route.stamp: $(PNR_DIR)/metal_edit.odb $(METAL_BASE).def
-$(PNR_DIR)/metal_load.stamp: $(PNR_DIR)/metal_route_2.def $(METAL_BASE).def
+$(PNR_DIR)/metal_load.stamp: $(PNR_DIR)/metal_route_2.def $(PNR_DIR)/metal_edit.odb $(METAL_BASE).def
 
 # metal_splice(routed DEF, nets, edited DEF, out)
 define metal_splice
@@ -63,7 +63,8 @@ $(PNR_DIR)/metal_route_2.def: $(PNR_DIR)/metal_route.stamp
 # takes the place of the released flow's routed ECO stage
 $(PNR_DIR)/10_eco.odb: $(PNR_DIR)/metal_load.stamp
 	rm -f $@
-	$(call metal_splice,metal_route_2.def,metal_nets_2.txt,metal_edit_2.def,metal_routed.def)
+	$(call metal_splice,metal_route_2.def,metal_nets_2.txt,metal_edit_2.def,metal_routed.def) --wires $(PNR_DIR)/metal_wires.txt
 	$(call metal_run,flow/metal_load.tcl,metal_load)
+	cmp $(PNR_DIR)/10_eco.def $(PNR_DIR)/metal_routed.def
 	cat $(PNR_DIR)/reports/metal_timing.rpt
 endif
