@@ -55,6 +55,20 @@ dpf_eco,setup_slack_ns,0.791396
 dpf_eco,synth_cells,27542
 dpf_eco,timed_endpoints,28118
 dpf_eco,wire_length_um,2.19402e+06
+dpf_metal,bench_mpixels_per_s,126.82
+dpf_metal,cell_area_um2,626616
+dpf_metal,core_area_um2,2.45369e+06
+dpf_metal,die_area_um2,2.52403e+06
+dpf_metal,excepted_endpoints,27
+dpf_metal,exceptions,9
+dpf_metal,hold_slack_ns,0.069735
+dpf_metal,max_delays_ns,7.014
+dpf_metal,period_ns,7.014
+dpf_metal,power_mw,94.7718
+dpf_metal,setup_slack_ns,0.117471
+dpf_metal,synth_cells,27601
+dpf_metal,timed_endpoints,44928
+dpf_metal,wire_length_um,2.20049e+06
 dpf_spares,bench_mpixels_per_s,126.82
 dpf_spares,cell_area_um2,626616
 dpf_spares,core_area_um2,2.45369e+06
