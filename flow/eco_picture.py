@@ -25,6 +25,17 @@ def cell_boxes(def_path, prefix, lef_sizes):
     return boxes
 
 
+def cell_marker(view, box):
+    # a changed cell, outlined in red
+    marker = lay.Marker(view)
+    marker.set(box)
+    marker.color = 0xd02020
+    marker.frame_color = 0xd02020
+    marker.line_width = 3
+    marker.dither_pattern = 1
+    return marker
+
+
 def lef_sizes(path):
     sizes = {}
     macro = None
@@ -59,16 +70,8 @@ def main():
 
     view = open_view(args.gds, args.top)
 
-    # the new cells, outlined in red
-    markers = []
-    for _, box in boxes:
-        marker = lay.Marker(view)
-        marker.set(box)
-        marker.color = 0xd02020
-        marker.frame_color = 0xd02020
-        marker.line_width = 3
-        marker.dither_pattern = 1
-        markers.append(marker)
+    # the new cells
+    markers = [cell_marker(view, box) for _, box in boxes]
 
     save_picture(view, window, args.width, args.out)
     print(f"wrote {args.out}: {len(boxes)} cells in {window.width():.1f} x {window.height():.1f} um "

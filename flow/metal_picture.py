@@ -9,7 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_picture import lef_sizes  # noqa: E402
+from eco_picture import cell_marker, lef_sizes  # noqa: E402
 from picture import open_view, save_picture  # noqa: E402
 
 # colour of a changed net's wires by layer
@@ -82,14 +82,7 @@ def main():
         marker.frame_color = marker.color
         marker.dither_pattern = 0
         markers.append(marker)
-    for box in boxes.values():
-        marker = lay.Marker(view)
-        marker.set(box)
-        marker.color = 0xd02020
-        marker.frame_color = 0xd02020
-        marker.line_width = 3
-        marker.dither_pattern = 1
-        markers.append(marker)
+    markers += [cell_marker(view, box) for box in boxes.values()]
 
     save_picture(view, window, args.width, args.out)
     print(f"wrote {args.out}: {len(boxes)} cells and {len(segments)} wire segments of {len(nets)} nets in "
