@@ -104,6 +104,22 @@ ifeq ($(OUTLINE),metal)
 views: $(VIEWS_DIR)/change_list.txt $(VIEWS_DIR)/masks.txt
 endif
 
+# setup and hold through release 3.2's changed nets in func and capture at each corner
+.PHONY: changed-paths
+changed-paths: $(BUILD)/pnr_metal/final.def $(BUILD)/views_metal/spef/dpf_slow.spef scripts/changed_paths.tcl
+	mkdir -p $(BUILD)/checks_metal/changed_paths
+	@for mode in func capture; do \
+	    for corner in slow typ fast; do \
+	        PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_DEF=$(BUILD)/pnr_metal/final.def \
+	        PATHS_SPEF=$(BUILD)/views_metal/spef/dpf_$$corner.spef \
+	        PATHS_SDC=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo constraints/dpf_$$mode.sdc; fi) \
+	        PATHS_NETS=$(BUILD)/pnr_metal/reports/metal_nets.txt PATHS_OUT=$(BUILD)/checks_metal/changed_paths/$${mode}_$$corner.txt \
+	            $(STA_SHELL) -no_init -exit scripts/changed_paths.tcl > $(BUILD)/checks_metal/changed_paths/$${mode}_$$corner.log 2>&1 \
+	            || { tail -3 $(BUILD)/checks_metal/changed_paths/$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	cat $(BUILD)/checks_metal/changed_paths/*.txt
+
 # the changed cells and nets on the layout, for the run record
 .PHONY: metal-picture
 metal-picture: $(BUILD)/pnr_metal/metal.png
