@@ -355,15 +355,16 @@ MR2       medium    The masks are not named, and        A net that only gains a 
                     whole: ``in_valid``'s 550 um        Metal4 and below unless a kept      Via1 to Via3); ``eco-wires`` (no
                     trunk moves for one new load, and   wire reaches higher; the change     neighbour rerouted).
                     Metal5 and Via4 change (nine        reads the write enable beside the
-                    masks). Fill is not mentioned.      cluster instead of ``in_valid`` and
-                                                        ``in_user[1]``. The masks are named
-                                                        and the block has no metal fill.
-MR3       medium    "Hold only gains" is wrong: the     Corrected: the new path is the      ECO stage's timing report;
-                    new path from ``state[0]`` through  shortest into the register, and     sign-off ``slack`` in ``func`` and
-                    the multiplexer's ``A1`` is one     its hold is measured, +0.207 ns     ``capture``.
-                    gate, shorter than release 3.1's    at the fast corner.
+                    masks). Fill is not mentioned.      cluster instead of ``in_valid``
+                                                        and ``in_user[1]``. The masks are
+                                                        named, and the block has no metal
+                                                        fill.
+MR3       medium    "Hold only gains" is wrong: the     Corrected: the new path is the      ``make OUTLINE=metal
+                    new path from ``state[0]`` through  shortest into the register, and     changed-paths``; sign-off
+                    the multiplexer's ``A1`` is one     its hold is measured, +0.217 ns     ``slack`` in ``func`` and
+                    gate, shorter than release 3.1's    at the fast corner.                 ``capture``.
                     (two gates, +0.283 ns).
-MR4       medium    Both capture patterns drive the     The capture test loads eight        ``make OUTLINE=metal capture-test``;
+MR4       medium    Both capture patterns drive the     The capture test loads nine         ``make OUTLINE=metal capture-test``;
                     multiplexer's select to 1, so a     states, among them a stray pixel    bad copies with ``A0`` on a tie
                     layout with ``A0`` on its tie or    in ``IDLE``, a frame start in       cell and ``S`` tied high fail it
                     ``S`` stuck at 1 passes.            ``GAP`` and a line error, which     (``runs/metal_eco.rst``).

@@ -449,3 +449,50 @@ run gave 94.77 mW at the typical corner on the workload's activity at 142.56 MHz
 the 208 feed points of a net, and a static drop of 0.064% on ``VDD`` and 0.089% on
 ``VSS``, inside the block's share of 0.1% on each rail.
 
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1's layout with a metal-only change: ``frame_error`` also pulses
+for a configuration beat taken while a frame is in progress (Interface, "Malformed
+input"; Specification, "Metal-only ECO (release 3.2)"). Three spare cells of one cluster
+are connected, and no cell is added, moved, removed or resized. The chip keeps the block
+in the same place with the same LEF. ``make OUTLINE=metal views`` builds its views in
+``build/views_metal/``.
+
+=====================  ==========================================================
+View or figure         Release 3.2 against release 3.1
+=====================  ==========================================================
+masks                  replace Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+                       Metal4; every other mask, the base layers among them,
+                       stays (``masks.txt``, from ``make OUTLINE=metal
+                       mask-compare``)
+outline, pins, LEF     unchanged: the same LEF file
+supply pins, feeds     unchanged straps and the same 208 feed points of each net
+                       (``signoff/dpf_metal_feeds.toml``)
+chain definitions      unchanged: the same files, eight chains of 669, 669 and
+                       6 x 668 flops
+GDS, netlist, SPEF     replace: three spares (``spare_09_inv_2``,
+                       ``spare_09_nor2_2``, ``spare_09_mux2_1``) connected, three
+                       new nets (``metal_*``)
+Liberty                replace: the same arcs, no table value more than 5.2 ps
+                       (slow) or 1.5 ps (fast) from release 3.1's, and within
+                       the routed layout's port timing (``make OUTLINE=metal
+                       port-timing``)
+SDC                    replace: the same constraints; only the register that the
+                       port budgets count from differs
+timing reports         replace, for the three modes
+spare list             replace: the three used cells marked ``used``
+change list            new: ``change_list.txt``, each pin whose net changed, with
+                       its net before and after
+behavioural model      replace, with the patched model of ``eco/metal``
+=====================  ==========================================================
+
+The capture patterns must be made again. The chains and the scan ports are unchanged,
+but the error register (``u_frame.error``, chain 5) now captures 1 where a loaded state
+holds a configuration beat (``u_input.in_valid`` and ``u_input.in_user[1]`` at 1) and
+``u_frame.state`` at ``FRAME``, and the three new gates' faults need states that set
+each of their inputs to both values, such as those of ``make OUTLINE=metal
+capture-test``. Patterns of release 3.1 that load no such state capture the same values.
+The timing at the ports is release 3.1's within a few picoseconds, so the chip's timing
+of the block's interface stands.

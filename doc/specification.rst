@@ -1042,17 +1042,17 @@ shortest into the error register: release 3.1's shortest, from ``state[0]`` thro
 gates, had +0.283 ns of hold at the fast corner, and the new one is estimated at about
 +0.2 ns, above the 50 ps margin. In ``capture`` the same paths have 20 ns, so setup holds
 with over 13 ns to spare, and hold is the functional one. Release 3.2's extracted layout
-gives:
+gives, one corner at a time (``make OUTLINE=metal changed-paths``):
 
 =====================================  ==========  ==========  ==========
 Worst path through                     Setup slow  Hold slow   Hold fast
 =====================================  ==========  ==========  ==========
-old ``D``, to the register             +0.566 ns   +1.251 ns   +0.439 ns
-``metal_error_next``                   +0.566 ns   +0.991 ns   +0.326 ns
-``state[0]``                           +1.736 ns   +0.679 ns   +0.207 ns
-``state[1]``                           +1.831 ns   +0.690 ns   +0.213 ns
-write enable                           +2.297 ns   +1.362 ns   +0.458 ns
-``metal_config_beat_idle_frame``       +4.429 ns   +1.048 ns   +0.348 ns
+old ``D``, to the register             +0.566 ns   +1.251 ns   +0.447 ns
+``metal_error_next``                   +0.566 ns   +0.991 ns   +0.338 ns
+``state[0]``                           +1.736 ns   +0.679 ns   +0.217 ns
+``state[1]``                           +1.831 ns   +0.690 ns   +0.224 ns
+write enable                           +2.297 ns   +1.362 ns   +0.474 ns
+``metal_config_beat_idle_frame``       +4.429 ns   +1.048 ns   +0.366 ns
 =====================================  ==========  ==========  ==========
 
 If the nearest cluster misses a path, the next one by added wire (25) is taken
@@ -1088,11 +1088,13 @@ only if that rebuild's DEF is the released one byte for byte (its SHA-256 is kep
    router can neither move nor reroute them. It routes the changed nets on Metal4 and
    below. A second pass would route, with every layer open, the kept nets whose wires
    reach higher, since the router takes off a kept wire above its top layer (none here).
-#. ``flow/metal_splice.py`` copies each pass's routes into the edited layout, and fails
-   unless every other line of the DEF (components, pins, supply nets and every other
-   net's wiring) equals release 3.1's. ``flow/metal_load.tcl`` reads the result, fails on
-   an antenna violation, and times the changed paths on the extracted wires in ``func``
-   and in the capture view.
+#. ``flow/metal_splice.py`` copies each pass's routes into the edited layout's DEF, and
+   fails unless every other line (components, pins, supply nets and every other net's
+   wiring) equals release 3.1's. ``flow/metal_load.tcl`` encodes the changed nets'
+   routes into the edited database, so that the rest keeps the released database's own
+   data, checks that it writes the spliced DEF byte for byte, fails on an antenna
+   violation, and times the changed paths on the extracted wires in ``func`` and in the
+   capture view.
 
 The final stage then writes the DEF, GDS, netlist and parasitics as for the other
 layouts.

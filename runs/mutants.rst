@@ -79,11 +79,15 @@ write just after a frame start in ``config``, settings for the next frame sent w
 short frame is still open in ``dr3_frames`` and the random runs) are now malformed. Only
 ``metal_config`` catches the missing ``in_valid``.
 
-The run (``signoff run --only lock,design,bench,faults --out build/signoff_metal_faults``)
-ended ``PASS  faults  4 of 4 items passed, 84 s``. The sign-off configuration of release
-3.2 could not be read at the time, because its feeds file had not been made, so the run
-used a copy of it that includes only the locked limits, the common settings and these
-faults. The command names the first failing run in its own order, which is
-``malformed,next=metal_config`` for ``metal_term_left_out``, ``dr1_idle`` for
-``metal_state_decode`` and ``dr3_frames`` for the other two. Mutants and coverage were
-not run for release 3.2.
+The first run of these faults (``signoff run --only lock,design,bench,faults``) used a
+copy of the configuration that includes only the locked limits, the common settings and
+these faults, because release 3.2's configuration could not yet be read (its feeds file
+had not been made), and ended ``PASS  faults  4 of 4 items passed, 84 s``. The command
+names the first failing run in its own order, which is ``malformed,next=metal_config``
+for ``metal_term_left_out``, ``dr1_idle`` for ``metal_state_decode`` and ``dr3_frames``
+for the other two. ``dpf_metal``'s own sign-off run with ``--record`` then ran them
+with release 2.1's fault carried over to release 3.2's copy and the five review faults
+rebuilt by ``make metal-sources`` (``faults  10 of 10 items passed``). Its mutant check
+on release 3.2's copies caught 28 of 30 mutants over all modules (93.3%) and 20 of 20 in
+control logic; the two survivors are the ones above (``held_class`` and ``phase23``
+never reset), and coverage was 100% of lines and branches.

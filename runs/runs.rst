@@ -105,4 +105,9 @@ dcd7930    release 3.1, first    sign-off   +0.188     0.000     +0.087     n/a 
 cb2d7a4    release 3.1 from      sign-off   +0.117     0.000     +0.070     6           0      2.454        ``signoff.rst``
            empty, five                                           (fast)
            configurations
+none       release 3.2, first    sign-off   +0.117     0.000     +0.070     n/a         0      2.454        ``metal_eco.rst``
+           layout, nine masks                                    (fast)
+30e07b4    release 3.2, kept     sign-off   +0.117     0.000     +0.070     n/a         0      2.454        ``signoff.rst``,
+           layout, seven masks                                   (fast)                                     ``metal_eco.rst``
+           (``dpf_metal``)
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

@@ -68,6 +68,45 @@ It passed in 12 minutes with nothing open and the same figures. As for the earli
 releases, its DRC left out the kit's extra rules, which it runs only for a release under
 10,000 cells, and the density rules.
 
+Metal-only ECO (release 3.2)
+----------------------------
+
+``signoff run signoff/dpf_metal.toml`` first ran on release 3.2's first layout, whose
+change read ``in_valid`` and ``in_user[1]`` through a NAND and changed nine masks
+(``runs/metal_eco.rst``). Every check passed but ``record``, since ``runs/signoff.csv``
+had no row for ``dpf_metal`` yet. After the review the layout was made again, and on
+the kept layout (the mapping of commit ``1592043``, read back from DEF; the scripts of
+commit ``30e07b4`` give the same ``final.def`` and GDS) the run was made with
+``--record`` (27 minutes, most of them in the kit's DRC deck), which wrote the 14
+figures of ``dpf_metal``::
+
+    SIGNOFF PASS dpf_metal: 31 passed; not applicable: rebuilt, levels, record
+
+Lines of its ``report.json``::
+
+    setup/func/slow_1p08V_125C       0.11747 ns, u_jbf.window_row[2].window_column[3].guide_held.held_guide[0]$_DFF_PP0_/Q to u_jbf.lane_row[1].lane_column[2].lane.u_tap.weight[3]$_DFF_PP0_/D
+    hold/func/fast_1p32V_m40C        0.069735 ns, scan_in[0] to u_config.shadow_width[7]$_DFF_PP1_/SCD
+    output_setup/func/slow           1.0104 ns, u_output.frame_error$_DFF_PP0_/Q to frame_error
+    output_hold/func/fast            0.1572 ns, u_output.m_axis_tdata[7]$_DFF_PP0_/Q to m_axis_tdata[7]
+    setup/shift/slow_1p08V_125C      8.0676 ns
+    setup/capture/slow_1p08V_125C    3.94 ns, scan_en to u_linebuf.u_stage_gate.u_cell/SCE
+    hold/capture/fast_1p32V_m40C     0.069735 ns, scan_in[0] to u_config.shadow_width[7]$_DFF_PP1_/SCD
+    port_skew/func/slow/clk          0.12897 ns (at most 0.5), mean 1.757; 0 of 73 port registers over
+    slew/func/typ                    54.667 ps (at most 150)
+    drop/VDD                         0.063583 % (at most 3), 0.763 mV
+    drop/VSS                         0.089 % (at most 3), 1.07 mV
+    frozen                           base_layers, clock_tree, ports, pins, pin_order, outline: 0 changes each
+    goals                            cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0 each),
+                                     nets_rerouted 9 (at most 9), setup 0.11747 (at least 0.107), hold 0.069735 (at least 0.06),
+                                     bench_mpixels_per_s 126.82 (at least 122.88), die_area_um2 2.524e+06 (at most 2.56e+06)
+    faults                           10 of 10 items passed
+    mutants                          28 of 30 caught over all modules, 20 of 20 in control logic
+    lvs                              compared 90895 instances, 35550 nets and 79 ports
+
+Power was 94.77 mW at the typical corner, as for release 3.1, with the same 34,926 placed
+cells. The own checks on the kept layout are listed in ``runs/metal_eco.rst``; every
+one passed.
+
 Spare cells and scan capture (release 3.1)
 ------------------------------------------
 
