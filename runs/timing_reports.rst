@@ -147,6 +147,26 @@ leaves it positive at the shorter period::
    -0.320    8.037   library setup time
              0.343   slack (MET)
 
+Release 3.2
+-----------
+
+Release 3.2's reports, from ``make OUTLINE=metal views`` on the kept layout
+(``build/views_metal/reports/``), give every figure of the table of release 3.1 below
+to the picosecond: worst setup in ``func`` at the slow corner +0.066 ns, worst hold in
+``func`` at the fast corner +0.076 ns, the SRAM read +0.311 ns, ``shift`` +8.066 ns,
+``capture`` +3.996 ns, and ``scan_en``'s hold +0.589 ns (+0.951 ns at the clock gates).
+The changed paths are far from these. Their worst setup, through the multiplexer into
+the error register at the slow corner in ``func`` (``make OUTLINE=metal
+changed-paths``)::
+
+    func     slow  metal_error_next                    0.566    0.991
+    func     slow  u_frame._199_                       0.566    1.251
+    func     fast  _0648_                               4.91    0.217
+    capture  slow  metal_error_next                   13.552     0.99
+
+The columns are the mode, the corner, the net, and the worst setup and hold slack (ns)
+of the paths through it.
+
 Release 3.1
 -----------
 
