@@ -215,9 +215,12 @@ signoff:
 	done; \
 	exit $$status
 
+# The sign-off command builds its faults with make in copies of the project, where every
+# stamp must be checked again, so it runs without the lane's PREBUILT.
 signoff-outline: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_ODB)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff$(OUTLINE_SUFFIX) $(SIGNOFF_FLAGS) || status=1; \
+	env -u PREBUILT -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	    signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff$(OUTLINE_SUFFIX) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory port-timing || status=1; \
