@@ -194,7 +194,10 @@ DEF. The layout with the encoded routes has the same ``final.def`` and GDS
     mask-compare     MASKS PASS
     mask-compare-case moved cell rejected on base layers
 
-The capture test loads nine states through the chains (Specification, "Metal-only ECO
+The clock-tree check ran in the three modes and found the SRAM offsets at the slow
+corner between 0.757 ns (C) and 0.931 ns (W3), inside the band of 0.50 to 1.00 ns, and
+the worst typical clock-pin slew 88.1 ps, as in release 3.1. The capture test loads nine
+states through the chains (Specification, "Metal-only ECO
 (release 3.2)", Test) and took a few seconds. Before it ran on the routed netlist, it was
 run on a scratch copy of release 3.1's netlist with the three spares rewired by hand,
 where it passed, and on two bad copies: with the multiplexer's ``A0`` on its tie cell it
