@@ -110,4 +110,10 @@ none       release 3.2, first    sign-off   +0.117     0.000     +0.070     n/a 
 30e07b4    release 3.2, kept     sign-off   +0.117     0.000     +0.070     n/a         0      2.454        ``signoff.rst``,
            layout, seven masks                                   (fast)                                     ``metal_eco.rst``
            (``dpf_metal``)
+9b3595e    release 3.2 from      sign-off   +0.117     0.000     +0.070     n/a         0      2.454        ``signoff.rst``
+           empty, stopped:                                       (fast)
+           faults not planted
+00cd395    release 3.2 from      sign-off   +0.117     0.000     +0.070     n/a         0      2.454        ``signoff.rst``
+           empty, six                                            (fast)
+           configurations
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

@@ -1,6 +1,51 @@
 Sign-off
 ========
 
+Release 3.2 run
+---------------
+
+``make signoff`` ran from an empty build folder on commit ``00cd395``, in a clean clone.
+It synthesized the released RTL and the patched copies of releases 2.1 and 3.2, built
+each of the six layouts to its views in turn (release 2.1 on release 2.0's database and
+release 3.2 on release 3.1's), and then ran the sign-off command, the block's own checks
+and the port timing of each in three lanes side by side (``dpf`` then ``dpf_eco``,
+``dpf_compact`` then ``dpf_120fps``, ``dpf_spares`` then ``dpf_metal``). It took 89
+minutes and no step failed::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_compact: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_120fps: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_spares: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_metal: 32 passed; not applicable: rebuilt, levels
+
+Every ``record`` check passed (16 of 16 each). The five released ``final.def`` came out
+byte for byte as released: release 1.0 ``f94dbc85...``, release 2.0 ``b26024d5...``,
+release 2.1 ``342698af...``, release 3.0 ``0607c2fc...`` and release 3.1
+``390c7d42...``. Release 3.2's was ``1487b05d...``, the layout of its ``--record`` run
+below, with the same figures (setup +0.117471 ns, hold +0.069735 ns, 126.82 Mpixel/s,
+94.77 mW, nine nets rerouted). Every own check passed on all six layouts, among them
+``eco-wires`` on release 2.1's, ``lef-compare`` on releases 3.0 to 3.2, the spare checks
+on releases 3.1 and 3.2, and the capture test, the mask compare and their bad inputs on
+release 3.2's, and so did the port timing of each.
+
+The release bars then ran on that build (``signoff run signoff/dpf_metal.toml --release
+--out build/signoff_release_metal``)::
+
+    SIGNOFF PASS dpf_metal: 32 passed; not applicable: rebuilt, levels
+
+It passed in 11 minutes with nothing open and the same figures. As for the earlier
+releases, its DRC left out the kit's extra rules, which it runs only for a release under
+10,000 cells, and the density rules.
+
+The first such run, on commit ``9b3595e``, was stopped after its first lane outputs:
+``dpf`` and ``dpf_compact`` passed, but ``dpf_spares`` failed its ``faults`` check (1 of
+6), because the five review faults, rebuilt by ``make eco-sources`` in the sign-off
+command's copies, were not planted: the lane's ``PREBUILT`` reached the fault builds, so
+they took the copies' old stamps as they were (``make[2]: Nothing to be done for
+'eco-sources'``). Commit ``00cd395`` runs the sign-off command without it, a faults run
+of ``dpf_spares`` then caught all six, and the run above followed.
+
 Release 3.1 run
 ---------------
 
