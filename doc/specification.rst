@@ -993,7 +993,7 @@ Cluster    Centre, um             Added wire, um   To the register, um
 04         (718.9, 266.5)         885.1
 =========  =====================  ===============  =====================
 
-Cluster 09 stands 85 um west and 23 um south of the error register, 25 um from the AND
+Cluster 09 stands 85 um west and 23 um south of the error register, 33 um from the AND
 and about 60 um from the state flops. Cluster 25 is nearer the error register but
 farther from the rest.
 

@@ -65,7 +65,7 @@ reach Metal5                                   the first pass; only layers up to
 =============================================  ==============================================
 
 The fix that kept Metal5 and Via4 was to read the configuration unit's write enable
-(``u_config._0238_``, the AND2 of ``in_valid`` and ``in_user[1]`` 25 um from the cluster)
+(``u_config._0238_``, the AND2 of ``in_valid`` and ``in_user[1]`` 33 um from the cluster)
 through the cluster's inverter instead of the two register outputs, so that no net of
 the change reaches above Metal4 and the second pass has nothing to route.
 
