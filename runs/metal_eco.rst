@@ -221,7 +221,7 @@ The views
 unchanged (the same bytes). The functional and capture Liberty models differ from
 release 3.1's by at most 5.2 ps (slow) and 1.5 ps (fast) in any table value, and the
 SDC of each mode only in the reference register that its port budgets count from, which
-the sign-off helper picks at the mean clock arrival. ``change_list.txt`` lists the ten
+the sign-off command's SDC procedure picks at the mean clock arrival. ``change_list.txt`` lists the ten
 pins whose net changed, and ``masks.txt`` the mask compare above.
 
 Not checked
