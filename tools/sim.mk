@@ -97,7 +97,7 @@ define eco_bench_runs
 	@status=0; \
 	mkdir -p $(SIM_DIR)/$1/runs; \
 	while read -r args; do \
-	    log=$(abspath $(SIM_DIR))/$1/runs/$$(echo $$args | tr -d + | tr ' ' ,).log; \
+	    log=$(abspath $(SIM_DIR))/$1/runs/$$(echo $$args | tr -d + | tr ' /' ',_').log; \
 	    start=$$(date +%s.%N); \
 	    (cd $(BENCH_ROOT) && $(abspath $(SIM_DIR))/$1/obj/dpf_tb $$args < /dev/null > $$log 2>&1); \
 	    end=$$(date +%s.%N); \
@@ -156,3 +156,18 @@ bench-metal-netlist: $(METAL_BENCH_TB)
 	last=$$(grep -v -e '^- ' -e '^poppy: warning' $(METAL_NETLIST_LOG) | tail -n 1); \
 	printf '%-12s %-30s %6.1f s  %s\n' netlist "$(NETLIST)" $$(awk "BEGIN { print $$end - $$start }") "$$last"; \
 	[ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(METAL_NETLIST_LOG)
+
+# release 4.0: release 3.2's bench, copied unchanged, runs the power configuration's plusargs
+# on the rotated RTL
+POWER_BENCH_TB = $(POWER_DIR)/tb/dpf_tb.sv
+
+$(POWER_BENCH_TB) $(POWER_DIR)/design.json: $(POWER_DIR)/applied
+
+$(eval $(call bench_build,power,$(POWER_RTL) $(wildcard tb/cells/*.v) $(SRAM_MODELS),$(POWER_BENCH_TB)))
+
+.PHONY: bench-power
+
+bench-power: $(SIM_DIR)/power/obj/dpf_tb $(POWER_DIR)/design.json
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(POWER_DIR)/design.json > $(SIM_DIR)/power/runs.txt
+	$(call eco_bench_runs,power,$(SIM_DIR)/power/runs.txt)

@@ -56,7 +56,7 @@ equiv: $(NETLIST)
 
 # Release 2.1's patched RTL copies through the same script, for release 2.1 with the
 # released constraints and for release 3.0 with the grade's, and release 3.2's copies
-# with the grade's.
+# with the grade's, as are release 4.0's.
 # patched_synth(folder, constraints, folder of the copies)
 define patched_synth
 $(1)/inputs.sha256: $(REMAKE) $(3)/applied
@@ -82,7 +82,12 @@ METAL_SYNTH_DIR := $(BUILD)/synth_metal
 METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/dpf.v
 $(eval $(call patched_synth,$(METAL_SYNTH_DIR),$(GRADE_FUNC_SDC),$(METAL_DIR)))
 
-.PHONY: eco-synth grade-synth metal-synth
+POWER_SYNTH_DIR := $(BUILD)/synth_power
+POWER_SYNTH_NETLIST := $(POWER_SYNTH_DIR)/dpf.v
+$(eval $(call patched_synth,$(POWER_SYNTH_DIR),$(GRADE_FUNC_SDC),$(POWER_DIR)))
+
+.PHONY: eco-synth grade-synth metal-synth power-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
 grade-synth: $(GRADE_SYNTH_NETLIST)
 metal-synth: $(METAL_SYNTH_NETLIST)
+power-synth: $(POWER_SYNTH_NETLIST)
