@@ -14,8 +14,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 # The layout: frozen (release 1.0, fixed at RTL freeze) or compact (release 2.0), or
 # eco (release 2.1: the compact database with the functional ECO of eco/), 120fps
 # (release 3.0: the 120 frames/s grade in the compact outline), spares (release 3.1:
-# the grade with spare cells and a timed scan capture), or metal (release 3.2: release
-# 3.1's database with the metal-only change of eco/metal).
+# the grade with spare cells and a timed scan capture), metal (release 3.2: release
+# 3.1's database with the metal-only change of eco/metal), or power (release 4.0: the
+# grade with the rotated window rows of eco/power, laid out again for power).
 # Each builds in its own folders and signs off with its own configuration.
 OUTLINE ?= frozen
 export OUTLINE
@@ -28,9 +29,9 @@ PNR_DIR := $(BUILD)/pnr$(OUTLINE_SUFFIX)
 VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
 CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(OUTLINE_NAME).toml
-OUTLINE_BASE := $(if $(filter eco 120fps spares metal,$(OUTLINE)),compact)
-OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) $(if $(filter spares metal,$(OUTLINE)),flow/outline_120fps.tcl) \
-    $(if $(filter metal,$(OUTLINE)),flow/outline_spares.tcl) flow/outline_$(OUTLINE).tcl
+OUTLINE_BASE := $(if $(filter eco 120fps spares metal power,$(OUTLINE)),compact)
+OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) $(if $(filter spares metal power,$(OUTLINE)),flow/outline_120fps.tcl) \
+    $(if $(filter metal power,$(OUTLINE)),flow/outline_spares.tcl) flow/outline_$(OUTLINE).tcl
 MACRO_ARRANGEMENT := $(or $(OUTLINE_BASE),$(OUTLINE))
 SETTINGS_FILES := --settings flow/settings.tcl $(addprefix --settings ,$(OUTLINE_FILES))
 OUTLINE_SETTINGS := $(SETTINGS_FILES) --outline $(OUTLINE)
@@ -38,20 +39,24 @@ OUTLINE_SETTINGS := $(SETTINGS_FILES) --outline $(OUTLINE)
 # Release 3.0, the 120 frames/s grade (OUTLINE=120fps): release 2.1's RTL synthesized
 # and laid out again for 7.014 ns in the compact outline, with the same pins. Release 3.1
 # (OUTLINE=spares) lays out the same netlist again with spare cells, and release 3.2
-# (OUTLINE=metal) changes its metal.
+# (OUTLINE=metal) changes its metal. Release 4.0 (OUTLINE=power) lays out its own netlist,
+# synthesized from release 3.2's copies with the rotation, as release 3.1 did.
 GRADE_FUNC_SDC := constraints/dpf_120fps_func.sdc
-ifneq ($(filter 120fps spares metal,$(OUTLINE)),)
+ifneq ($(filter 120fps spares metal power,$(OUTLINE)),)
 PNR_NETLIST := $(BUILD)/synth_120fps/dpf.v
 PNR_SDC := $(GRADE_FUNC_SDC)
 PNR_PIN_DEF := $(BUILD)/pnr_compact/1_floorplan.def
 FUNC_SDC := $(GRADE_FUNC_SDC)
 FUNC_PERIOD := 7.014
 endif
+ifeq ($(OUTLINE),power)
+PNR_NETLIST := $(BUILD)/synth_power/dpf.v
+endif
 FUNC_SDC ?= constraints/dpf_func.sdc
 FUNC_PERIOD ?= 8.417
 
-# releases 3.1 and 3.2 also time the scan capture, and model it for the chip
-ifneq ($(filter spares metal,$(OUTLINE)),)
+# releases 3.1, 3.2 and 4.0 also time the scan capture, and model it for the chip
+ifneq ($(filter spares metal power,$(OUTLINE)),)
 VIEW_MODES := func shift capture
 LIBERTY_TEST_MODES := capture
 endif
@@ -59,9 +64,11 @@ endif
 include eco/eco.mk
 include grade/grade.mk
 include eco/metal.mk
+include eco/power.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/power.mk
 include tools/eco.mk
 include tools/metal.mk
 include tools/views.mk
@@ -72,10 +79,10 @@ include model/cases.mk
 ifeq ($(OUTLINE),eco)
 OWN_CHECKS += eco-wires
 endif
-ifneq ($(filter 120fps spares metal,$(OUTLINE)),)
+ifneq ($(filter 120fps spares metal power,$(OUTLINE)),)
 OWN_CHECKS += lef-compare
 endif
-ifeq ($(OUTLINE),spares)
+ifneq ($(filter spares power,$(OUTLINE)),)
 OWN_CHECKS += spare-check spare-check-case
 endif
 
@@ -95,7 +102,7 @@ SPARE_CHECK = python3 scripts/check_spares.py $(SETTINGS_FILES) --chains $(FINAL
 spare-check: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
 	$(SPARE_CHECK) --def $(FINAL_DEF)
 
-ifneq ($(filter spares metal,$(OUTLINE)),)
+ifneq ($(filter spares metal power,$(OUTLINE)),)
 views: $(VIEWS_DIR)/spare_cells.txt
 endif
 

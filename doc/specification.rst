@@ -1147,3 +1147,97 @@ pixel beat in ``IDLE`` (stray pixel)          1
 frame start in ``GAP``                        1
 pixel beat in ``FRAME`` with a line error     1
 ============================================  ==========
+
+Power reduction (release 4.0)
+-----------------------------
+
+Release 4.0 is the 120 frames/s grade with release 3.2's function, laid out again on new
+base layers so that the block draws no more than 86.0 mW at the typical corner on the
+workload at 142.56 MHz. Every port sees release 3.2's values in every cycle. The window
+rows rotate among W1 to W4 instead of moving down one memory a row, and the logic
+measures come from the sign-off power breakdown of release 3.2. ``OUTLINE=power`` builds
+it in its own folders, and its sign-off configuration is ``dpf_power``.
+
+Row rotation
+~~~~~~~~~~~~
+
+In release 3.2 every filtered row is written four times: into W1 as the flying-pixel
+output, and one row later into W2, W3 and W4 in turn as the word that the memory above
+returned. In release 4.0 a filtered row is written once and stays in its memory for the
+four rows in which the window uses it. W1 to W4 form a ring of four memories, numbered
+0 to 3. During stage-0 row ``r`` (``f_row``, counted from 0 at the frame start and on
+through the flush rows), the flying-pixel unit produces filtered row ``r - 1``, and the
+window needs filtered rows ``r - 2`` to ``r - 5`` as window rows 1 to 4. Filtered row
+``x`` is written into ring memory ``(x + 1) mod 4``, so in row ``r`` the memory written is
+``r mod 4``, and it holds row ``r - 5``, the window's oldest row. That memory reads each
+word before it is overwritten, as W1 does in release 3.2: in each group of beats it
+reads the next group in slots 0 to 2 with the other memories, and writes in slots 3 to 5
+the group that the filtered line completed last.
+
+=============  ===========  ================  ================  ================
+``r mod 4``    Written,     Window row 1      Window row 2      Window row 3
+               window row   (``r - 2``)       (``r - 3``)       (``r - 4``)
+               4 (``r - 5``)
+=============  ===========  ================  ================  ================
+0              W1           W4                W3                W2
+1              W2           W1                W4                W3
+2              W3           W2                W1                W4
+3              W4           W3                W2                W1
+=============  ===========  ================  ================  ================
+
+The ring pointer is ``f_row mod 4``, the two low bits of the frame unit's row count, so it
+needs no register of its own. It advances with the row count on the first beat of each
+row and returns to 0 at every frame start and reset. Two uses of it lag the row by a few
+beats, because the filtered row trails the input row:
+
+============  ================================  ======================================
+Use           Ring memory                       Why
+============  ================================  ======================================
+write         ``(f_row - 1) mod 4`` in group 0  the write slots of group 0 carry the
+              (``f_col < 8``), else             last group of the filtered row before
+              ``f_row mod 4``
+read order    ``(f_row - 1) mod 4`` for         the tap of columns 0 to 4 takes pixels
+              ``f_col < 5``, else               3 to 7 of the last group read in the
+              ``f_row mod 4``                   row before
+============  ================================  ======================================
+
+All four ring memories read the three words of every group at the group's address, as
+before. Only the written memory is enabled in the write slots. Its write enable and its
+data register's clock gate open for it alone, so the other three keep their write enable
+low and their data pins still. The write data is the filtered word that W1 took in
+release 3.2, sent to the four data registers. After the capture registers and the pixel
+select of the tap, a 4-to-1 multiplexer of 96 bits puts ring memories ``t + 3``,
+``t + 2``, ``t + 1`` and ``t`` (modulo 4, ``t`` the read-order pointer) into window rows
+1 to 4, so no logic is added between ``A_DOUT`` and its register.
+
+The rotation holds across the cases that the frame unit makes:
+
+- Groups run across row ends. The width is a multiple of 8 and at least 32, so a row is
+  at least four groups, and the last group of filtered row ``x``, written in group 0 of
+  row ``x + 2``, is in its memory before that memory reads it in the last group of the
+  same row.
+- Frame start and abandoned frames. ``f_row`` returns to 0 at every frame start, so the
+  ring restarts at memory 0 whatever phase an abandoned frame had reached. A filtered row
+  ``x`` of a frame is read only in rows ``x + 2`` to ``x + 5`` of the same frame, after
+  it was written in rows ``x + 1`` and ``x + 2`` of that frame. Window rows above the
+  image and below it are masked by the frame unit as before, so a word left by an
+  abandoned frame, by reset or by scan is never used. The restart is therefore not
+  needed for the outputs: a ring that ran on from an abandoned frame's phase would give
+  the same port values, and no case at the ports can tell the two apart.
+- Height. The pointer follows the row count through the five flush rows and the flush
+  beats of the row after them, so nothing depends on the height modulo 4.
+- Reset. Every flop, ``f_row`` included, is reset, so the ring restarts at memory 0. An
+  access launched in the cycle before the reset writes or reads a word that is not
+  trusted afterwards.
+- Scan. The pointer is part of ``f_row`` and is loaded and captured with it. Shift and
+  capture may enable any memory, as in release 3.2, and the chip leaves test mode with a
+  reset, after which no memory word is trusted.
+
+The patch ``eco/power/rtl.patch`` carries the change in ``dpf_linebuf`` on release 3.2's
+patched copies. ``eco/power/cases.patch`` adds the directed cases of the rotation to the
+case generator and ``eco/power/design.patch`` points the design description at the
+copies. ``make power-sources`` copies ``build/metal`` and applies them under
+``build/power``. The bench is release 3.2's, copied unchanged, and the cases of release
+3.2 are read from ``tests/cases/metal`` as before. The bench reads every case from that
+folder, so the directed cases of release 4.0, in ``tests/cases/power``, are named to it
+by a relative path (``+test=../../power/taps25/NAME``).
