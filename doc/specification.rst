@@ -1241,3 +1241,128 @@ copies. ``make power-sources`` copies ``build/metal`` and applies them under
 3.2 are read from ``tests/cases/metal`` as before. The bench reads every case from that
 folder, so the directed cases of release 4.0, in ``tests/cases/power``, are named to it
 by a relative path (``+test=../../power/taps25/NAME``).
+
+Memory accesses and energy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By the memory's typical Liberty, an enabled cycle costs 68.9 pJ for a read, 80.0 pJ for a
+write and 91.4 pJ where the model's conditions allow both, and a disabled cycle almost
+nothing. The workload runs 0.862 beats a cycle at 142.56 MHz, 122.9 Mbeat/s.
+
+=======  =========================  =========================  =================
+Memory   Accesses in 8 beats,       Accesses in 8 beats,       Energy in 8 beats,
+         release 3.2                release 4.0                before and after
+=======  =========================  =========================  =================
+W0       3 reads, 3 writes          as before                  447 pJ
+W1-W4    12 reads, 12 writes        12 reads, 3 writes         1,787 to 1,067 pJ
+H0, H1   5.3 reads and writes each  as before                  397 pJ each
+C        2 reads, 2 writes          as before                  298 pJ
+=======  =========================  =========================  =================
+
+At 122.9 Mbeat/s the rotation takes 11.1 mW off W1 to W4 (27.4 to 16.4 mW) by these
+energies. The sign-off figure evaluates the memory's clock-pin conditions from each pin's
+fraction of time high, as if the pins were independent, and so counts a little less per
+access. With the workload's fractions it gave each W memory of release 3.2 5.83 mW. The
+same evaluation with a ring memory's fractions (enable high 3.75 of the 6 cycles that it
+was, write enable high a quarter of the time) gives 3.85 mW, so the sign-off figure falls
+by 7.9 mW, not 11.1.
+
+Logic measures
+~~~~~~~~~~~~~~
+
+Release 3.2's sign-off breakdown (typical corner, the workload) is 43.79 mW in the
+memories, 11.13 mW in the clock network, 28.41 mW in registers and latches and 11.44 mW in
+the other cells. The measures below each follow from a row of that table, which the power
+record of the runs gives by unit and cell class.
+
+=================================  ============================  =========================
+Cause in the breakdown             Measure                       Estimate
+=================================  ============================  =========================
+956 leaf buffers of the clock      leaves of the smallest        -2.9 mW at the tree stage
+tree (``sg13g2_buf_4`` to          buffer (``sg13g2_buf_2``),
+``buf_16``) take 7.0 of its        each driving its eight
+10.9 mW                            registers
+hole fill's three capture          clocked through a gate of     -0.45 mW with the
+registers (175 flops) run on the   their own only in the cycle   measure below, at the
+free clock, 0.98 mW                after a read of their memory  repair stage
+hole fill's hold registers (111    a clock gate each, opened
+flops) and ``c_fourth`` load       by the load condition, in
+once a row or once in four beats   place of a hold multiplexer
+through a hold multiplexer on the
+beat clock, 0.55 mW
+=================================  ============================  =========================
+
+``A_DOUT`` changes only on a read, because ``A_REN`` is the complement of ``A_WEN``, so a
+capture register clocked only after a read holds exactly the word that a register
+loaded in every cycle would hold, from the first read after reset on. Before that first
+read it holds zero, where release 3.2's held whatever the memory drove, and neither is
+used, because no memory word is trusted from reset.
+
+The power estimate that judges a measure before routing is OpenROAD's, on the stage's
+database with placement parasitics and release 3.2's workload activity, pin by pin, with
+the ring memories' pins scaled as above (``make OUTLINE=power power-estimate``). On release
+3.1's layout at the tree stage it gave 94.96 mW against the sign-off's 94.77 mW for release
+3.2, and on its routed layout with the flow's parasitics 94.13 mW.
+
+Power budget
+~~~~~~~~~~~~
+
+The estimates of the rotation and the clock leaves are taken at the tree stage, and that
+of the hole fill at the repair stage, each against the layout without it.
+
+===================================================  ==========
+Step                                                 mW
+===================================================  ==========
+release 3.2, sign-off                                94.77
+W1 to W4 rotated, with the ring select and write     -8.06
+bus (memories -7.94, other cells -0.12)
+clock leaves                                         -2.89
+hole-fill capture and hold registers                 -0.45
+release 4.0, planned                                 83.37
+goal                                                 86.00
+===================================================  ==========
+
+The rotation alone leaves about 86.7 mW, above the goal, so the logic measures are
+needed. The 2.6 mW between the plan and the goal covers the estimate's error (0.2 mW at
+the tree stage on release 3.1) and the routing of the new buffers.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring select is a 4-to-1 multiplexer of 24 bits per window row between the pixel
+select of the capture registers and ``column_next``. It has the whole cycle, as the pixel
+select had, less one multiplexer level (about 0.3 ns at the slow corner). The write data
+of W1 to W4 leaves ``filtered_line`` through the word select and reaches four data
+registers, one beside each ring memory, so the bus to W4 crosses the die once, as release
+3.2's W3-to-W4 word did. The data registers and the memories' pins keep release 3.2's
+timing. The hole fill's capture registers are now clocked through a clock gate, which
+delays their clock by the gate's delay and adds that much to the read's setup slack.
+
+On the first routed layout of release 4.0 (the flow's timer, routed parasitics):
+
+=============================================  ============  ============
+Path                                           Setup, slow   Hold, fast
+=============================================  ============  ============
+capture register to ``column_next``            +2.436 ns     +0.397 ns
+``filtered_line`` to a ring data register      +3.324 ns     +0.195 ns
+ring data register to ``A_DIN``                +4.022 ns     +0.074 ns
+hole-fill ``A_DOUT`` to capture register       +0.437 ns     +1.879 ns
+=============================================  ============  ============
+
+Cells and floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The rotation adds the 96-bit ring select, the write-ring decode and two 2-bit
+subtractors, and removes the three 64-bit multiplexer inputs that chose each memory's
+write word. The hole fill gains six clock gates and three flops. The synthesized netlist
+has 27,322 cells and 5,365 registers (release 3.2's: 27,609 and 5,346).
+
+The floorplan, outline, pins, macro places and channels stay release 2.0's. The ring
+data registers stand beside their memories as release 3.2's did, and the write bus takes
+the same channels as the W1-to-W2 to W3-to-W4 words did, so the west column's buses need
+no new channel. Release 3.1's spare clusters are placed by the same rule, and the scan
+enable is a tree of its own from the south pin: the flow clusters its loads eight to a
+buffer and builds up level by level with ``sg13g2_buf_2``, ``buf_4``, ``buf_8`` and
+``buf_16`` to a root at the pin, and keeps repair off it. On the first routed layout its
+latest arrival at a scan-enable pin, in ``capture`` at the slow corner, was 2.55 ns after
+the port, against release 3.1's 7.3 ns.

@@ -37,6 +37,9 @@ if {[info exists sram_clock_advance]} {
 # distance is given: a distance of 160 um padded every branch to a depth of 30 and a
 # latency of 4.5 ns. The make include may add options of the tree builder in use.
 set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : {}}]
+if {[info exists cts_leaf_buffer]} {
+    lappend tree_options -sink_clustering_buffer $cts_leaf_buffer
+}
 clock_tree_synthesis -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size {*}$tree_options
 set_propagated_clock [all_clocks]

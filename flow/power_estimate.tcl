@@ -97,4 +97,16 @@ foreach port [get_ports *] {
 report_power -digits 4 > $out/reports/power_$stage.rpt
 report_power -instances [get_cells *] -digits 6 > $out/reports/power_${stage}_instances.rpt
 puts "annotated pins $annotated"
+
+# the tree at the typical corner, against the sign-off's 150 ps at register clock pins
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -of_objects [all_registers] -filter is_clock] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "worst clock pin slew %.1f ps at %s" [expr {$worst_slew * 1000}] $worst_pin]
 puts "power estimate in $out/reports/power_$stage.rpt"

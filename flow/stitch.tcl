@@ -406,6 +406,7 @@ foreach iterm $sinks {
 }
 set level 0
 set tree_buffers 0
+set tree_nets {}
 set cell $scan_enable_leaf_buffer
 while {[llength $points] > 1} {
     set next {}
@@ -420,6 +421,7 @@ while {[llength $points] > 1} {
         set spot [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
         set buffer [new_inst $cell scan_enable_buffer_${level}_$index $spot]
         set net [new_net scan_enable_${level}_$index]
+        lappend tree_nets $net
         [$buffer findITerm X] connect $net
         foreach point $group {
             reconnect [lindex $point 0] $net
@@ -431,6 +433,9 @@ while {[llength $points] > 1} {
     set points $next
     set cell $scan_enable_trunk_buffer
     incr level
+    if {[info exists scan_enable_level_buffers]} {
+        set cell [lindex $scan_enable_level_buffers [expr {min($level, [llength $scan_enable_level_buffers] - 1)}]]
+    }
 }
 
 # root at the port
@@ -439,6 +444,17 @@ reconnect [lindex $points 0 0] $scan_enable
 set port_box [[lindex [$scan_enable getBTerms] 0] getBBox]
 set core [$block getCoreArea]
 $root setLocation [expr {max([$core xMin], [$port_box xMin])}] [$core yMin]
+
+# Repair in the functional session sees scan_en held at 0, so where the settings ask for
+# it the tree is kept out of its reach and stands as built here.
+if {[info exists scan_enable_keep_tree] && $scan_enable_keep_tree} {
+    foreach net $tree_nets {
+        $net setDoNotTouch 1
+    }
+    foreach net $tree_nets {
+        [[driver_of $net] getInst] setDoNotTouch 1
+    }
+}
 
 # port buffers
 buffer_ports -inputs -outputs

@@ -1,3 +1,181 @@
+--- a/rtl/dpf_holefill.v
++++ b/rtl/dpf_holefill.v
+@@ -288,18 +288,74 @@
+     );
+ 
+     // read data capture
++    // A_DOUT changes only on a read, so each capture register is clocked only in the
++    // cycle after a read of its memory and holds the same word as a register loaded in
++    // every cycle would.
++    reg h0_read_done;
++    reg h1_read_done;
++    reg c_read_done;
++
++    always @(posedge clk or negedge reset_n) begin
++        if (!reset_n) begin
++            h0_read_done <= 1'b0;
++            h1_read_done <= 1'b0;
++            c_read_done <= 1'b0;
++        end else begin
++            h0_read_done <= beat & h0_read24 & ~h0_write24;
++            h1_read_done <= beat & h1_read26 & ~h1_write26;
++            c_read_done <= beat & c_read & ~c_write;
++        end
++    end
++
++    wire h0_capture_clk;
++    wire h1_capture_clk;
++    wire c_capture_clk;
++
++    dpf_clock_gate u_h0_capture_gate (
++        .clk       (clk),
++        .enable    (h0_read_done),
++        .scan_en   (scan_en),
++        .gated_clk (h0_capture_clk)
++    );
++
++    dpf_clock_gate u_h1_capture_gate (
++        .clk       (clk),
++        .enable    (h1_read_done),
++        .scan_en   (scan_en),
++        .gated_clk (h1_capture_clk)
++    );
++
++    dpf_clock_gate u_c_capture_gate (
++        .clk       (clk),
++        .enable    (c_read_done),
++        .scan_en   (scan_en),
++        .gated_clk (c_capture_clk)
++    );
++
+     reg [56:0] h0_capture;
+     reg [53:0] h1_capture;
+     reg [63:0] c_capture;
+ 
+-    always @(posedge clk or negedge reset_n) begin
++    always @(posedge h0_capture_clk or negedge reset_n) begin
+         if (!reset_n) begin
+             h0_capture <= 57'd0;
+-            h1_capture <= 54'd0;
+-            c_capture <= 64'd0;
+         end else begin
+             h0_capture <= h0_read_data[56:0];
++        end
++    end
++
++    always @(posedge h1_capture_clk or negedge reset_n) begin
++        if (!reset_n) begin
++            h1_capture <= 54'd0;
++        end else begin
+             h1_capture <= h1_read_data[53:0];
++        end
++    end
++
++    always @(posedge c_capture_clk or negedge reset_n) begin
++        if (!reset_n) begin
++            c_capture <= 64'd0;
++        end else begin
+             c_capture <= c_read_data;
+         end
+     end
+@@ -325,15 +381,11 @@
+             left_pixel <= 19'd0;
+             h0_pack1 <= 19'd0;
+             h0_pack0 <= 19'd0;
+-            h0_hold <= 57'd0;
+             h0_unpack <= 57'd0;
+         end else begin
+             left_pixel <= {filter_edge_v, filter_edge_h, filter_valid, left_carry_next};
+             h0_pack1 <= left_pixel;
+             h0_pack0 <= h0_pack1;
+-            if (hold_save24) begin
+-                h0_hold <= left_word;
+-            end
+             if (start24) begin
+                 h0_unpack <= left_word;
+             end else if (hold_load24) begin
+@@ -346,6 +398,41 @@
+         end
+     end
+ 
++    // The hold registers load once a row, so they and c_fourth have clock gates of their
++    // own rather than a hold mux on the beat clock.
++    wire h0_hold_clk;
++    wire h1_hold_clk;
++    wire c_fourth_clk;
++
++    dpf_clock_gate u_h0_hold_gate (
++        .clk       (clk),
++        .enable    (beat & hold_save24),
++        .scan_en   (scan_en),
++        .gated_clk (h0_hold_clk)
++    );
++
++    dpf_clock_gate u_h1_hold_gate (
++        .clk       (clk),
++        .enable    (beat & hold_save26),
++        .scan_en   (scan_en),
++        .gated_clk (h1_hold_clk)
++    );
++
++    dpf_clock_gate u_c_fourth_gate (
++        .clk       (clk),
++        .enable    (beat & (c_lane == 2'd2)),
++        .scan_en   (scan_en),
++        .gated_clk (c_fourth_clk)
++    );
++
++    always @(posedge h0_hold_clk or negedge reset_n) begin
++        if (!reset_n) begin
++            h0_hold <= 57'd0;
++        end else begin
++            h0_hold <= left_word;
++        end
++    end
++
+     // right-to-left pass, depth 26
+     wire [18:0] right_input = h0_unpack[56:38];
+ 
+@@ -389,15 +476,11 @@
+             merge_pixel <= 18'd0;
+             h1_pack1 <= 18'd0;
+             h1_pack0 <= 18'd0;
+-            h1_hold <= 54'd0;
+             h1_unpack <= 54'd0;
+         end else begin
+             merge_pixel <= {edge_v26, valid26, nearest(left_carry26, right_carry)};
+             h1_pack1 <= merge_pixel;
+             h1_pack0 <= h1_pack1;
+-            if (hold_save26) begin
+-                h1_hold <= merge_word;
+-            end
+             if (start26) begin
+                 h1_unpack <= merge_word;
+             end else if (hold_load26) begin
+@@ -410,13 +493,21 @@
+         end
+     end
+ 
++    always @(posedge h1_hold_clk or negedge reset_n) begin
++        if (!reset_n) begin
++            h1_hold <= 54'd0;
++        end else begin
++            h1_hold <= merge_word;
++        end
++    end
++
+     // column state, depth 27
+     reg [15:0] c_fourth;
+ 
+-    always @(posedge gated_clk or negedge reset_n) begin
++    always @(posedge c_fourth_clk or negedge reset_n) begin
+         if (!reset_n) begin
+             c_fourth <= 16'd0;
+-        end else if (c_lane == 2'd2) begin
++        end else begin
+             c_fourth <= c_capture[63:48];
+         end
+     end
 --- a/rtl/dpf_linebuf.v
 +++ b/rtl/dpf_linebuf.v
 @@ -18,12 +18,12 @@
