@@ -158,7 +158,8 @@ bench-metal-netlist: $(METAL_BENCH_TB)
 	[ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(METAL_NETLIST_LOG)
 
 # release 4.0: release 3.2's bench, copied unchanged, runs the power configuration's plusargs
-# on the rotated RTL
+# and the directed cases of the ring on the rotated RTL. The bench reads its cases from
+# release 3.2's folder, so these are named by a path relative to it.
 POWER_BENCH_TB = $(POWER_DIR)/tb/dpf_tb.sv
 
 $(POWER_BENCH_TB) $(POWER_DIR)/design.json: $(POWER_DIR)/applied
@@ -170,4 +171,16 @@ $(eval $(call bench_build,power,$(POWER_RTL) $(wildcard tb/cells/*.v) $(SRAM_MOD
 bench-power: $(SIM_DIR)/power/obj/dpf_tb $(POWER_DIR)/design.json
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 	    $(POWER_DIR)/design.json > $(SIM_DIR)/power/runs.txt
+	for name in $(POWER_DIRECTED_RUNS); do echo +test=../../power/taps$(KERNEL_TAPS)/$$name; done >> $(SIM_DIR)/power/runs.txt
 	$(call eco_bench_runs,power,$(SIM_DIR)/power/runs.txt)
+
+POWER_BENCH_LOGS = $(foreach name,$(POWER_DIRECTED_RUNS),$(SIM_DIR)/power/runs/test=.._.._power_taps$(KERNEL_TAPS)_$(name).log)
+
+# the directed cases alone, on release 3.2's RTL as well, where they pass too because
+# the ports see the same values
+$(eval $(call bench_build,power_released,$(METAL_RTL) $(wildcard tb/cells/*.v) $(SRAM_MODELS),$(POWER_BENCH_TB)))
+
+.PHONY: bench-power-released
+bench-power-released: $(SIM_DIR)/power_released/obj/dpf_tb
+	for name in $(POWER_DIRECTED_RUNS); do echo +test=../../power/taps$(KERNEL_TAPS)/$$name; done > $(SIM_DIR)/power_released/runs.txt
+	$(call eco_bench_runs,power_released,$(SIM_DIR)/power_released/runs.txt)

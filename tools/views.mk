@@ -184,11 +184,12 @@ checks:
 
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares metal
+SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares metal power
 
 # Outlines whose sign-off runs go side by side once every layout is built, each lane a
-# comma-separated list taken in order. Three runs at once fit the machine's memory.
-SIGNOFF_LANES ?= frozen,eco compact,120fps spares,metal
+# comma-separated list taken in order. Three runs at once fit the machine's memory (a run
+# takes up to 13 GB while the kit's DRC deck runs).
+SIGNOFF_LANES ?= frozen,eco,power compact,120fps spares,metal
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff-outline
@@ -196,7 +197,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 # every outline is rebuilt to its views in turn, then judged in its lane, and the target
 # fails if any of them failed
 signoff:
-	@$(MAKE) --no-print-directory eco-sources grade-sources metal-sources metal-synth
+	@$(MAKE) --no-print-directory eco-sources grade-sources metal-sources metal-synth power-sources power-synth
 	@for outline in $(SIGNOFF_OUTLINES); do \
 	    $(MAKE) --no-print-directory OUTLINE=$$outline gds views || exit 1; \
 	done
@@ -221,7 +222,7 @@ signoff-outline: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_ODB)
 	@status=0; \
 	env -u PREBUILT -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
 	    signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff$(OUTLINE_SUFFIX) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views $(SIGNOFF_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory port-timing || status=1; \
 	exit $$status
