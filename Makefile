@@ -106,6 +106,19 @@ ifneq ($(filter spares metal power,$(OUTLINE)),)
 views: $(VIEWS_DIR)/spare_cells.txt
 endif
 
+# release 4.0's power by group, unit and cell class, from its sign-off run's table of
+# instances, made after that run
+ifeq ($(OUTLINE),power)
+SIGNOFF_VIEWS += power-report
+endif
+
+.PHONY: power-report
+power-report: $(BUILD)/signoff$(OUTLINE_SUFFIX)/power/instances.tsv scripts/power_breakdown.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/power_breakdown.py --instances $< \
+	    --activity $(BUILD)/signoff$(OUTLINE_SUFFIX)/activity/activity.tcl > $(VIEWS_DIR)/power.txt
+	head -n 9 $(VIEWS_DIR)/power.txt
+
 # release 3.2's change list and mask list
 ifeq ($(OUTLINE),metal)
 views: $(VIEWS_DIR)/change_list.txt $(VIEWS_DIR)/masks.txt
@@ -262,11 +275,11 @@ port-timing: $(FINAL_DEF) $(VIEWS_DIR)/dpf.lef $(views_spef) $(views_liberty) sc
 .PHONY: ci-outline ci-run ci-summary
 ci-outline: place equiv-placed early check-floorplan check-chains
 
-CI_OUTLINES ?= frozen compact 120fps spares
+CI_OUTLINES ?= frozen compact 120fps spares power
 ci_suffix = $(if $(filter frozen,$1),,_$1)
 
 ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff grade-bench-signoff spares-bench-signoff \
-    metal-cases-check metal-bench-signoff
+    metal-cases-check metal-bench-signoff power-cases-check power-bench-signoff bench-power
 	for outline in $(CI_OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-outline || exit 1; done
 
 # release 2.1's design and bench on the patched copies
@@ -289,11 +302,17 @@ spares-bench-signoff: grade-sources
 metal-bench-signoff: metal-sources
 	signoff run signoff/dpf_metal.toml --only lock,design,bench --out $(BUILD)/signoff_metal_bench
 
+# release 4.0's design and bench on its patched copies
+.PHONY: power-bench-signoff
+power-bench-signoff: power-sources
+	signoff run signoff/dpf_power.toml --only lock,design,bench --out $(BUILD)/signoff_power_bench
+
 ci-summary:
 	@python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
-	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS)) \
+	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS) $(POWER_BENCH_LOGS)) \
 	    --eco-signoff $(BUILD)/signoff_eco_bench/report.json --grade-signoff $(BUILD)/signoff_120fps_bench/report.json \
 	    --spares-signoff $(BUILD)/signoff_spares_bench/report.json --metal-signoff $(BUILD)/signoff_metal_bench/report.json \
+	    --power-signoff $(BUILD)/signoff_power_bench/report.json \
 	    $(foreach o,$(CI_OUTLINES),--early $o:$(BUILD)/signoff_early$(call ci_suffix,$o)/report.json \
 	        $(foreach v,$(call equiv_verdicts,$(BUILD)/pnr$(call ci_suffix,$o)),--equiv $o:$v) \
 	        --floorplan $o:$(BUILD)/pnr$(call ci_suffix,$o)/reports/check_floorplan.txt \

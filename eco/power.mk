@@ -6,6 +6,9 @@ POWER_RTL := $(addprefix $(POWER_DIR)/,$(sort $(wildcard rtl/*.v)))
 POWER_CASES_DIR := tests/cases/power
 POWER_CASES_CHECK_DIR := $(BUILD)/power/cases-check
 
+# directed cases of the ring, run beside the configuration's plusargs
+POWER_DIRECTED_RUNS := ring_start ring_reset ring_sizes
+
 .PHONY: power-sources power-cases power-cases-check
 
 power-sources: $(POWER_DIR)/applied

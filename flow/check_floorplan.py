@@ -52,6 +52,9 @@ OUTLINES["120fps"] = OUTLINES["compact"]
 OUTLINES["spares"] = dict(OUTLINES["compact"], utilization=0.7177)
 # release 3.2 changes only the metal of release 3.1
 OUTLINES["metal"] = OUTLINES["spares"]
+# release 4.0 places release 3.1's clusters again, and its netlist's cell area is within
+# 1% of release 3.1's
+OUTLINES["power"] = OUTLINES["spares"]
 
 # side that an SRAM's pin edge faces in each DEF orientation, south as drawn
 TURNED = {"N": "south", "FS": "north", "S": "north", "FN": "south",

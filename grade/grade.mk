@@ -13,13 +13,18 @@ $(GRADE_DIR)/design.json: $(ECO_DIR)/applied $(GRADE_PATCH)
 	    || { echo "$(GRADE_PATCH) no longer applies to release 2.1's description"; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# the checks of the grade's layout take release 2.1's RTL as their reference; release
-# 3.2 sets its own
-ifneq ($(filter 120fps spares metal,$(OUTLINE)),)
-ifneq ($(OUTLINE),metal)
+# the checks of the grade's layout take release 2.1's RTL as their reference; releases
+# 3.2 and 4.0 take their own copies
+ifneq ($(filter 120fps spares metal power,$(OUTLINE)),)
+ifeq ($(filter metal power,$(OUTLINE)),)
 XCHECK_RTL := $(ECO_RTL)
 EQCHECK_RTL = $(ECO_RTL)
 EQCHECK_HINTS = $(BUILD)/synth_120fps/stages
+endif
+ifeq ($(OUTLINE),power)
+XCHECK_RTL = $(POWER_RTL)
+EQCHECK_RTL = $(POWER_RTL)
+EQCHECK_HINTS = $(POWER_SYNTH_DIR)/stages
 endif
 signoff-outline early: grade-sources
 
@@ -33,9 +38,9 @@ $(BUILD)/pnr_compact/final.def: $(REMAKE)
 $(PNR_PIN_DEF): $(REMAKE)
 	$(MAKE) --no-print-directory OUTLINE=compact $(BUILD)/pnr_compact/1_floorplan.odb
 
-# the grade's LEF against release 2.0's, release 3.2's against release 3.1's: outline,
-# pins and obstructions equal
-REFERENCE_OUTLINE := $(if $(filter metal,$(OUTLINE)),spares,compact)
+# the grade's LEF against release 2.0's, those of releases 3.2 and 4.0 against release
+# 3.1's: outline, pins and obstructions equal
+REFERENCE_OUTLINE := $(if $(filter metal power,$(OUTLINE)),spares,compact)
 REFERENCE_LEF := $(BUILD)/views_$(REFERENCE_OUTLINE)/dpf.lef
 
 $(REFERENCE_LEF): $(REMAKE)

@@ -43,15 +43,7 @@
      "inc": [],
      "data": ["tests/cases"],
      "seconds": 40,
-@@ -37,11 +37,14 @@
-       "+test=malformed +next=metal_config",
-       "+test=reset +next=eco_invalid",
-       "+test=random +seed=1",
--      "+test=random +seed=2"
-+      "+test=random +seed=2",
-+      "+test=../../power/taps25/ring_start",
-+      "+test=../../power/taps25/ring_reset",
-+      "+test=../../power/taps25/ring_sizes"
+@@ -41,7 +41,7 @@
      ]
    },
    "spec": "doc/specification.rst",
