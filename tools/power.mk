@@ -5,10 +5,12 @@
 POWER_STAGE ?= 6_cts
 POWER_ACTIVITY ?= $(BUILD)/signoff_metal/activity/activity.tcl
 POWER_SPEF ?=
+# release 3.2's activity stands in for the ring memories' by scaling W1's
+POWER_RING_SCALE ?= $(if $(filter $(BUILD)/signoff_metal/%,$(POWER_ACTIVITY)),1,0)
 .PHONY: power-estimate
 power-estimate: $(PNR_DIR)/$(POWER_STAGE).odb flow/power_estimate.tcl scripts/power_breakdown.py
 	@[ -f $(POWER_ACTIVITY) ] || { echo "no activity at $(POWER_ACTIVITY): run the sign-off of release 3.2 first"; exit 1; }
-	$(pnr_env) POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) \
+	$(pnr_env) POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) POWER_RING_SCALE=$(POWER_RING_SCALE) \
 	    openroad -no_splash -no_init -threads 4 -exit flow/power_estimate.tcl > $(PNR_DIR)/logs/power_$(POWER_STAGE).log 2>&1 \
 	    || { grep -E 'FLOW-FAIL|ERROR|Error' $(PNR_DIR)/logs/power_$(POWER_STAGE).log | tail -20; exit 1; }
 	python3 scripts/power_breakdown.py --instances $(PNR_DIR)/reports/power_$(POWER_STAGE)_instances.rpt \

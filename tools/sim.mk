@@ -184,3 +184,27 @@ $(eval $(call bench_build,power_released,$(METAL_RTL) $(wildcard tb/cells/*.v) $
 bench-power-released: $(SIM_DIR)/power_released/obj/dpf_tb
 	for name in $(POWER_DIRECTED_RUNS); do echo +test=../../power/taps$(KERNEL_TAPS)/$$name; done > $(SIM_DIR)/power_released/runs.txt
 	$(call eco_bench_runs,power_released,$(SIM_DIR)/power_released/runs.txt)
+
+# release 4.0's memory accesses: the same bench with tb/dpf_ring_checks.sv bound into the
+# rotated RTL, on the workload and the directed cases of the ring. The checks print their
+# verdict after the bench's, so the bench's last line is found without their lines.
+POWER_ACCESS_RUNS = +test=workload $(foreach name,$(POWER_DIRECTED_RUNS),+test=../../power/taps$(KERNEL_TAPS)/$(name))
+
+$(eval $(call bench_build,power_access,$(POWER_RTL) $(wildcard tb/cells/*.v) $(SRAM_MODELS),$(POWER_BENCH_TB) tb/dpf_ring_checks.sv))
+
+.PHONY: bench-power-access
+bench-power-access: $(SIM_DIR)/power_access/obj/dpf_tb
+	@mkdir -p $(SIM_DIR)/power_access/runs
+	@status=0; \
+	for args in $(POWER_ACCESS_RUNS); do \
+	    log=$(abspath $(SIM_DIR))/power_access/runs/$$(echo $$args | tr -d + | tr / _).log; \
+	    start=$$(date +%s.%N); \
+	    (cd $(BENCH_ROOT) && $(abspath $(SIM_DIR))/power_access/obj/dpf_tb $$args < /dev/null > $$log 2>&1); \
+	    end=$$(date +%s.%N); \
+	    last=$$(grep -v -e '^- ' -e '^ACCESS' $$log | tail -n 1); \
+	    access=$$(grep '^ACCESS' $$log | tail -n 1); \
+	    printf '%-12s %-42s %6.1f s  %s, %s\n' power_access "$$args" $$(awk "BEGIN { print $$end - $$start }") "$$last" "$${access:-no access verdict}"; \
+	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
+	    if grep -q '^ACCESS-FAIL' $$log || ! grep -qx 'ACCESS PASS' $$log; then status=1; fi; \
+	done; \
+	exit $$status

@@ -171,6 +171,18 @@ weight-stage-case: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/weight_s
 OWN_CHECKS := xcheck-rtl xcheck-netlist scan-shift clock-tree outline topmetal2 weight-stage feeds-check \
     equiv-final
 
+# a copy of the layout with one SRAM's clock behind a clock gate, which the clock-tree
+# check must reject
+.PHONY: clock-tree-case
+clock-tree-case: $(FINAL_DEF) $(views_spef) scripts/clock_tree.tcl scripts/gated_sram_case.py
+	mkdir -p $(CHECKS_DIR)/clock_case
+	python3 scripts/gated_sram_case.py --def $(FINAL_DEF) --out $(CHECKS_DIR)/clock_case/final.def
+	if CLOCK_CORNER=typ CLOCK_MODE=func CLOCK_OUT=$(CHECKS_DIR)/clock_case CLOCK_DEF=$(CHECKS_DIR)/clock_case/final.def \
+	    CLOCK_SPEF=$(VIEWS_DIR)/spef/dpf_typ.spef CLOCK_SDC=$(FUNC_SDC) \
+	    $(STA_SHELL) -no_init -exit scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_case/check.log 2>&1; then \
+	    echo "SRAM clock behind a gate not rejected"; exit 1; fi
+	grep 'CLOCK-FAIL: 1 SRAM clock pins behind a clock gate' $(CHECKS_DIR)/clock_case/check.log
+
 # every own check runs, and the target fails if any of them failed
 checks:
 	@mkdir -p $(CHECKS_DIR)
