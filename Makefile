@@ -86,6 +86,11 @@ ifneq ($(filter spares power,$(OUTLINE)),)
 OWN_CHECKS += spare-check spare-check-case
 endif
 
+# release 4.0 also checks that no SRAM clock stands behind the hole fill's new clock gates
+ifeq ($(OUTLINE),power)
+OWN_CHECKS += clock-tree-case
+endif
+
 # release 3.2 also checks the spares that it used, what the router touched, the capture of
 # the changed register and the masks that changed
 ifeq ($(OUTLINE),metal)
@@ -279,7 +284,7 @@ CI_OUTLINES ?= frozen compact 120fps spares power
 ci_suffix = $(if $(filter frozen,$1),,_$1)
 
 ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff grade-bench-signoff spares-bench-signoff \
-    metal-cases-check metal-bench-signoff power-cases-check power-bench-signoff bench-power
+    metal-cases-check metal-bench-signoff power-cases-check power-bench-signoff bench-power bench-power-access
 	for outline in $(CI_OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-outline || exit 1; done
 
 # release 2.1's design and bench on the patched copies

@@ -41,10 +41,11 @@ if {[array size activity] == 0} {
     fail "no activity read from $::env(POWER_ACTIVITY)"
 }
 
-# The ring memories take a quarter of the writes each, and read in every group as before.
-# Their write enable, data pins and data registers are scaled from W1's, their enable
-# keeps its toggles and is high for 3.75 of every 6 cycles that it was.
-if {[info exists ring_memories]} {
+# With release 3.2's activity, the ring memories take a quarter of the writes each and
+# read in every group as before. Their write enable, data pins and data registers are
+# scaled from W1's, their enable keeps its toggles and is high for 3.75 of every 6 cycles
+# that it was.
+if {[info exists ring_memories] && $::env(POWER_RING_SCALE)} {
     set source_memory u_linebuf.u_w1.u_macro.
     set source_port u_linebuf.port\[1\].
     foreach memory $ring_memories port $ring_ports {
@@ -78,7 +79,9 @@ if {[info exists ring_memories]} {
     array set activity [array get ring]
 }
 
+set pins 0
 foreach pin [get_pins -hierarchical *] {
+    incr pins
     set name [string map {\\ {} / .} [get_full_name $pin]]
     if {[info exists activity($name)]} {
         lassign $activity($name) density duty
@@ -96,7 +99,7 @@ foreach port [get_ports *] {
 
 report_power -digits 4 > $out/reports/power_$stage.rpt
 report_power -instances [get_cells *] -digits 6 > $out/reports/power_${stage}_instances.rpt
-puts "annotated pins $annotated"
+puts "annotated pins $annotated of $pins"
 
 # the tree at the typical corner, against the sign-off's 150 ps at register clock pins
 set worst_slew 0.0

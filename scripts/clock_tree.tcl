@@ -102,6 +102,20 @@ while {[llength $pending] > 0} {
     }
 }
 
+# An SRAM clock pin behind a clock gate would get edges only while the gate is open, so
+# its reads and writes in the other cycles would be lost.
+set gated_srams {}
+foreach sink $sinks {
+    lassign $sink kind name gated
+    if {$kind eq "sram" && $gated} {
+        lappend gated_srams $name
+    }
+}
+if {[llength $gated_srams] > 0} {
+    puts "CLOCK-FAIL: [llength $gated_srams] SRAM clock pins behind a clock gate: [lrange $gated_srams 0 4]"
+    exit 1
+}
+
 # every clock net must carry the parasitics of the layout
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set bare {}

@@ -45,6 +45,18 @@ fails = "bench"
 patch = "tests/faults/power_confidence_kept.patch"
 fails = "bench"
 
+# every ring memory enabled in the write slots
+[[fault]]
+patch = "tests/faults/power_all_rings_enabled.patch"
+command = "make bench-power-access"
+says = "ACCESS-FAIL"
+
+# c capture clocked in every cycle
+[[fault]]
+patch = "tests/faults/power_capture_every_cycle.patch"
+command = "make bench-power-access"
+says = "ACCESS-FAIL"
+
 # review findings reintroduced in the released sources, then copied and patched again
 
 # flush without tail run
