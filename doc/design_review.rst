@@ -398,3 +398,72 @@ patch (a configuration beat after a frame start, around the last pixel, in the f
 while idle, among dropped pixels, beside an abandoning frame start and after reset), the
 multiplexer form against the RTL term over all 256 input combinations, the nets rerouted,
 the cluster choice under its rule, the routed lengths and the targets.
+
+Power reduction
+---------------
+
+The plan of release 4.0 (Specification, "Power reduction (release 4.0)"), its RTL patch
+and the power breakdown of release 3.2 were reviewed against the requirements, the
+specification and the interface alone, with the memory's Liberty for figures. The
+patch, the first layout and its first sign-off run had been made before the review. The
+review also ran release 3.2 and the patched RTL side by side from different random
+memory contents, with every port compared in every cycle, over widths 32 to 1280, heights
+1 to 10, frames abandoned in every pointer phase, mid-row, in group 0 and in each flush
+run, and resets mid-row: about 600,000 cycles without a difference, and 1,455 differences
+with the read order's lag removed. No finding changed the RTL or the layout. PR2 added a
+check of the memory accesses and PR4 a check of the SRAM clocks; the others corrected the
+documents.
+
+========  ========  ==================================  ==================================  ======================================
+Finding   Severity  Failing case                        Fix                                 Covered by
+========  ========  ==================================  ==================================  ======================================
+PR1       medium    The ring memories' write enable is  The plan gives each ring memory's   Sign-off ``power`` of ``dpf_power``:
+                    high 0.108 to 0.133 of the time,    fractions and the clock pin's       W1 to W4 15.41 mW against 23.34 mW
+                    not a quarter of release 3.2's      7.2 mW beside the data pins' 0.7    (``runs/power.rst``).
+                    0.458: W2 rests in a write phase    mW. The write enable is left
+                    through every vertical blanking.    unqualified: the memory ignores it
+                    By the independent evaluation the   while its enable is low, and only
+                    clock pins give 7.2 mW, not 7.9,    the estimate counts it.
+                    and the rest is not derived.
+PR2       medium    An enable of every ring memory in   An own check watches the memory     ``make bench-power-access`` on the
+                    the write slots, or a hole-fill     accesses and the capture gates in   workload and the directed cases;
+                    capture gate that never closes,     the workload and the directed       faults ``power_all_rings_enabled``
+                    changes no output but costs up to   cases: one ring memory written in   and ``power_capture_every_cycle``
+                    9 mW; no bench run sees either.     a group, the one that the pointer   in ``dpf_power``.
+                                                        names, and each capture gate open
+                                                        only after a read.
+PR3       medium    The estimate before routing reads   The estimate reports the fraction   ``make OUTLINE=power
+                    release 3.2's activity on a netlist of pins that the activity names      power-estimate``; the comparison
+                    synthesized anew, whose gates have  (65%), and it was compared with     with release 4.0's own activity in
+                    other names, so its error on        release 4.0's sign-off figure once  ``runs/power.rst``.
+                    release 4.0 is not bounded by the   that run had made release 4.0's
+                    calibration on release 3.1.         own activity.
+PR4       medium    The specification still says the    Corrected. ``make clock-tree``      ``make OUTLINE=power clock-tree``
+                    hole fill's capture registers load  fails where an SRAM clock pin       and ``clock-tree-case`` (a copy with
+                    on every cycle and have no gate,    stands behind a clock gate. The     H0's clock buffer fed from a clock
+                    and that the gate adds to the       read's budget is unchanged, as the  gate is rejected).
+                    read's slack; an SRAM tapped below  SRAM clock is aimed at the capture
+                    one of the new gates would lose     register's own arrival.
+                    its reads and writes unchecked.
+PR5       low       0.862 beats a cycle is the pixel    Corrected to 0.867 (123.7           Document only.
+                    rate; with the flush beats the      Mbeat/s): 27.6 to 16.5 mW.
+                    workload runs 0.867.
+PR6       low       The interface still gives 142.56    Corrected. The specification says   Views' chain definitions and ``make
+                    MHz for releases 3.0 to 3.2 and     that the chains are stitched anew   OUTLINE=power scan-shift``;
+                    the configuration pulse for         (five of 671 flops and three of     Integration, "Release 4.0".
+                    release 3.2 only. "Every port sees  670), so ``scan_out`` differs in
+                    release 3.2's values" is true in    shift and the patterns are made
+                    operation only.                     again.
+PR7       low       The breakdown's rows add to 94.10   The missing rows are added (repair  ``runs/power.rst``.
+                    mW, not 94.77, and the hold         logic, port and SRAM input
+                    registers' 0.59 mW is no row of     buffers, output, top level) and the
+                    it.                                 hold registers split out.
+========  ========  ==================================  ==================================  ======================================
+
+The review also worked through, and found sound, the first rows of a frame (every word
+used was written in rows 1 to 6 of the same frame), frame starts abandoning a frame in
+each pointer phase, resets mid-row, widths 32 and 1280 with heights that are not
+multiples of 4, the flush rows, the write in group 0 and the taps of columns 0 to 4, the
+pointer in scan shift and capture, the hole fill's capture and hold registers against
+release 3.2's, the memory energies per 8 beats, the clock leaves' gain from the Liberty,
+the budget's sum and the cells added.

@@ -496,3 +496,60 @@ each of their inputs to both values, such as those of ``make OUTLINE=metal
 capture-test``. Patterns of release 3.1 that load no such state capture the same values.
 The timing at the ports is release 3.1's within a few picoseconds, so the chip's timing
 of the block's interface stands.
+
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.2's function on new base layers, laid out again for power: the
+window rows rotate among W1 to W4, hole fill's capture and hold registers have clock
+gates of their own, the clock tree's leaves are the smallest buffer, and ``scan_en`` has
+a tree of its own from its pin (Specification, "Power reduction (release 4.0)"). Every
+port sees release 3.2's values in operation. The chip takes it in the same place with
+the same outline, pins, supply straps and LEF geometry, but replaces every mask. ``make
+OUTLINE=power views`` builds its views in ``build/views_power/``.
+
+=====================  ==========================================================
+View or figure         Release 4.0 against release 3.2
+=====================  ==========================================================
+masks                  replace all: new base layers, metal and vias
+outline, pins          unchanged: die, pin layers, places and sizes, and the
+                       obstructions of Metal1 to TopMetal1, checked by ``make
+                       OUTLINE=power lef-compare`` against release 3.1's LEF
+LEF                    replace: the same geometry; antenna figures follow the new
+                       wiring
+supply pins, feeds     unchanged straps and the same 208 feed points of each net
+                       (``signoff/dpf_power_feeds.toml``)
+chain definitions      replace: eight chains of 671 (five) and 670 (three) flops on
+                       the same ports, 5,365 flops in all; the patterns must be made
+                       again
+GDS, netlist, SPEF     replace: 558 spare cells in 62 clusters as in release 3.1,
+                       at new places
+Liberty                replace: the same arcs for ``func`` and ``capture``, within
+                       4.7 ps (slow) and 2.6 ps (fast) of the routed layout
+                       (``make OUTLINE=power port-timing``)
+SDC                    replace: the same constraints for the three modes
+timing reports         replace, for the three modes; in capture also
+                       ``scan_en``'s paths
+spare list             replace: ``spare_cells.txt`` of the new places
+power report           new: ``power.txt``, the sign-off power by group, unit and
+                       cell class
+behavioural model      unchanged from release 3.2
+=====================  ==========================================================
+
+The sign-off run gave 82.65 mW at the typical corner on the workload's activity at
+142.56 MHz, against 94.77 mW for release 3.2: 69 mA at 1.2 V, or 0.33 mA on average at
+each of the 208 feed points of a net. The memories take 35.86 mW, the clock network 8.20
+mW, registers and latches 27.07 mW and the other cells 11.52 mW. The static drop is
+0.065% on ``VDD`` and 0.119% on ``VSS``. ``VSS`` is over the block's share of 0.1%
+(Supply), so with release 4.0 the chip's grid must keep its own drop on ``VSS`` to
+2.88%. The worst point is one rail segment of the core's north-east corner, east of the
+``VSS`` via stack at (1126.3, 1175.6) um, where the drop steps by about 1 mV across the
+stack. ``VDD`` keeps to its share.
+
+``scan_en`` reaches every scan flop and clock gate through a tree of 776 buffers in five
+levels from its south pin, 1.88 ns at the slow corner, where release 3.1's repair strings
+took about 7.3 ns. In ``capture`` its setup slack is +8.224 ns (slow) and its hold slack
++0.434 ns at a scan flop and +0.657 ns at a clock gate (fast). The SRAM clock pins are
+clocked 0.77 to 0.93 ns ahead of their earliest capture register at the slow corner, and
+the register insertion delay is 1.62 to 2.01 ns (``make OUTLINE=power clock-tree``).

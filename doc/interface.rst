@@ -13,7 +13,7 @@ Ports
 Port               Dir   Bits  Function
 =================  ====  ====  ======================================================
 ``clk``            in    1     clock, 118.8 MHz in operation (142.56 MHz in releases
-                               3.0 to 3.2), 50 MHz in scan shift and capture
+                               3.0 to 4.0), 50 MHz in scan shift and capture
 ``rst_n``          in    1     reset, asserted low asynchronously
 ``test_mode``      in    1     1 in every test mode, 0 in operation
 ``scan_en``        in    1     scan shift enable, 0 in operation and for the
@@ -264,8 +264,8 @@ its flush is in progress          the beat starts a new frame
 pixel beat without frame start    pulse on the first such beat after the frame's
 while the block is idle or        last pixel, or after reset; the beat and every
 flushing                          later one up to the next frame start are dropped
-configuration beat while a frame  release 3.2 only: pulse; the write goes to the
-is in progress                    shadow copy as usual
+configuration beat while a frame  releases 3.2 and 4.0 only: pulse; the write goes
+is in progress                    to the shadow copy as usual
 ================================  ===============================================
 
 A configuration beat is taken while a frame is in progress when, in stream order, it

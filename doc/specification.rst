@@ -150,7 +150,8 @@ otherwise. The configuration shadow banks are gated on their write strobes, and 
 its frame-start load. ``m_axis_tvalid``, ``frame_error``, ``s_axis_tready``, the input
 registers, hole fill's read-data capture and frame control load on every cycle. Each
 word of a line buffer's read data is captured through a gate of its own, which opens in
-the cycle after that word's read.
+the cycle after that word's read. Release 4.0 gates hole fill's read-data capture in the
+same way ("Power reduction (release 4.0)").
 
 ``rst_n`` resets every flop asynchronously. ``dpf_reset_sync`` releases the internal
 reset two rising edges after ``rst_n`` rises, and with ``test_mode`` at 1 passes
@@ -690,12 +691,12 @@ stage runs where the settings give ``sram_clock_advance``. The SRAM clock pins a
 as the macro pins on the clock port's net. They leave the tree builder, which then
 balances the registers alone. For each SRAM the script then finds the capture registers
 (the registers that ``A_DOUT`` reaches), and walks up the tree from one of them to the
-root, starting above the word's clock gate in the line buffers (hole fill's capture
-registers have none). A buffer of its own beside the macro drives ``A_CLK``, and its
+root, starting above the word's clock gate (hole fill's capture registers have none
+before release 4.0). A buffer of its own beside the macro drives ``A_CLK``, and its
 input is moved up that walk until the arrival at ``A_CLK`` is at or before the aim (the
 earliest capture register less 0.70 ns). The stage fails if the root is reached first.
 The SRAM is never fed below a clock gate, so its clock does not stop with a capture
-enable. The offsets are reported after the tree (``reports/sram_clock.rpt``) and
+enable, and ``make clock-tree`` fails where an SRAM clock pin stands behind one. The offsets are reported after the tree (``reports/sram_clock.rpt``) and
 measured on the routed layout by ``make clock-tree`` at every corner and mode, where they
 are listed against the plan and left out of the register skew. At the slow corner each
 must lie between 0.50 and 1.00 ns.
@@ -1153,7 +1154,8 @@ Power reduction (release 4.0)
 
 Release 4.0 is the 120 frames/s grade with release 3.2's function, laid out again on new
 base layers so that the block draws no more than 86.0 mW at the typical corner on the
-workload at 142.56 MHz. Every port sees release 3.2's values in every cycle. The window
+workload at 142.56 MHz. In operation every port sees release 3.2's values in every cycle.
+The scan chains are stitched anew, so in scan shift ``scan_out`` differs. The window
 rows rotate among W1 to W4 instead of moving down one memory a row, and the logic
 measures come from the sign-off power breakdown of release 3.2. ``OUTLINE=power`` builds
 it in its own folders, and its sign-off configuration is ``dpf_power``.
@@ -1233,8 +1235,8 @@ The rotation holds across the cases that the frame unit makes:
   capture may enable any memory, as in release 3.2, and the chip leaves test mode with a
   reset, after which no memory word is trusted.
 
-The patch ``eco/power/rtl.patch`` carries the change in ``dpf_linebuf`` on release 3.2's
-patched copies. ``eco/power/cases.patch`` adds the directed cases of the rotation to the
+The patch ``eco/power/rtl.patch`` carries the rotation in ``dpf_linebuf`` and the clock
+gates of the logic measures in ``dpf_holefill`` on release 3.2's patched copies. ``eco/power/cases.patch`` adds the directed cases of the rotation to the
 case generator and ``eco/power/design.patch`` points the design description at the
 copies. ``make power-sources`` copies ``build/metal`` and applies them under
 ``build/power``. The bench is release 3.2's, copied unchanged, and the cases of release
@@ -1247,7 +1249,8 @@ Memory accesses and energy
 
 By the memory's typical Liberty, an enabled cycle costs 68.9 pJ for a read, 80.0 pJ for a
 write and 91.4 pJ where the model's conditions allow both, and a disabled cycle almost
-nothing. The workload runs 0.862 beats a cycle at 142.56 MHz, 122.9 Mbeat/s.
+nothing. The workload runs 0.867 beats a cycle at 142.56 MHz with the flush beats,
+123.7 Mbeat/s.
 
 =======  =========================  =========================  =================
 Memory   Accesses in 8 beats,       Accesses in 8 beats,       Energy in 8 beats,
@@ -1259,21 +1262,27 @@ H0, H1   5.3 reads and writes each  as before                  397 pJ each
 C        2 reads, 2 writes          as before                  298 pJ
 =======  =========================  =========================  =================
 
-At 122.9 Mbeat/s the rotation takes 11.1 mW off W1 to W4 (27.4 to 16.4 mW) by these
+At 123.7 Mbeat/s the rotation takes 11.1 mW off W1 to W4 (27.6 to 16.5 mW) by these
 energies. The sign-off figure evaluates the memory's clock-pin conditions from each pin's
-fraction of time high, as if the pins were independent, and so counts a little less per
-access. With the workload's fractions it gave each W memory of release 3.2 5.83 mW. The
-same evaluation with a ring memory's fractions (enable high 3.75 of the 6 cycles that it
-was, write enable high a quarter of the time) gives 3.85 mW, so the sign-off figure falls
-by 7.9 mW, not 11.1.
+fraction of time high, as if the pins were independent, and counts less per access: 5.58
+mW for the clock pin of each W memory of release 3.2, where counting reads and writes
+cycle by cycle gives 6.93 mW, and 5.83 mW with the other pins. A ring memory's enable is
+high 3.75 of the 6 cycles that it was (0.4066 of the time). Its write enable is high
+about a quarter of release 3.2's 0.458 (0.108 on W1, W3 and W4), and 0.133 on W2, because
+the write enable is not qualified by the beat and the pointer rests on W2 in a write
+phase through every vertical blanking after a flush of 805 rows. That level costs nothing
+in the memory, which ignores ``A_WEN`` while ``A_MEN`` is low, but the independent
+evaluation counts it. Its clock pin then comes to 3.74 to 3.79 mW, 7.2 mW less over the
+four memories, and the quieter data and address pins give about 0.7 mW more. The sign-off
+run of release 4.0 gave W1 to W4 15.41 mW against release 3.2's 23.34 mW, 7.93 mW less.
 
 Logic measures
 ~~~~~~~~~~~~~~
 
 Release 3.2's sign-off breakdown (typical corner, the workload) is 43.79 mW in the
 memories, 11.13 mW in the clock network, 28.41 mW in registers and latches and 11.44 mW in
-the other cells. The measures below each follow from a row of that table, which the power
-record of the runs gives by unit and cell class.
+the other cells. The measures below each follow from a row of that breakdown, which the
+power record of the runs gives by unit and cell class.
 
 =================================  ============================  =========================
 Cause in the breakdown             Measure                       Estimate
@@ -1302,7 +1311,12 @@ The power estimate that judges a measure before routing is OpenROAD's, on the st
 database with placement parasitics and release 3.2's workload activity, pin by pin, with
 the ring memories' pins scaled as above (``make OUTLINE=power power-estimate``). On release
 3.1's layout at the tree stage it gave 94.96 mW against the sign-off's 94.77 mW for release
-3.2, and on its routed layout with the flow's parasitics 94.13 mW.
+3.2, and on its routed layout with the flow's parasitics 94.13 mW. On release 4.0's
+netlist, which is synthesized anew, release 3.2's activity names 65% of the pins (the
+registers, memories, clock gates and ports keep their names, the gates do not), and the
+rest take the activity that timing propagates to them. The estimate reports that
+fraction, and it was checked against release 4.0's sign-off figure once that run had
+made release 4.0's own activity (the power record of the runs).
 
 Power budget
 ~~~~~~~~~~~~
@@ -1335,8 +1349,9 @@ select had, less one multiplexer level (about 0.3 ns at the slow corner). The wr
 of W1 to W4 leaves ``filtered_line`` through the word select and reaches four data
 registers, one beside each ring memory, so the bus to W4 crosses the die once, as release
 3.2's W3-to-W4 word did. The data registers and the memories' pins keep release 3.2's
-timing. The hole fill's capture registers are now clocked through a clock gate, which
-delays their clock by the gate's delay and adds that much to the read's setup slack.
+timing. The hole fill's capture registers are now clocked through a clock gate. The SRAM
+clock is aimed 0.70 ns ahead of each capture register's own arrival, behind the gate, so
+the read's budget is unchanged.
 
 On the first routed layout of release 4.0 (the flow's timer, routed parasitics):
 
@@ -1355,7 +1370,10 @@ Cells and floorplan
 The rotation adds the 96-bit ring select, the write-ring decode and two 2-bit
 subtractors, and removes the three 64-bit multiplexer inputs that chose each memory's
 write word. The hole fill gains six clock gates and three flops. The synthesized netlist
-has 27,322 cells and 5,365 registers (release 3.2's: 27,609 and 5,346).
+has 27,322 cells and 5,365 registers (release 3.2's: 27,609 and 5,346). Besides the three
+flops, 16 capture bits of W4 come back: in release 3.2 W4 fed only window row 4, which
+leaves those bits unread, and synthesis removed them, while each ring memory now feeds
+every window row. The eight chains hold 671 flops each in five chains and 670 in three.
 
 The floorplan, outline, pins, macro places and channels stay release 2.0's. The ring
 data registers stand beside their memories as release 3.2's did, and the write bus takes
@@ -1364,5 +1382,5 @@ no new channel. Release 3.1's spare clusters are placed by the same rule, and th
 enable is a tree of its own from the south pin: the flow clusters its loads eight to a
 buffer and builds up level by level with ``sg13g2_buf_2``, ``buf_4``, ``buf_8`` and
 ``buf_16`` to a root at the pin, and keeps repair off it. On the first routed layout its
-latest arrival at a scan-enable pin, in ``capture`` at the slow corner, was 2.55 ns after
-the port, against release 3.1's 7.3 ns.
+latest arrival at a scan-enable pin, in ``capture`` at the slow corner, was 1.88 ns after
+the port (2.55 ns at global route), against about 7.3 ns through release 3.1's strings.

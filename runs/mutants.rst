@@ -91,3 +91,55 @@ rebuilt by ``make metal-sources`` (``faults  10 of 10 items passed``). Its mutan
 on release 3.2's copies caught 28 of 30 mutants over all modules (93.3%) and 20 of 20 in
 control logic; the two survivors are the ones above (``held_class`` and ``phase23``
 never reset), and coverage was 100% of lines and branches.
+
+Release 4.0
+-----------
+
+Release 4.0 rotates the window rows among W1 to W4 and puts hole fill's capture and hold
+registers on clock gates of their own (Specification, "Power reduction (release 4.0)").
+Its faults patch release 4.0's copies under ``build/power``, and the sign-off command's
+``faults`` check of ``dpf_power`` caught every one with release 3.2's bench runs. The
+command names the first failing run in its own order.
+
+==========================  ======================================  ===================================
+Fault                       Change                                  First failing run
+==========================  ======================================  ===================================
+``power_write_lag``         the write ring without its group-0 lag  ``workload``: frame 0 row 0 differs
+``power_write_select``      two ring memories' write enables        ``workload``: frame 0 row 0
+                            swapped
+``power_read_order``        window rows 1 and 3 swapped where the   ``workload``: frame 0 row 0
+                            read-order pointer is 2
+``power_read_lag``          the read order without its lag in       ``workload``: frame 0 row 0
+                            columns 0 to 4
+``power_capture_late``      h1's capture clocked two cycles after   ``dr1_idle``: cycle 360
+                            its read
+``power_hold_every_beat``   h0's hold register loaded on every      ``workload``: frame 0 row 0
+                            beat
+``power_fourth_lane``       ``c_fourth`` keeps the third column     ``workload``: frame 0 row 1
+``power_config_ignored``    release 3.2's change undone in release  ``dr3_frames``: cycle 926
+                            4.0's copy
+``power_confidence_kept``   release 2.1's change undone in release  ``bypass``: cycle 2495
+                            4.0's copy
+==========================  ======================================  ===================================
+
+The five review faults of the released sources, rebuilt through ``make power-sources``,
+were caught as well (``faults  14 of 14 items passed`` in the first sign-off run of
+``dpf_power``). The same run's mutant check on release 4.0's copies caught 28 of 30
+mutants over all modules (93.3%) and 20 of 20 in control logic; the two survivors are the
+ones above (``held_class`` and ``phase23`` never reset). Coverage was 100% of lines and
+branches.
+
+The directed cases of the ring (``ring_start``, ``ring_reset``, ``ring_sizes`` in
+``tests/cases/power``) were run against mutants of the rotation by hand on copies of the
+RTL: the write ring without its lag, two write enables swapped, two window rows swapped
+for one pointer value, the read order without its lag and with its boundary at column 4.
+Every run of the bench, the directed cases among them, killed each of them. A ring that
+runs on from an abandoned frame's phase instead of restarting at 0 survived every run,
+because it changes which memory holds a row but no port value (Specification, "Row
+rotation"). The directed cases pass on release 3.2's RTL too (``make
+bench-power-released``), as they must, since the ports see the same values.
+
+Two mutants that change no output but cost power, every ring memory enabled in the write
+slots and a hole-fill capture gate left open, are caught by the access check of the
+memories rather than by the bench's outputs (``make bench-power-access``, faults
+``power_all_rings_enabled`` and ``power_capture_every_cycle``).
