@@ -433,11 +433,12 @@ PR2       medium    An enable of every ring memory in   An own check watches the
                                                         names, and each capture gate open
                                                         only after a read.
 PR3       medium    The estimate before routing reads   The estimate reports the fraction   ``make OUTLINE=power
-                    release 3.2's activity on a netlist of pins that the activity names      power-estimate``; the comparison
-                    synthesized anew, whose gates have  (65%), and it was compared with     with release 4.0's own activity in
-                    other names, so its error on        release 4.0's sign-off figure once  ``runs/power.rst``.
-                    release 4.0 is not bounded by the   that run had made release 4.0's
-                    calibration on release 3.1.         own activity.
+                    release 3.2's activity on a         of pins that the activity names     power-estimate``; the comparison
+                    netlist synthesized anew, whose     (65%), and it was compared with     with release 4.0's own activity in
+                    gates have other names, so its      release 4.0's sign-off figure once  ``runs/power.rst``.
+                    error on release 4.0 is not         that run had made release 4.0's
+                    bounded by the calibration on       own activity.
+                    release 3.1.
 PR4       medium    The specification still says the    Corrected. ``make clock-tree``      ``make OUTLINE=power clock-tree``
                     hole fill's capture registers load  fails where an SRAM clock pin       and ``clock-tree-case`` (a copy with
                     on every cycle and have no gate,    stands behind a clock gate. The     H0's clock buffer fed from a clock
@@ -456,8 +457,8 @@ PR6       low       The interface still gives 142.56    Corrected. The specifica
                     operation only.                     again.
 PR7       low       The breakdown's rows add to 94.10   The missing rows are added (repair  ``runs/power.rst``.
                     mW, not 94.77, and the hold         logic, port and SRAM input
-                    registers' 0.59 mW is no row of     buffers, output, top level) and the
-                    it.                                 hold registers split out.
+                    registers' 0.59 mW is no row of     buffers, output, top level) and
+                    it.                                 the hold registers split out.
 ========  ========  ==================================  ==================================  ======================================
 
 The review also worked through, and found sound, the first rows of a frame (every word

@@ -1176,16 +1176,16 @@ word before it is overwritten, as W1 does in release 3.2: in each group of beats
 reads the next group in slots 0 to 2 with the other memories, and writes in slots 3 to 5
 the group that the filtered line completed last.
 
-=============  ===========  ================  ================  ================
-``r mod 4``    Written,     Window row 1      Window row 2      Window row 3
-               window row   (``r - 2``)       (``r - 3``)       (``r - 4``)
-               4 (``r - 5``)
-=============  ===========  ================  ================  ================
-0              W1           W4                W3                W2
-1              W2           W1                W4                W3
-2              W3           W2                W1                W4
-3              W4           W3                W2                W1
-=============  ===========  ================  ================  ================
+=============  ===============  ================  ================  ================
+``r mod 4``    Written,         Window row 1      Window row 2      Window row 3
+               window row 4     (``r - 2``)       (``r - 3``)       (``r - 4``)
+               (``r - 5``)
+=============  ===============  ================  ================  ================
+0              W1               W4                W3                W2
+1              W2               W1                W4                W3
+2              W3               W2                W1                W4
+3              W4               W3                W2                W1
+=============  ===============  ================  ================  ================
 
 The ring pointer is ``f_row mod 4``, the two low bits of the frame unit's row count, so it
 needs no register of its own. It advances with the row count on the first beat of each

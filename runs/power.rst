@@ -162,8 +162,12 @@ The rotation's netlist gave 47 gcell edges over capacity at global route with re
 3.1's settings (release 3.1: 6), because the four ring memories' read words now meet in
 one multiplexer before the window. The clock leaves raised it to 104 and the scan enable
 tree, built and kept as planned, brought it back to 67, since repair no longer strings
-buffers along its nets. The detailed router cleared every one in its first iteration
-(0 violations), so no change was made for it.
+buffers along its nets. The kept layout, which also has the hole fill's gates, has 92
+(``reports/grt.rpt`` of the build of commit ``d291a4e``): 61 congestion reports, all
+vertical, 57 of them in the centre column at y = 400 to 500 um, among the filter's tap
+nets and the line buffer's. The detailed router's first pass left 14,138
+violations and its second none, and the routed layout passes the sign-off's DRC, so no
+change was made for it.
 
 The scan enable tree has 776 buffers in five levels (``buf_2`` leaves to a ``buf_16``
 root at the south pin). In ``capture`` at the slow corner its latest arrival at a scan
@@ -175,6 +179,12 @@ It draws no power in the workload, because ``scan_en`` is held at 0.
 
 Release 4.0
 -----------
+
+.. image:: ../doc/figures/layout_power.png
+
+Release 4.0's routed layout (``make OUTLINE=power layout-picture`` on the layout of commit
+``d291a4e``): the eight memories in release 2.0's compact places, the core cells in the
+centre column and the channels between the memories.
 
 The first sign-off run of ``dpf_power`` on the layout of commit ``0eea67d`` gave 82.65
 mW, 12.12 mW under release 3.2 and 3.35 mW under the goal (``power_mw`` at most 86.0):

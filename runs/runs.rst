@@ -116,4 +116,11 @@ none       release 3.2, first    sign-off   +0.117     0.000     +0.070     n/a 
 00cd395    release 3.2 from      sign-off   +0.117     0.000     +0.070     n/a         0      2.454        ``signoff.rst``
            empty, six                                            (fast)
            configurations
+0eea67d    release 4.0, first    sign-off   +0.163     0.000     +0.091     n/a         0      2.454        ``signoff.rst``,
+           layout                                                (fast)                                     ``power.rst``
+           (``dpf_power``)
+d291a4e    release 4.0, kept     global     +0.289     0.000     +0.079     92          not    2.454        ``power.rst``
+           layout, global route  route                           (fast)                 run
+d291a4e    release 4.0 record    sign-off   +0.163     0.000     +0.091     n/a         0      2.454        ``signoff.rst``,
+           run, 82.65 mW                                         (fast)                                     ``power.rst``
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

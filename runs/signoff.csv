@@ -69,6 +69,20 @@ dpf_metal,setup_slack_ns,0.117471
 dpf_metal,synth_cells,27601
 dpf_metal,timed_endpoints,44928
 dpf_metal,wire_length_um,2.20049e+06
+dpf_power,bench_mpixels_per_s,126.82
+dpf_power,cell_area_um2,625484
+dpf_power,core_area_um2,2.45369e+06
+dpf_power,die_area_um2,2.52403e+06
+dpf_power,excepted_endpoints,27
+dpf_power,exceptions,9
+dpf_power,hold_slack_ns,0.090667
+dpf_power,max_delays_ns,7.014
+dpf_power,period_ns,7.014
+dpf_power,power_mw,82.6493
+dpf_power,setup_slack_ns,0.162612
+dpf_power,synth_cells,27314
+dpf_power,timed_endpoints,45122
+dpf_power,wire_length_um,2.3409e+06
 dpf_spares,bench_mpixels_per_s,126.82
 dpf_spares,cell_area_um2,626616
 dpf_spares,core_area_um2,2.45369e+06

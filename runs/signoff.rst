@@ -1,6 +1,46 @@
 Sign-off
 ========
 
+Power release (release 4.0)
+---------------------------
+
+``signoff run signoff/dpf_power.toml`` first ran on the layout of commit ``0eea67d``.
+Every check passed but ``design``, whose bench listed 15 runs against the grade's 12
+(the ring's directed cases, since moved to a bench target of their own, ``make
+bench-power``), and ``record``, since ``runs/signoff.csv`` had no row for ``dpf_power``.
+The run with ``--record`` was then made on the layout of commit ``d291a4e`` (``make
+signoff`` in a clean clone, ``final.def`` ``5e8b3085...``; the layout scripts are those
+of ``0eea67d`` and the figures are the same), in 39 minutes, and wrote the 14 figures of
+``dpf_power``::
+
+    SIGNOFF PASS dpf_power: 31 passed; not applicable: rebuilt, levels, record
+
+Lines of its ``report.json``::
+
+    setup/func/slow_1p08V_125C       0.16261 ns, u_jbf.window_row[2].window_column[3].guide_held.held_guide[1]$_DFF_PP0_/Q to u_jbf.lane_row[3].lane_column[4].lane.u_tap.weight[3]$_DFF_PP0_/D
+    hold/func/fast_1p32V_m40C        0.090669 ns, u_holefill.h1_address26[4]$_DFF_PP0_/Q to u_holefill.u_h1.u_macro/A_ADDR[4]
+    output_setup/func/slow           1.091 ns, u_output.frame_error$_DFF_PP0_/Q to frame_error
+    output_hold/func/fast            0.19741 ns, u_input.s_axis_tready$_DFF_PP0_/Q to s_axis_tready
+    setup/shift/slow_1p08V_125C      8.1118 ns, scan_lockup_1_16/Q to u_config.table_word[5].shadow_word[7]$_DFF_PP1_/SCD
+    setup/capture/slow_1p08V_125C    8.0361 ns, scan_en to u_linebuf.u_stage_gate.u_cell/SCE
+    hold/capture/fast_1p32V_m40C     0.090667 ns, u_holefill.h1_address26[4]$_DFF_PP0_/Q to u_holefill.u_h1.u_macro/A_ADDR[4]
+    port_skew/func/slow/clk          0.22428 ns (at most 0.5), mean 1.83; 0 of 73 port registers over
+    slew/func/typ                    100.18 ps (at most 150), 0 of 5491 pins over
+    drop/VDD                         0.064667 % (at most 3), 0.776 mV
+    drop/VSS                         0.1185 % (at most 3), 1.42 mV
+    power                            82.65 mW on the run test=workload, mode func, corner typ_1p20V_25C; 100 % of 125359 pins annotated
+    goals                            power_mw 82.649 (at most 86), bench_mpixels_per_s 126.82 (at least 122.88),
+                                     die_area_um2 2.524e+06 (at most 2.56e+06)
+    frozen                           ports, pins, pin_order, outline: 0 changes each
+    faults                           16 of 16 items passed (the two access faults: 'the command exited with 2 and printed ACCESS-FAIL')
+    mutants                          28 of 30 caught over all modules, 20 of 20 in control logic
+    coverage                         569 of 569 lines, 236 of 236 branches
+    lvs                              compared 91194 instances, 35591 nets and 79 ports
+
+The two mutant survivors are release 3.2's (``held_class`` and ``phase23`` never reset;
+``runs/mutants.rst``). The power breakdown of this run by unit and class is in
+``runs/power.rst``.
+
 Release 3.2 run
 ---------------
 
