@@ -124,6 +124,21 @@ power-report: $(BUILD)/signoff$(OUTLINE_SUFFIX)/power/instances.tsv scripts/powe
 	    --activity $(BUILD)/signoff$(OUTLINE_SUFFIX)/activity/activity.tcl > $(VIEWS_DIR)/power.txt
 	head -n 9 $(VIEWS_DIR)/power.txt
 
+# the scan enable tree in capture at the slow corner, a record of release 4.0's designed
+# tree beside release 3.1's, made with the views of each
+ifneq ($(filter spares metal power,$(OUTLINE)),)
+SIGNOFF_VIEWS += scan-enable-tree
+endif
+
+.PHONY: scan-enable-tree
+scan-enable-tree: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/scan_enable_tree.tcl constraints/dpf_capture.sdc
+	mkdir -p $(VIEWS_DIR)/reports $(VIEWS_DIR)/logs
+	SCAN_ENABLE_OUT=$(VIEWS_DIR)/reports/scan_enable_tree.txt SCAN_ENABLE_DEF=$(FINAL_DEF) \
+	SCAN_ENABLE_SPEF=$(VIEWS_DIR)/spef/dpf_slow.spef SCAN_ENABLE_SDC=constraints/dpf_capture.sdc \
+	    $(STA_SHELL) -no_init -exit scripts/scan_enable_tree.tcl > $(VIEWS_DIR)/logs/scan_enable_tree.log 2>&1 \
+	    || { grep -E 'SCAN-ENABLE-FAIL|Error' $(VIEWS_DIR)/logs/scan_enable_tree.log; exit 1; }
+	cat $(VIEWS_DIR)/reports/scan_enable_tree.txt
+
 # release 3.2's change list and mask list
 ifeq ($(OUTLINE),metal)
 views: $(VIEWS_DIR)/change_list.txt $(VIEWS_DIR)/masks.txt

@@ -547,9 +547,12 @@ mW, registers and latches 27.07 mW and the other cells 11.52 mW. The static drop
 ``VSS`` via stack at (1126.3, 1175.6) um, where the drop steps by about 1 mV across the
 stack. ``VDD`` keeps to its share.
 
-``scan_en`` reaches every scan flop and clock gate through a tree of 776 buffers in five
-levels from its south pin, 1.88 ns at the slow corner, where release 3.1's repair strings
-took about 7.3 ns. In ``capture`` its setup slack is +8.224 ns (slow) and its hold slack
+``scan_en`` reaches every scan flop and clock gate through a tree of 777 buffers in five
+levels from its south pin, 2.00 ns to the latest scan flop and 2.10 ns to the latest
+clock gate in ``capture`` at the slow corner, where release 3.1's repair strings (1,041
+cells in 16 levels) took 7.02 ns (``make OUTLINE=power scan-enable-tree``). The slew at
+a scan enable pin reaches 1.06 ns at one capture gate of W4's read port, which the
+clock-tree stage moved 1.3 mm from its leaf buffer after the tree was built. In ``capture`` its setup slack is +8.224 ns (slow) and its hold slack
 +0.434 ns at a scan flop and +0.657 ns at a clock gate (fast). The SRAM clock pins are
 clocked 0.77 to 0.93 ns ahead of their earliest capture register at the slow corner, and
 the register insertion delay is 1.62 to 2.01 ns (``make OUTLINE=power clock-tree``).

@@ -1381,6 +1381,10 @@ the same channels as the W1-to-W2 to W3-to-W4 words did, so the west column's bu
 no new channel. Release 3.1's spare clusters are placed by the same rule, and the scan
 enable is a tree of its own from the south pin: the flow clusters its loads eight to a
 buffer and builds up level by level with ``sg13g2_buf_2``, ``buf_4``, ``buf_8`` and
-``buf_16`` to a root at the pin, and keeps repair off it. On the first routed layout its
-latest arrival at a scan-enable pin, in ``capture`` at the slow corner, was 1.88 ns after
-the port (2.55 ns at global route), against about 7.3 ns through release 3.1's strings.
+``buf_16`` to a root at the pin, and keeps repair off it. On the routed layout its latest
+arrival in ``capture`` at the slow corner is 2.00 ns at a scan flop and 2.10 ns at a
+clock gate after the port's net, against 7.02 ns through release 3.1's strings (``make
+OUTLINE=power scan-enable-tree``). The tree is built from the places at scan stitching;
+the clock-tree stage moves clock gates afterwards, so some gates end far from their leaf
+(14 of 56 gates over 500 um, up to 1.4 mm, and 1.06 ns of slew at the worst scan enable
+pin).

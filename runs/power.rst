@@ -169,10 +169,36 @@ nets and the line buffer's. The detailed router's first pass left 14,138
 violations and its second none, and the routed layout passes the sign-off's DRC, so no
 change was made for it.
 
-The scan enable tree has 776 buffers in five levels (``buf_2`` leaves to a ``buf_16``
-root at the south pin). In ``capture`` at the slow corner its latest arrival at a scan
-enable pin is 1.88 ns after the port on the routed layout (2.55 ns at global route),
-against about 7.3 ns through release 3.1's strings, and the views' capture reports give
+The scan enable tree has 777 buffers in five levels (``buf_2`` leaves to a ``buf_16``
+root at the south pin). ``make OUTLINE=power scan-enable-tree`` on the layout of commit
+``d291a4e`` (the views' slow SPEF, the sign-off's capture constraints), beside the same
+report on release 3.1's and 3.2's layouts:
+
+==============================  ==============================  ==============================
+Figure, capture, slow corner    Release 3.1 and 3.2             Release 4.0
+==============================  ==============================  ==============================
+cells in the tree               1,041 in 16 levels: 880         777 in 5 levels: 678
+                                ``buf_1``/``inv_1``, 160 of     ``buf_2``, 85 ``buf_4``, 11
+                                sizes 2 and 4, one delay cell   ``buf_8``, 3 ``buf_16``
+cells driving a single load     25                              0
+sinks over 500 um from their    11 clock gates (up to 1,310     14 clock gates (up to 1,425
+driver                          um), no scan flop               um), 3 scan flops (578 um)
+sinks                           5,346 scan flops, 50 gates      5,365 scan flops, 56 gates
+latest at a scan flop           7.015 ns                        1.997 ns
+latest at a clock gate          6.142 ns                        2.101 ns
+worst slew at a sink            0.966 ns (a capture gate of     1.056 ns (a capture gate of
+                                W0's port)                      W4's port)
+worst slew inside the tree      1.271 ns                        0.302 ns
+==============================  ==============================  ==============================
+
+The worst sink slew is a weakness of the designed tree: the tree is built from the
+cells' places at scan stitching, and the clock-tree stage then moves the clock gates.
+Fourteen of the 56 gates end more than 500 um (Manhattan, between cell centres) from the
+leaf buffer that drives them, the three capture gates of W4's port the farthest.
+Release 3.1's repair strings show the same effect on 11 of their 50 gates. No limit is
+crossed: the sign-off's electrical checks pass in ``capture`` at every corner, and its
+capture setup (+8.036 ns) and hold (+0.091 ns) are met. Rebuilding the leaves after the
+clock tree was not done for this release. The views' capture reports give
 ``scan_en`` setup +8.224 ns (release 3.1: +3.996 ns) and hold +0.434 ns at a scan flop
 and +0.657 ns at a clock gate (release 3.1: +0.589 and +0.951 ns).
 It draws no power in the workload, because ``scan_en`` is held at 0.
