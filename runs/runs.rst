@@ -123,4 +123,7 @@ d291a4e    release 4.0, kept     global     +0.289     0.000     +0.079     92  
            layout, global route  route                           (fast)                 run
 d291a4e    release 4.0 record    sign-off   +0.163     0.000     +0.091     n/a         0      2.454        ``signoff.rst``,
            run, 82.65 mW                                         (fast)                                     ``power.rst``
+bd4e66d    release 4.0 from      sign-off   +0.163     0.000     +0.091     n/a         0      2.454        ``signoff.rst``
+           empty, seven                                          (fast)
+           configurations
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

@@ -1,6 +1,48 @@
 Sign-off
 ========
 
+Release 4.0 run
+---------------
+
+``make signoff`` ran from an empty build folder on commit ``bd4e66d``, in a clean clone.
+It synthesized the released RTL and the patched copies of releases 2.1, 3.2 and 4.0,
+built each of the seven layouts to its views in turn, and then ran the sign-off command,
+the block's own checks and the port timing of each in three lanes side by side (``dpf``,
+``dpf_eco`` then ``dpf_power``; ``dpf_compact`` then ``dpf_120fps``; ``dpf_spares`` then
+``dpf_metal``). It took 121 minutes and no step failed::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_compact: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_120fps: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_spares: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_metal: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_power: 32 passed; not applicable: rebuilt, levels
+
+Every ``record`` check passed (16 of 16 each). The six released ``final.def`` came out
+byte for byte as released: release 1.0 ``f94dbc85...``, release 2.0 ``b26024d5...``,
+release 2.1 ``342698af...``, release 3.0 ``0607c2fc...``, release 3.1 ``390c7d42...`` and
+release 3.2 ``1487b05d...``. Release 4.0's was ``5e8b3085...``, the layout of its
+``--record`` run below, with the same figures (setup +0.162612 ns, hold +0.090667 ns,
+126.82 Mpixel/s, 82.649 mW) and all 16 of its faults caught. Every own check passed on
+all seven layouts, and so did the port timing of each. On release 4.0's they were
+``xcheck-rtl``, ``xcheck-netlist``, ``scan-shift``, ``clock-tree``, ``outline``,
+``topmetal2``, ``weight-stage`` (+0.116 ns), ``feeds-check``, ``equiv-final`` (test_mode 0
+and 1 equal), ``lef-compare`` (outline, pins and obstructions equal to release 3.1's
+LEF), ``spare-check`` with its bad input and ``clock-tree-case`` (the copy with an SRAM
+clock behind a gate rejected). The views of release 4.0 hold its power report by group
+and unit (``power.txt``, 82.649 mW over 91,194 instances) and the scan enable trees of
+releases 3.1, 3.2 and 4.0 their reports (``runs/power.rst``).
+
+The release bars then ran on that build (``signoff run signoff/dpf_power.toml --release
+--out build/signoff_release_power``)::
+
+    SIGNOFF PASS dpf_power: 32 passed; not applicable: rebuilt, levels
+
+It passed in 13 minutes with nothing open and the same figures. As for the earlier
+releases, its DRC left out the kit's extra rules, which it runs only for a release under
+10,000 cells, and the density rules.
+
 Power release (release 4.0)
 ---------------------------
 
