@@ -124,19 +124,26 @@ Fault                       Change                                  First failin
 
 The five review faults of the released sources, rebuilt through ``make power-sources``,
 were caught as well (``faults  14 of 14 items passed`` in the first sign-off run of
-``dpf_power``). The same run's mutant check on release 4.0's copies caught 28 of 30
+``dpf_power``, 16 of 16 with the two access faults below in the release 4.0 run, and 17
+of 17 with ``power_ring_runs_on`` in ``signoff run signoff/dpf_power.toml --only faults``
+on commit ``a19fde5`` with that fault added). The same run's mutant check on release 4.0's copies caught 28 of 30
 mutants over all modules (93.3%) and 20 of 20 in control logic; the two survivors are the
 ones above (``held_class`` and ``phase23`` never reset). Coverage was 100% of lines and
 branches.
 
 The directed cases of the ring (``ring_start``, ``ring_reset``, ``ring_sizes`` in
-``tests/cases/power``) were run against mutants of the rotation by hand on copies of the
-RTL: the write ring without its lag, two write enables swapped, two window rows swapped
-for one pointer value, the read order without its lag and with its boundary at column 4.
-Every run of the bench, the directed cases among them, killed each of them. A ring that
-runs on from an abandoned frame's phase instead of restarting at 0 survived every run,
-because it changes which memory holds a row but no port value (Specification, "Row
-rotation"). The directed cases pass on release 3.2's RTL too (``make
+``tests/cases/power``) were also run against mutants of the rotation on copies of the
+RTL outside the sign-off command, with patches that were not kept: the write ring
+without its lag, two write enables swapped, two window rows swapped for one pointer
+value, the read order without its lag and with its boundary at column 4. Every run of
+the bench, the directed cases among them, killed each of them; the first four stand in
+the sign-off faults above. A ring that runs on from an abandoned frame's phase instead
+of restarting at 0 survived every bench run, because it changes which memory holds a
+row but no port value (Specification, "Row rotation"). It is now the fault
+``power_ring_runs_on`` (added after release 4.0's run), which the access check kills: on
+the workload and all three directed cases the bench passes and the check reports the
+written memory against ``f_row`` mod 4 (386,411 violations on the workload, 8,708 on
+``ring_start``). The directed cases pass on release 3.2's RTL too (``make
 bench-power-released``), as they must, since the ports see the same values.
 
 Two mutants that change no output but cost power, every ring memory enabled in the write

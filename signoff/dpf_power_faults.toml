@@ -57,6 +57,13 @@ patch = "tests/faults/power_capture_every_cycle.patch"
 command = "make bench-power-access"
 says = "ACCESS-FAIL"
 
+# ring pointer running on from the frame before instead of restarting at 0: no port
+# value changes, so only the access check sees it
+[[fault]]
+patch = "tests/faults/power_ring_runs_on.patch"
+command = "make bench-power-access"
+says = "ACCESS-FAIL"
+
 # review findings reintroduced in the released sources, then copied and patched again
 
 # flush without tail run
