@@ -145,7 +145,8 @@ the routed layout it is 113 ps at the worst pin, under the sign-off's 150 ps.
 Hole fill, at the repair stage: the capture registers on gates opened by a read and the
 hold registers and ``c_fourth`` on gates of their own took the estimate from 84.80 to
 84.35 mW. In the sign-off figure the hole fill's registers fell from 4.51 mW (737 flops,
-175 of them free-running) to 3.49 mW.
+175 of them free-running) to 3.53 mW (740 flops, 3 of them free-running: 3.49 mW gated
+and 0.04 mW free-running in the views' ``power.txt``).
 
 Tried and dropped:
 
