@@ -15,8 +15,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 # eco (release 2.1: the compact database with the functional ECO of eco/), 120fps
 # (release 3.0: the 120 frames/s grade in the compact outline), spares (release 3.1:
 # the grade with spare cells and a timed scan capture), metal (release 3.2: release
-# 3.1's database with the metal-only change of eco/metal), or power (release 4.0: the
-# grade with the rotated window rows of eco/power, laid out again for power).
+# 3.1's database with the metal-only change of eco/metal), power (release 4.0: the
+# grade with the rotated window rows of eco/power, laid out again for power), or hd
+# (release 5.0: release 4.0's function for a 1920 x 1080 frame with the 1024-word
+# memories of eco/hd, in an outline of its own).
 # Each builds in its own folders and signs off with its own configuration.
 OUTLINE ?= frozen
 export OUTLINE
@@ -29,9 +31,10 @@ PNR_DIR := $(BUILD)/pnr$(OUTLINE_SUFFIX)
 VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
 CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(OUTLINE_NAME).toml
-OUTLINE_BASE := $(if $(filter eco 120fps spares metal power,$(OUTLINE)),compact)
-OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) $(if $(filter spares metal power,$(OUTLINE)),flow/outline_120fps.tcl) \
-    $(if $(filter metal power,$(OUTLINE)),flow/outline_spares.tcl) flow/outline_$(OUTLINE).tcl
+OUTLINE_BASE := $(if $(filter eco 120fps spares metal power hd,$(OUTLINE)),compact)
+OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) $(if $(filter spares metal power hd,$(OUTLINE)),flow/outline_120fps.tcl) \
+    $(if $(filter metal power hd,$(OUTLINE)),flow/outline_spares.tcl) $(if $(filter hd,$(OUTLINE)),flow/outline_power.tcl) \
+    flow/outline_$(OUTLINE).tcl
 MACRO_ARRANGEMENT := $(or $(OUTLINE_BASE),$(OUTLINE))
 SETTINGS_FILES := --settings flow/settings.tcl $(addprefix --settings ,$(OUTLINE_FILES))
 OUTLINE_SETTINGS := $(SETTINGS_FILES) --outline $(OUTLINE)
@@ -52,11 +55,21 @@ endif
 ifeq ($(OUTLINE),power)
 PNR_NETLIST := $(BUILD)/synth_power/dpf.v
 endif
+
+# Release 5.0 (OUTLINE=hd) lays out its own netlist at release 1.0's period with new pins,
+# and its checks take its own copies with both memory depths.
+ifeq ($(OUTLINE),hd)
+PNR_NETLIST := $(BUILD)/synth_hd/dpf.v
+XCHECK_RTL = $(HD_RTL)
+EQCHECK_RTL = $(HD_RTL)
+EQCHECK_HINTS = $(HD_SYNTH_DIR)/stages
+EQCHECK_MEMORIES = $(HD_MEMORIES)
+endif
 FUNC_SDC ?= constraints/dpf_func.sdc
 FUNC_PERIOD ?= 8.417
 
-# releases 3.1, 3.2 and 4.0 also time the scan capture, and model it for the chip
-ifneq ($(filter spares metal power,$(OUTLINE)),)
+# releases 3.1 to 5.0 also time the scan capture, and model it for the chip
+ifneq ($(filter spares metal power hd,$(OUTLINE)),)
 VIEW_MODES := func shift capture
 LIBERTY_TEST_MODES := capture
 endif
@@ -65,6 +78,7 @@ include eco/eco.mk
 include grade/grade.mk
 include eco/metal.mk
 include eco/power.mk
+include eco/hd.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
@@ -75,6 +89,10 @@ include tools/views.mk
 include tools/checks_metal.mk
 include model/cases.mk
 
+ifeq ($(OUTLINE),hd)
+signoff-outline early: hd-sources
+endif
+
 # release 2.1 also checks what the router touched, and release 3.0 its LEF against release 2.0's
 ifeq ($(OUTLINE),eco)
 OWN_CHECKS += eco-wires
@@ -82,12 +100,12 @@ endif
 ifneq ($(filter 120fps spares metal power,$(OUTLINE)),)
 OWN_CHECKS += lef-compare
 endif
-ifneq ($(filter spares power,$(OUTLINE)),)
+ifneq ($(filter spares power hd,$(OUTLINE)),)
 OWN_CHECKS += spare-check spare-check-case
 endif
 
-# release 4.0 also checks that no SRAM clock stands behind the hole fill's new clock gates
-ifeq ($(OUTLINE),power)
+# releases 4.0 and 5.0 also check that no SRAM clock stands behind the hole fill's clock gates
+ifneq ($(filter power hd,$(OUTLINE)),)
 OWN_CHECKS += clock-tree-case
 endif
 
@@ -107,13 +125,13 @@ SPARE_CHECK = python3 scripts/check_spares.py $(SETTINGS_FILES) --chains $(FINAL
 spare-check: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
 	$(SPARE_CHECK) --def $(FINAL_DEF)
 
-ifneq ($(filter spares metal power,$(OUTLINE)),)
+ifneq ($(filter spares metal power hd,$(OUTLINE)),)
 views: $(VIEWS_DIR)/spare_cells.txt
 endif
 
-# release 4.0's power by group, unit and cell class, from its sign-off run's table of
-# instances, made after that run
-ifeq ($(OUTLINE),power)
+# power by group, unit and cell class from the sign-off run's table of instances, made
+# after that run for releases 4.0 and 5.0
+ifneq ($(filter power hd,$(OUTLINE)),)
 SIGNOFF_VIEWS += power-report
 endif
 
@@ -124,9 +142,9 @@ power-report: $(BUILD)/signoff$(OUTLINE_SUFFIX)/power/instances.tsv scripts/powe
 	    --activity $(BUILD)/signoff$(OUTLINE_SUFFIX)/activity/activity.tcl > $(VIEWS_DIR)/power.txt
 	head -n 9 $(VIEWS_DIR)/power.txt
 
-# the scan enable tree in capture at the slow corner, a record of release 4.0's designed
-# tree beside release 3.1's, made with the views of each
-ifneq ($(filter spares metal power,$(OUTLINE)),)
+# the scan enable tree in capture at the slow corner, a record of the designed trees of
+# releases 4.0 and 5.0 beside release 3.1's, made with the views of each
+ifneq ($(filter spares metal power hd,$(OUTLINE)),)
 SIGNOFF_VIEWS += scan-enable-tree
 endif
 

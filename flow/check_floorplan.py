@@ -55,6 +55,9 @@ OUTLINES["metal"] = OUTLINES["spares"]
 # release 4.0 places release 3.1's clusters again, and its netlist's cell area is within
 # 1% of release 3.1's
 OUTLINES["power"] = OUTLINES["spares"]
+# release 5.0 keeps the compact arrangement with 1024-word memories in a die of its own,
+# fixed at 56% from its scan-swapped netlist with the spare clusters
+OUTLINES["hd"] = dict(OUTLINES["compact"], utilization=0.56, die_area_max=4700000.0)
 
 # side that an SRAM's pin edge faces in each DEF orientation, south as drawn
 TURNED = {"N": "south", "FS": "north", "S": "north", "FN": "south",
@@ -160,8 +163,10 @@ def main():
     west_column = [key for key, faces in target["west"]]
     east_column = [key for key, faces in target["east"]]
     platform = expand(settings["platform"]).replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", ""))
-    lefs = [expand(settings[name].replace("$platform", platform)) for name in ("cell_lef", "sram_lef")]
-    sizes = read_lef_sizes([expand(path.replace("$sram_master", settings["sram_master"])) for path in lefs])
+    memories = set(settings["sram_masters"])
+    lefs = [expand(settings["cell_lef"].replace("$platform", platform))]
+    lefs += [expand(settings["sram_lef"].replace("$sram_master", master)) for master in sorted(memories)]
+    sizes = read_lef_sizes(lefs)
     design = read_def(args.def_path)
     dbu = design["dbu"]
     checker = Checker()
@@ -169,7 +174,7 @@ def main():
     # core: the rows and the macros that stand in their place
     macros = {}
     for name, (master, status, x, y, orient) in design["components"].items():
-        if master == settings["sram_master"]:
+        if master in memories:
             width, height = (round(value * dbu) for value in sizes[master])
             if orient in ("W", "E", "FW", "FE"):
                 width, height = height, width
@@ -191,7 +196,7 @@ def main():
             unknown.add(master)
             continue
         area = sizes[master][0] * sizes[master][1]
-        if master == settings["sram_master"]:
+        if master in memories:
             macro_area += area
         elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
             cell_area += area
@@ -253,7 +258,7 @@ def main():
     halo = round(float(settings["macro_halo"]) * dbu)
     intruders = []
     for name, (master, status, x, y, orient) in design["components"].items():
-        if master == settings["sram_master"] or master not in sizes:
+        if master in memories or master not in sizes:
             continue
         width, height = (round(value * dbu) for value in sizes[master])
         for m in macros.values():

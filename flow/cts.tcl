@@ -44,6 +44,17 @@ clock_tree_synthesis -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# scan enable tree from the places that the clock tree left, where the settings ask for it
+if {[info exists scan_enable_after_tree] && $scan_enable_after_tree} {
+    set block [ord::get_db_block]
+    source [file dirname [info script]]/netlist_edit.tcl
+    source [file dirname [info script]]/scan_enable.tcl
+    set report [open $out/reports/cts_scan_enable.rpt w]
+    puts $report "scan enable loads   [llength $sinks]"
+    puts $report "scan enable tree    $tree_buffers buffers in $level levels ($removed_buffers removed)"
+    close $report
+}
+
 # port budgets from the mean register arrival
 set ::clock_tree_built 1
 read_constraints $::env(PNR_SDC)

@@ -5,7 +5,9 @@ set_thread_count $threads
 
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
 foreach lib $slow_libs {
     read_liberty $lib
 }
@@ -65,7 +67,7 @@ if {$aspect < $aspect_min || $aspect > $aspect_max} {
 }
 
 # two macro columns at the core's west and east edges, and the filter between them
-set sram [$db findMaster $sram_master]
+set sram [$db findMaster [lindex $sram_masters 0]]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set central_width [expr {$core_width - 2 * $sram_width - 2 * $macro_halo}]
@@ -90,7 +92,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # macros by master and name
 set macros [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
         continue
     }
     if {![regexp $sram_regex [$inst getName] -> unit memory]} {
@@ -100,7 +102,7 @@ foreach inst [$block getInsts] {
 }
 foreach key [concat $west_column $east_column] {
     if {![dict exists $macros $key]} {
-        fail "no $sram_master instance for $key"
+        fail "no memory instance for $key"
     }
 }
 

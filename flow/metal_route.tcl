@@ -11,7 +11,9 @@ set pass $::env(PNR_METAL_PASS)
 set top_layer [expr {$pass == 1 ? $metal_layer_max : $signal_layer_max}]
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
 read_def $out/[expr {$pass == 1 ? "metal_edit" : "metal_edit_2"}].def
 set block [ord::get_db_block]
 

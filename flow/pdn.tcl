@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # SRAM grid
 # VDD! reaches only the 39 um next to the pin edge, so the Metal5 pitch must put
 # power straps there whichever way the macro is turned.
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -starts_with POWER
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid sram -layer Metal5 -width $m5_sram_width -pitch $m5_sram_pitch \
     -spacing [expr {$m5_sram_pitch / 2 - $m5_sram_width}] -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

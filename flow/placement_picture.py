@@ -33,8 +33,10 @@ def main():
 
     settings = read_settings(args.settings)
     platform = expand(settings["platform"]).replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", ""))
-    lefs = [expand(settings[name].replace("$platform", platform)) for name in ("cell_lef", "sram_lef")]
-    sizes = read_lef_sizes([expand(path.replace("$sram_master", settings["sram_master"])) for path in lefs])
+    memories = set(settings["sram_masters"])
+    lefs = [expand(settings["cell_lef"].replace("$platform", platform))]
+    lefs += [expand(settings["sram_lef"].replace("$sram_master", master)) for master in sorted(memories)]
+    sizes = read_lef_sizes(lefs)
     design = read_def(args.def_path)
     dbu = design["dbu"]
 
@@ -50,7 +52,7 @@ def main():
         width, height = (round(value * dbu) for value in sizes[master])
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
-        kind = "macros" if master == settings["sram_master"] else "cells"
+        kind = "macros" if master in memories else "cells"
         top.shapes(layers[kind]).insert(db.Box(x, y, x + width, y + height))
 
     # spare clusters, drawn larger than they are so that they show

@@ -8,7 +8,9 @@ read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty [lindex $typical_libs 1]
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
 read_def $out/$stage.def
 if {![regexp {^[1-5]_} $stage]} {
     set ::clock_tree_built 1

@@ -4,7 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram_master.lef
+set sram_lefs [list $sram_lef]
 set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
@@ -14,6 +16,13 @@ set typical_libs [list \
 set fast_libs [list \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+# Liberty files of the outline's memories at one corner, such as slow_1p08V_125C
+proc sram_libs {corner} {
+    return [lmap master $::sram_masters {
+        file join $::env(PDK_ROOT) ihp-sg13g2/libs.ref/sg13g2_sram/lib ${master}_$corner.lib
+    }]
+}
 set rcx_rules $platform/rcx_patterns.rules
 set capacitance_spread {slow 1.12 fast 0.88}
 set rc_script $platform/setRC.tcl

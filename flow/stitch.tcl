@@ -15,43 +15,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    if {$net eq "NULL"} {
-        fail "net $name exists already"
-    }
-    return $net
-}
-
-proc new_inst {master_name name location} {
-    set master [[ord::get_db] findMaster $master_name]
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    if {$inst eq "NULL"} {
-        fail "instance $name exists already"
-    }
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc reconnect {iterm net} {
-    $iterm disconnect
-    $iterm connect $net
-}
+source [file dirname [info script]]/netlist_edit.tcl
 
 # Q net, made where Q is open
 proc q_net {inst} {
@@ -345,115 +309,10 @@ puts $def_view "END SCANCHAINS"
 puts $def_view "END DESIGN"
 close $def_view
 
-# Scan enable loads behind the buffers and inverter pairs that synthesis and
-# placement gave it. Every load must see scan_en itself, never its complement.
-set scan_enable [$block findNet $scan_enable_port]
-set sinks {}
-set dead_cells {}
-set dead_nets {}
-set pending [list $scan_enable 0]
-while {[llength $pending] > 0} {
-    set pending [lassign $pending net inverted]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-            set output [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
-            if {$output ne "NULL"} {
-                lappend pending $output [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
-                lappend dead_nets $output
-            }
-            lappend dead_cells $inst
-        } elseif {$inverted} {
-            fail "[$inst getName]/[[$iterm getMTerm] getName] takes the complement of $scan_enable_port"
-        } else {
-            lappend sinks $iterm
-        }
-    }
-}
-foreach iterm $sinks {
-    $iterm disconnect
-}
-foreach inst [lsort -unique $dead_cells] {
-    odb::dbInst_destroy $inst
-}
-foreach net [lsort -unique $dead_nets] {
-    odb::dbNet_destroy $net
-}
-set removed_buffers [llength [lsort -unique $dead_cells]]
-
-# scan enable tree by location
-proc cluster {points limit} {
-    if {[llength $points] <= $limit} {
-        return [list $points]
-    }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $points]
-    set groups [expr {([llength $points] + $limit - 1) / $limit}]
-    set cut [expr {(($groups + 1) / 2) * $limit}]
-    return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $limit] [cluster [lrange $sorted $cut end] $limit]]
-}
-
-set points {}
-foreach iterm $sinks {
-    lappend points [list $iterm {*}[center [$iterm getInst]]]
-}
-set level 0
-set tree_buffers 0
-set tree_nets {}
-set cell $scan_enable_leaf_buffer
-while {[llength $points] > 1} {
-    set next {}
-    set index 0
-    foreach group [cluster $points $scan_enable_fanout] {
-        set sum_x 0
-        set sum_y 0
-        foreach point $group {
-            incr sum_x [lindex $point 1]
-            incr sum_y [lindex $point 2]
-        }
-        set spot [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        set buffer [new_inst $cell scan_enable_buffer_${level}_$index $spot]
-        set net [new_net scan_enable_${level}_$index]
-        lappend tree_nets $net
-        [$buffer findITerm X] connect $net
-        foreach point $group {
-            reconnect [lindex $point 0] $net
-        }
-        lappend next [list [$buffer findITerm A] {*}$spot]
-        incr index
-        incr tree_buffers
-    }
-    set points $next
-    set cell $scan_enable_trunk_buffer
-    incr level
-    if {[info exists scan_enable_level_buffers]} {
-        set cell [lindex $scan_enable_level_buffers [expr {min($level, [llength $scan_enable_level_buffers] - 1)}]]
-    }
-}
-
-# root at the port
-set root [[lindex $points 0 0] getInst]
-reconnect [lindex $points 0 0] $scan_enable
-set port_box [[lindex [$scan_enable getBTerms] 0] getBBox]
-set core [$block getCoreArea]
-$root setLocation [expr {max([$core xMin], [$port_box xMin])}] [$core yMin]
-
-# Repair in the functional session sees scan_en held at 0, so where the settings ask for
-# it the tree is kept out of its reach and stands as built here.
-if {[info exists scan_enable_keep_tree] && $scan_enable_keep_tree} {
-    foreach net $tree_nets {
-        $net setDoNotTouch 1
-    }
-    foreach net $tree_nets {
-        [[driver_of $net] getInst] setDoNotTouch 1
-    }
+# Where the settings ask for it, the scan enable tree is built after the clock tree instead,
+# because the clock tree stage moves clock gates away from the leaves built here.
+if {![info exists scan_enable_after_tree] || !$scan_enable_after_tree} {
+    source [file dirname [info script]]/scan_enable.tcl
 }
 
 # port buffers
@@ -474,8 +333,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     puts $report "chain $chain end         [string map {\\ {}} [[lindex $chain_end $chain] getName]]"
 }
 puts $report "lockup latches      $lockups"
-puts $report "scan enable loads   [llength $sinks]"
-puts $report "scan enable tree    $tree_buffers buffers in $level levels ($removed_buffers removed)"
+if {[info exists tree_buffers]} {
+    puts $report "scan enable loads   [llength $sinks]"
+    puts $report "scan enable tree    $tree_buffers buffers in $level levels ($removed_buffers removed)"
+}
 close $report
 
 write_db $out/5_stitch.odb

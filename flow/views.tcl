@@ -4,11 +4,10 @@ set out $::env(VIEWS_OUT)
 set view $::env(VIEW)
 
 # corners of the hand-off
-set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_libs [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib] \
-    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]]
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}[sram_libs slow_1p08V_125C]] \
+    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib {*}[sram_libs typ_1p20V_25C]] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib {*}[sram_libs fast_1p32V_m55C]]]
 
 # The kit's extraction rules are nominal. The slow and fast corners scale every capacitance
 # by 1.12 and 0.88 in the SPEF header, which is the spread that the sign-off timing applies.
@@ -95,7 +94,10 @@ if {$view eq "timing"} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > ${base}_electrical.rpt
 
     # the worst SRAM read path, out of the read data pins of the eight macros
-    set read_pins [get_pins -of_objects [get_cells * -filter "ref_name == $sram_master"] -filter "direction == output"]
+    set read_pins {}
+    foreach master $sram_masters {
+        lappend read_pins {*}[get_pins -of_objects [get_cells * -filter "ref_name == $master"] -filter "direction == output"]
+    }
     if {[llength $read_pins] == 0} {
         fail "no SRAM read pins"
     }

@@ -3,11 +3,10 @@ source scripts/routed_layout.tcl
 set corner $::env(PATHS_CORNER)
 set mode $::env(PATHS_MODE)
 
-set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_libs [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib] \
-    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]]
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}[sram_libs slow_1p08V_125C]] \
+    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib {*}[sram_libs typ_1p20V_25C]] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib {*}[sram_libs fast_1p32V_m55C]]]
 
 read_routed_layout $::env(PATHS_DEF) $::env(PATHS_SPEF) [dict get $corner_libs $corner]
 foreach sdc $::env(PATHS_SDC) {

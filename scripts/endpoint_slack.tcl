@@ -5,7 +5,9 @@ foreach lib $slow_libs {
 }
 read_lef $tech_lef
 read_lef $cell_lef
-read_lef $sram_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
 read_def $::env(SLACK_DEF)
 read_spef $::env(SLACK_SPEF)
 set ::clock_tree_built 1

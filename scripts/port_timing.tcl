@@ -16,10 +16,9 @@ set out $::env(PORT_OUT)
 set sdc [expr {[info exists ::env(PORT_SDC)] ? $::env(PORT_SDC) : "constraints/dpf_func.sdc"}]
 set side [expr {[info exists ::env(PORT_SIDE)] ? $::env(PORT_SIDE) : "routed"}]
 
-set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_libs [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]]
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib {*}[sram_libs slow_1p08V_125C]] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib {*}[sram_libs fast_1p32V_m55C]]]
 if {![dict exists $corner_libs $corner]} {
     fail "unknown corner $corner"
 }

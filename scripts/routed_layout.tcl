@@ -2,7 +2,9 @@
 proc read_routed_layout {def spef libs} {
     read_lef $::tech_lef
     read_lef $::cell_lef
-    read_lef $::sram_lef
+    foreach lef $::sram_lefs {
+        read_lef $lef
+    }
     foreach lib $libs {
         read_liberty $lib
     }
