@@ -10,7 +10,12 @@ shift 4
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$(realpath "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-sram_lib=$(realpath "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib")
+sram_libs=()
+lib_args=(--lib "$cell_lib")
+for memory in ${EQCHECK_MEMORIES:-RM_IHPSG13_1P_512x64_c2_bm_bist}; do
+    sram_libs+=("$(realpath "$kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib")")
+    lib_args+=(--lib "${sram_libs[-1]}")
+done
 
 # the checker refuses paths through links and inputs beside its job, so work in the
 # resolved folder with every input one level down
@@ -25,7 +30,7 @@ for port in ${EQCHECK_REMOVE_PORTS:-}; do
     removed+=(--remove-port "$port")
 done
 
-gatesyn ref --top dpf --lib "$cell_lib" --lib "$sram_lib" -G "KERNEL_TAPS=$taps" \
+gatesyn ref --top dpf "${lib_args[@]}" -G "KERNEL_TAPS=$taps" \
     --findings "$work/in/findings.txt" "${removed[@]}" -o "$work/in/ref.v" "$@"
 python3 - "$netlist" "$work/in/netlist.v" ${EQCHECK_REMOVE_PORTS:-} <<'PY'
 import re
@@ -73,7 +78,7 @@ input_paths:
   - ['in/netlist.v', 'in/ref.v.boxes']
 verilog_design1_top: dpf
 verilog_design2_top: dpf
-liberty_files: ['$cell_lib', '$sram_lib']
+liberty_files: ['$cell_lib'$(printf ", '%s'" "${sram_libs[@]}")]
 mode: replace
 golden_x: free
 coarse_cells: true

@@ -32,8 +32,8 @@ pnr_inputs_1_floorplan := flow/floorplan.tcl flow/macros_$(MACRO_ARRANGEMENT).tc
 pnr_inputs_2_scan := flow/scan.tcl $(PNR_DIR)/1_floorplan.odb
 pnr_inputs_3_pdn := flow/pdn.tcl $(PNR_DIR)/2_scan.odb
 pnr_inputs_4_place := flow/place.tcl flow/spares.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC)
-pnr_inputs_5_stitch := flow/stitch.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC)
-pnr_inputs_6_cts := flow/cts.tcl flow/sram_clock.tcl $(PNR_DIR)/5_stitch.odb $(PNR_SDC)
+pnr_inputs_5_stitch := flow/stitch.tcl flow/netlist_edit.tcl flow/scan_enable.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC)
+pnr_inputs_6_cts := flow/cts.tcl flow/sram_clock.tcl flow/netlist_edit.tcl flow/scan_enable.tcl $(PNR_DIR)/5_stitch.odb $(PNR_SDC)
 pnr_inputs_7_repair := flow/repair.tcl flow/capture_view.tcl $(PNR_DIR)/6_cts.odb $(PNR_SDC)
 pnr_inputs_8_grt := flow/grt.tcl $(PNR_DIR)/7_repair.odb $(PNR_SDC)
 pnr_inputs_9_route := flow/route.tcl tools/route_stage.tcl $(PNR_DIR)/8_grt.odb $(PNR_SDC)
@@ -112,6 +112,11 @@ $(PNR_DIR)/reports/final_func.rpt: $(PNR_DIR)/timing.stamp
 
 PDK_CELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 PDK_SRAM_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+PDK_SRAM_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+ifeq ($(OUTLINE),hd)
+PDK_SRAM_GDS += $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
+PDK_SRAM_LEF += $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+endif
 
 # TopVia2 (133) and TopMetal2 (134) belong to the chip's grid
 
@@ -121,8 +126,8 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.stamp
 	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	    --gds $(PDK_CELL_GDS) --gds $(PDK_SRAM_GDS) --empty-layer 133 --empty-layer 134 > $(PNR_DIR)/logs/gds.log 2>&1 \
+	    $(addprefix --lef ,$(PDK_SRAM_LEF)) \
+	    --gds $(PDK_CELL_GDS) $(addprefix --gds ,$(PDK_SRAM_GDS)) --empty-layer 133 --empty-layer 134 > $(PNR_DIR)/logs/gds.log 2>&1 \
 	    || (tail -20 $(PNR_DIR)/logs/gds.log; exit 1)
 	cat $(PNR_DIR)/logs/gds.log
 

@@ -20,6 +20,7 @@ EQCHECK_RTL ?= $(SYNTH_RTL)
 EQCHECK_CONSTANTS ?=
 EQCHECK_REMOVE_PORTS ?=
 EQCHECK_CONTROL_RULE ?= on
+EQCHECK_MEMORIES ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # the verdicts of the equivalence runs in a folder, one file a test_mode value, each
 # holding 'equal' or 'not proved equal'
@@ -52,22 +53,22 @@ cells: $(foreach taps,$(SYNTH_TAPS),$(call synth_dir,$(taps))/dpf.v)
 	cat $(foreach taps,$(SYNTH_TAPS),$(call synth_dir,$(taps))/units.rpt) | tee $(BUILD)/synth/cells.rpt
 
 equiv: $(NETLIST)
-	THREADS=$(THREADS) EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" EQCHECK_REMOVE_PORTS="$(EQCHECK_REMOVE_PORTS)" EQCHECK_CONTROL_RULE="$(EQCHECK_CONTROL_RULE)" tools/eqcheck.sh $(NETLIST) $(EQCHECK_DIR) $(KERNEL_TAPS) $(EQCHECK_HINTS) -- $(EQCHECK_RTL)
+	THREADS=$(THREADS) EQCHECK_CONSTANTS="$(EQCHECK_CONSTANTS)" EQCHECK_REMOVE_PORTS="$(EQCHECK_REMOVE_PORTS)" EQCHECK_CONTROL_RULE="$(EQCHECK_CONTROL_RULE)" EQCHECK_MEMORIES="$(EQCHECK_MEMORIES)" tools/eqcheck.sh $(NETLIST) $(EQCHECK_DIR) $(KERNEL_TAPS) $(EQCHECK_HINTS) -- $(EQCHECK_RTL)
 
 # Release 2.1's patched RTL copies through the same script, for release 2.1 with the
 # released constraints and for release 3.0 with the grade's, and release 3.2's copies
 # with the grade's, as are release 4.0's.
-# patched_synth(folder, constraints, folder of the copies)
+# patched_synth(folder, constraints, folder of the copies, memory macros if not the 512-word one)
 define patched_synth
 $(1)/inputs.sha256: $(REMAKE) $(3)/applied
 	mkdir -p $$(@D)
 	sha256sum $(addprefix $(3)/,$(sort $(wildcard rtl/*.v))) $(wildcard constraints/*.sdc) tools/synth.tcl > $$@.new
-	echo "KERNEL_TAPS $(KERNEL_TAPS)" >> $$@.new
+	echo "KERNEL_TAPS $(KERNEL_TAPS)$(if $(4), $(4))" >> $$@.new
 	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(1)/dpf.v: $(1)/inputs.sha256
 	rm -rf $$(@D)/stages
-	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $$(@D) $(KERNEL_TAPS) $(3)/rtl $(2) 2>&1 | tee $$(@D)/synth.log
+	set -o pipefail; THREADS=$(THREADS) gatesyn tools/synth.tcl $$(@D) $(KERNEL_TAPS) $(3)/rtl $(2) $(if $(4),"$(4)") 2>&1 | tee $$(@D)/synth.log
 endef
 
 ECO_SYNTH_DIR := $(BUILD)/synth_eco
@@ -91,3 +92,12 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 grade-synth: $(GRADE_SYNTH_NETLIST)
 metal-synth: $(METAL_SYNTH_NETLIST)
 power-synth: $(POWER_SYNTH_NETLIST)
+
+# release 5.0's copies at release 1.0's period, with both memory depths
+HD_MEMORIES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+HD_SYNTH_DIR := $(BUILD)/synth_hd
+HD_SYNTH_NETLIST := $(HD_SYNTH_DIR)/dpf.v
+$(eval $(call patched_synth,$(HD_SYNTH_DIR),constraints/dpf_func.sdc,$(HD_DIR),$(HD_MEMORIES)))
+
+.PHONY: hd-synth
+hd-synth: $(HD_SYNTH_NETLIST)

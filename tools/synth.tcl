@@ -1,4 +1,4 @@
-lassign $argv out_dir kernel_taps rtl_dir sdc
+lassign $argv out_dir kernel_taps rtl_dir sdc memories
 if {$rtl_dir eq ""} {
     set rtl_dir rtl
 }
@@ -6,15 +6,23 @@ if {$sdc eq ""} {
     set sdc constraints/dpf_func.sdc
 }
 
+if {$memories eq ""} {
+    set memories RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # libraries, macros last so that the cells set the units
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach memory $memories {
+    read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+}
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+foreach memory $memories {
+    read_lef $kit/sg13g2_sram/lef/$memory.lef
+}
 
 # the platform's barred cells, and scan flops, which are swapped in after the floorplan
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}

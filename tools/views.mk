@@ -25,7 +25,8 @@ LIBERTY_TEST_MODES ?=
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(if $(filter hd,$(OUTLINE)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v)
 XCHECK_RTL ?= $(sort $(wildcard rtl/*.v))
 
 views_spef := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/dpf_$(corner).spef)
@@ -196,12 +197,12 @@ checks:
 
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares metal power
+SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares metal power hd
 
 # Outlines whose sign-off runs go side by side once every layout is built, each lane a
 # comma-separated list taken in order. Three runs at once fit the machine's memory (a run
 # takes up to 13 GB while the kit's DRC deck runs).
-SIGNOFF_LANES ?= frozen,eco,power compact,120fps spares,metal
+SIGNOFF_LANES ?= frozen,eco,power compact,120fps,hd spares,metal
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff-outline
@@ -209,7 +210,8 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 # every outline is rebuilt to its views in turn, then judged in its lane, and the target
 # fails if any of them failed
 signoff:
-	@$(MAKE) --no-print-directory eco-sources grade-sources metal-sources metal-synth power-sources power-synth
+	@$(MAKE) --no-print-directory eco-sources grade-sources metal-sources metal-synth power-sources power-synth \
+	    hd-sources hd-synth
 	@for outline in $(SIGNOFF_OUTLINES); do \
 	    $(MAKE) --no-print-directory OUTLINE=$$outline gds views || exit 1; \
 	done
