@@ -468,3 +468,58 @@ multiples of 4, the flush rows, the write in group 0 and the taps of columns 0 t
 pointer in scan shift and capture, the hole fill's capture and hold registers against
 release 3.2's, the memory energies per 8 beats, the clock leaves' gain from the Liberty,
 the budget's sum and the cells added.
+
+HD derivative
+-------------
+
+The plan of release 5.0 (Specification, "HD derivative (release 5.0)") and its RTL patch
+were reviewed against the requirements, the specification and the interface alone, with
+the memories' and cells' Liberty and LEF for figures. The floorplan script, the first
+layout and the first bench runs had been made before the review, and the table says
+where a finding touches them. The review also ran release 4.0 and the patched RTL side
+by side from the same stimulus, with every port compared in every cycle where they must
+agree (64 x 20, 32 x 1023, 1280 x 37 and 1280 x 9, frames abandoned mid-row and in the
+flush, a reset mid-row): 111,496 output beats without a difference. HD frames were
+checked by placing a 1280 x 800 image inside frames of widths 1288 to 1920, whose output
+had to equal release 4.0's pixel for pixel with zeros around it, by a 32 x 2047 frame
+against a 32 x 1023 one, and by a 1920 x 2047 frame with every unit bypassed. No finding
+changed the RTL or the layout.
+
+========  ========  ==================================  ==================================  ======================================
+Finding   Severity  Failing case                        Fix                                 Covered by
+========  ========  ==================================  ==================================  ======================================
+HR1       low       The plan quoted 7.27 to 7.41 ns     Corrected: 7.17 to 7.58 ns over     ``make OUTLINE=hd clock-tree``: the
+                    for the 1024-word macro's read,     the tables, 7.37 ns at the working  routed offsets against the 0.50 to
+                    one row of its tables, and 7.34 ns  point, a need of 0.00 ns (0.21 ns   1.00 ns band at the slow corner.
+                    at the working point. At 182 ps of  at the worst entry) and 0.50 ns of
+                    clock slew and 15 fF the read is    margin at the band's low end.
+                    7.37 ns, so the offset needed is
+                    0.00 ns, not -0.04 ns, and the
+                    band's low end leaves 0.50 ns.
+HR2       low       The plan compared the HD memories'  The plan compares both on one       Sign-off ``power`` of ``dpf_hd`` on
+                    44.6 mW, counted per access, with   basis: 44.6 against 40.3 mW per     the HD workload (``runs/signoff.rst``).
+                    release 4.0's sign-off 35.9 mW,     access, about 39.7 mW on the
+                    which counts less per access, and   sign-off basis, and the block near
+                    planned the block near 84 mW. On    79 mW.
+                    one basis the memories add 4.3 mW
+                    and the block comes near 79 mW.
+HR3       low       The frame start of the HD frame is  Corrected, in release 1.0's rows    ``hd_blanking``: the least distance
+                    95,233 cycles after the last pixel  too (36,161 and 29,536). The        at 1920 passes, one cycle less
+                    (2,376,000 - 2,280,767), not        arrangement table gives 1,346 um.   pulses ``frame_error``.
+                    95,232, so the margin is 85,408;
+                    release 1.0's frame budget is one
+                    short in the same way. Four macros
+                    are 1,346 um, not 1,354 um.
+========  ========  ==================================  ==================================  ======================================
+
+The review also worked through, and found sound, the width clamp (fields 0, 3, 4, 160,
+161, 239, 240, 241 and 255), the row count and every row compare at heights 1080 and
+2047 (``f_row`` reaches 2052 and the largest compare 2053, within 12 bits),
+``width_third`` at 1919 (1,310,677 in 21 bits), the line-buffer, H and C words at
+1920 (719, 639 and 479, across word 511 to 512), the least vertical blanking at 1920
+(9,825 cycles keep both frames, 9,824 loses one pixel with one ``frame_error`` pulse),
+abandoned HD frames, a switch from 1280 to 1920 and back, the ring pointer above row
+1023, a reset mid-row, the input side of the SRAMs (setup at most 0.974 ns, as for 512
+words) and the fast corner's hold, the outline (core 4,588,948 um2 at 56%, 482 rows, the
+aspect of 1.383, 120 spare clusters and the die of 4,683,910 um2), and the memories'
+energies per 8 beats.

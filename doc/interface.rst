@@ -125,6 +125,22 @@ The width is a multiple of 8 from 32 to 1280. A write stores ``8 * min(max(data[
 4), 160)``, so bits 2:0 are ignored and values out of range are clamped. The height is
 1 to 1023, and a write of 0 stores 1.
 
+Release 5.0, the HD derivative, takes wider frames with the same reset values (1280 and
+800):
+
+=========  ===============  =====  ==========  =========================================
+Address    Field            Bits   Reset       Release 5.0
+=========  ===============  =====  ==========  =========================================
+``0x00``   width            10:0   1280        32 to 1920, a write stores
+                                               ``8 * min(max(data[10:3], 4), 240)``
+``0x01``   height           10:0   800         1 to 2047, a write of 0 stores 1
+=========  ===============  =====  ==========  =========================================
+
+A write that release 4.0 clamps to 1280, or whose height has bit 10 set, therefore sets
+another size in release 5.0 (``0x000007ff`` to the width gives 1920, ``0x00000400`` to
+the height gives 1024). The firmware writes the HD size in a vertical blanking, and it
+applies from the next frame start.
+
 The reset value of table entry ``16 * ring + bin`` is ``max(0, 63 - 8 * ring - 4 *
 bin)``.
 
@@ -264,7 +280,7 @@ its flush is in progress          the beat starts a new frame
 pixel beat without frame start    pulse on the first such beat after the frame's
 while the block is idle or        last pixel, or after reset; the beat and every
 flushing                          later one up to the next frame start are dropped
-configuration beat while a frame  releases 3.2 and 4.0 only: pulse; the write goes
+configuration beat while a frame  releases 3.2 to 5.0 only: pulse; the write goes
 is in progress                    to the shadow copy as usual
 ================================  ===============================================
 
@@ -333,3 +349,11 @@ Release 3.0, the 120 frames/s grade, runs the same frame of 1,440 by 825 clocks 
 carries 122.88 Mpixel/s on average, the rate that the camera's 120 frames/s mode
 sends. The testbench's workload run measures the first of these figures (output beats
 of a frame over the time from its first to its last), which must reach 122.88 Mpixel/s.
+
+Release 5.0 runs a 1920 x 1080 image at 50 frames/s in a frame of 2,112 by 1,125 clocks
+at 118.8 MHz. The output rows 0 to 1074 leave at the input's line rate and rows 1075 to
+1079 at the flush's, so a frame's 2,073,600 output beats span 2,279,999 cycles, 19.19 ms,
+which is 108.0 Mpixel/s against the 103.68 Mpixel/s that the frame period carries. The
+next frame start must come at least 9,825 cycles after the last pixel at 1920 (``5 *
+width + 193 + L``), and the HD frame puts it 95,233 cycles after. A 1280 x 800 frame keeps
+its figures above.

@@ -213,13 +213,13 @@ Margin                             Rule                      At 1280 x 800
 =================================  ========================  ================
 horizontal blanking                none needed               160 cycles given
 vertical blanking, last pixel to   at least ``5 * width``    6,625 cycles;
-next frame start                   ``+ 193 + L`` cycles      36,160 given
+next frame start                   ``+ 193 + L`` cycles      36,161 given
 in-row latency ``L``               32 beats                  32 beats
 frame, first to last output beat                             1,151,231 cycles
 =================================  ========================  ================
 
-The mission's vertical blanking of 25 lines and 160 cycles leaves 29,535 cycles of
-margin over the flush.
+The mission's vertical blanking of 25 lines and 160 cycles puts the next frame start
+36,161 cycles after the last pixel, 29,536 cycles more than the flush needs.
 
 Timing budgets
 --------------
@@ -1388,3 +1388,256 @@ OUTLINE=power scan-enable-tree``). The tree is built from the places at scan sti
 the clock-tree stage moves clock gates afterwards, so some gates end far from their leaf
 (14 of 56 gates over 500 um, up to 1.4 mm, and 1.06 ns of slew at the worst scan enable
 pin).
+
+HD derivative (release 5.0)
+---------------------------
+
+The camera's HD product carries a 1920x1080 sensor at 50 frames/s in a frame of 2,112 by
+1,125 clocks (192 clocks of horizontal and 45 lines of vertical blanking), which is
+2,376,000 clocks a frame and 118.8 MHz, the clock of release 1.0. Release 5.0 is release
+4.0's function (release 3.2's, with the window rows rotated among W1 to W4) with the frame
+size widened to 1920 x 1080 and with 1024-word memories for W0 to W4, H0 and H1. Every
+target of the mission stays, at release 1.0's period of 8.417 ns: 250 ps and 50 ps of
+uncertainty, 5% derates, 3.4 ns of input and 4.2 ns of output delay, eight balanced chains
+at 50 MHz, clock gating, the port-register skew, 3% static drop, Metal1 to TopMetal1, the
+weight stage in one cycle, a rectangle of width to height 1.2 to 1.6 from 56% starting
+utilization, inputs west, outputs east, and clock, reset and scan south. It keeps what
+later releases added: release 3.1's spare clusters and capture mode, release 4.0's
+clock-tree leaves and hole-fill clock gates, and a designed ``scan_en`` tree. The
+sustained rate must reach 102.4 Mpixel/s on the 1280 x 800 workload and 103.68 Mpixel/s
+(1920 x 1080 x 50) on the HD workload, and the die must stay within 4,700,000 um2.
+``OUTLINE=hd`` builds it in its own folders, and it signs off as ``dpf_hd``.
+
+Frame size
+~~~~~~~~~~
+
+The width is a multiple of 8 from 32 to 1920, and a write of the width register stores
+``8 * min(max(data[10:3], 4), 240)``. The height field widens to bits 10:0, so the height
+is 1 to 2047 and a write of 0 stores 1. The reset values stay 1280 and 800, so the block
+leaves reset as the 1280 x 800 block, and the chip's firmware writes the HD size in a
+vertical blanking, from which it applies at the next frame start (Interface,
+"Configuration registers"). A frame that release 4.0 takes with a width of at most 1280
+and a height of at most 1023 leaves the derivative exactly as it leaves release 4.0.
+
+The counters, addresses and compares that the wider frame reaches are widened, and no
+other logic changes:
+
+=================================  ==================  ===================================
+Signal                             Release 4.0         Release 5.0
+=================================  ==================  ===================================
+width clamp                        160 groups          240 groups
+``cfg_height``, shadow and active  10 bits             11 bits
+height registers
+``f_row``, the row count           11 bits             12 bits: the sixth flush run counts
+                                                       as row ``height + 5``, 2052 at the
+                                                       largest height
+row compares (frame end, window    11 bits             12 bits
+rows, hole fill, output)
+line-buffer address, each of five  9 bits              10 bits, ``3 * group + word`` up to
+memories                                               719
+H0 and H1 addresses and counts,    9 bits              10 bits, up to 639
+``last_word``
+``width_third``, the width less    20 bits             21 bits, 1919 x 683 overflows 20
+one times 683 (a division by 3)
+C address                          9 bits              9 bits, up to 479
+column count and width             11 bits             11 bits
+=================================  ==================  ===================================
+
+The ring pointer is ``f_row mod 4`` (see "Power reduction (release 4.0)"), so it needs
+nothing above row 1023.
+
+Memories
+~~~~~~~~
+
+The schedules, packings and access counts are release 4.0's. The words that a row uses
+grow with the width:
+
+=======  ==========================  =====================  =====================  ===============================
+Memory   Packing                     Words at 1280          Words at 1920          Macro
+=======  ==========================  =====================  =====================  ===============================
+W0-W4    8 pixels in 3 words         480                    720                    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+H0, H1   3 pixels a word             427                    640                    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+C        4 columns a word            320                    480                    ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+=======  ==========================  =====================  =====================  ===============================
+
+The 1024-word macro (784.48 x 336.46 um) has the 512-word macro's pins, pin edge and
+blockages, with a tenth address bit. The seven deep memories stand behind a wrapper of
+their own, ``dpf_sram_1024``, beside ``dpf_sram`` for C, so that every macro keeps its
+instance name (``u_linebuf.u_w0.u_macro`` and so on).
+
+Frame budgets at 1920 x 1080
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush rule is unchanged (Specification, "Frame budgets"): the last flush beat is in
+cycle ``b + 5 * width + 192 + L`` after the last pixel's beat in cycle ``b``.
+
+=================================  ========================  ======================
+Margin                             Rule                      At 1920 x 1080
+=================================  ========================  ======================
+horizontal blanking                none needed               192 cycles given
+vertical blanking, last pixel to   at least ``5 * width``    9,825 cycles;
+next frame start                   ``+ 193 + L`` cycles      95,233 given
+frame, first to last output beat                             2,279,999 cycles
+=================================  ========================  ======================
+
+The HD frame's 45 lines and 192 cycles put the next frame start 95,233 cycles after the
+last pixel, 85,408 cycles more than the flush needs. The
+sustained rate of an HD frame at 8.417 ns is 2,073,600 beats over 2,279,999 cycles,
+108.05 Mpixel/s.
+
+Memory read and the SRAM clock offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deeper macro is slower. Its slow view gives 7.17 to 7.58 ns from ``A_CLK`` to
+``A_DOUT`` over its tables (7.27 to 7.58 ns for a rising output), against 6.42 to 6.73 ns
+for the 512-word macro. At the tree's clock slew (182 ps) and a load of three capture
+flops and their wire (about 15 fF) it is 7.37 ns, and 7.74 ns with the 5% late derate.
+With the capture flop's setup of up to 0.34 ns, 250 ps of uncertainty and 0.08 ns for the
+derate on the capture register's longer clock path, the read needs
+
+    offset >= 7.74 + 0.34 + 0.25 + 0.08 - 8.417 = 0.00 ns
+
+between the SRAM's clock pin and its earliest capture register at the slow corner, and
+0.21 ns at the tables' worst 7.58 ns, which leaves no margin for the routes without an
+offset. The layout therefore clocks every SRAM
+early, as the 120 frames/s grade does (Specification, "SRAM clock offset"), aimed 0.70 ns
+ahead of its earliest capture register and held to 0.50 to 1.00 ns on the routed layout,
+so that the read keeps at least 0.50 ns. The offset is taken from the SRAM's inputs. Their
+setup is at most 0.97 ns in the slow view, as for the 512-word macro, and the worst of
+them, the hole fill's memory enable, had 2.0 ns of setup slack without an offset in the
+grade's trial at 7.014 ns, to which the longer period adds 1.40 ns, so the input side
+would take about 3 ns. The upper end of the band is the tree's: an SRAM tap can move up the tree only as far as the
+root, and the registers' insertion delay is about 2.0 ns at the slow corner. The fast
+corner's clock-to-output of 2.67 to 2.73 ns keeps the capture registers' hold with any
+offset in the band.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The data enter at the west pins into W0 and flying-pixel removal, pass through the window
+rows W1 to W4 into the filter, then through the horizontal passes of H0 and H1 and the
+top-down pass of C to the output registers at the east pins. Three arrangements were
+weighed against this flow at the outline's area (about 4.59 mm2 of core, below):
+
+====================================  =================================================
+Arrangement                           Outcome with 336 um macros
+====================================  =================================================
+release 1.0's west stack of five      five macros and channels A to C are 2,235 um tall,
+window memories                       so an aspect of 1.2 needs a core of 5.99 mm2, over
+                                      the die goal
+memories in rows along the north and  three 784 um macros span 2,373 um of a 2,519 um
+south edges, pins facing the centre   core, so the rows hold six and two more need a
+                                      third place; the window memories spread over
+                                      1.5 mm of width, and the input and output pins sit
+                                      between macro rows
+two columns of four, in facing pairs  columns of 1,346 um of macros, a macro gap and
+(release 2.0's arrangement)           461 um of channels fit a core of 1,822 um at
+                                      an aspect of 1.38, and the channels line up in
+                                      two streets
+====================================  =================================================
+
+The derivative keeps release 2.0's two columns: W0 to W3 in the west column, facing
+channels A (W0 and W1) and B (W2 and W3), and H0, H1, C and W4 in the east column,
+facing channels D (H0 and H1) and E (C and W4). Data enter at the lower west, are
+filtered in the central column and leave at the upper east, and the buses that cross the
+central column run along the two streets as before: the filter output to H0 at the
+height of channels A and D, and the ring's write data to W4 and the output at the height
+of channels B and E. The 512-word C leaves channel E 145 um taller than B.
+
+Outline
+~~~~~~~
+
+The outline is fixed from the derivative's scan-swapped netlist at the RTL freeze, with
+the spare clusters of release 3.1's rule, at 56% utilization. The height is the column
+of four macros with channels A and B of release 2.0 (240 and 216.9 um before rounding)
+and one macro gap, on whole rows, and the width follows from the area.
+
+===================================================  ======================
+Figure                                               Value
+===================================================  ======================
+standard cells, scan-swapped                         547,918 um2
+spare clusters, 120 of 201.4 um2                     24,168 um2
+macros, 7 x 784.48 x 336.46 and 784.48 x 191.34 um   1,997,725 um2
+core area at 56%                                     4,588,948 um2
+core, width x height                                 2,519.04 x 1,821.96 um
+width to height                                      1.383
+die, with the frozen outline's core margins          2,539.20 x 1,844.64 um
+die area                                             4,683,910 um2 (goal 4,700,000)
+central column                                       940.1 um
+channels A, B, D and E                               241.9, 219.2, 241.9 and 364.3 um
+===================================================  ======================
+
+The first placement (``runs/hd_layout.rst``) puts 27% to 34% of the channels' rows under
+cells and 24% of the central column's, with 19 of the global router's cells over
+capacity before routing.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+The pins keep their sides and regions: ``s_axis_*`` on the west edge beside channel A,
+``m_axis_*`` and ``frame_error`` on the east edge beside channel E, and ``clk``,
+``rst_n``, ``test_mode`` and ``scan_*`` within 300 um of the middle of the south edge, in
+the central column. The pin placer orders them within each region toward their
+registers, so the LEF is new. The supply grid has the frozen outline's layers, widths and
+pitches, and the TopMetal1 straps are the supply pins with feed points on the chip's
+151.2 um pitch. The block keeps 0.1% of the supply per rail as its share of the 3% limit
+(Integration, "Supply").
+
+Power
+~~~~~
+
+By the 1024-word macro's typical Liberty, an enabled cycle costs 91.8 pJ for a read and
+110.9 pJ for a write (68.9 and 80.0 pJ for 512 words). The HD frame runs 2,083,232 beats
+(the pixels and the flush) in 2,376,000 cycles, 104.2 Mbeat/s at 118.8 MHz.
+
+=======  ==========================  ==================
+Memory   Accesses in 8 beats         Energy in 8 beats
+=======  ==========================  ==================
+W0       3 reads, 3 writes           608 pJ
+W1-W4    12 reads, 3 writes          1,435 pJ
+H0, H1   2.67 reads, 2.67 writes     541 pJ each
+C        2 reads, 2 writes           298 pJ
+=======  ==========================  ==================
+
+Counted per access, the memories therefore draw about 44.6 mW on the HD workload,
+against 40.3 mW for release 4.0's workload at 142.56 MHz counted the same way (2,606 pJ in
+8 beats at 123.7 Mbeat/s). The sign-off figure evaluates the memories' pins as
+independent and counted 35.9 mW for release 4.0, 0.89 of its per-access count, so on
+that basis the HD memories come to about 39.7 mW. The other cells of release 4.0 (46.8
+mW) scale with the clock to about 39 mW, so the block is planned near 79 mW at the
+typical corner, as the sign-off run measures it on the HD workload's activity.
+
+Verification
+~~~~~~~~~~~~
+
+``eco/hd`` holds the RTL patch (``rtl.patch``), the model's and the case generator's
+change (``model.patch``), the bench's HD runs (``tb.patch``) and the design description
+(``design.patch``), which ``make hd-sources`` applies to copies of release 4.0's under
+``build/hd``. Release 4.0's bench runs unchanged on the derivative, with one exception:
+the locked case ``config`` writes widths and heights that the derivative takes
+differently, so it runs from a copy that the derivative's model writes into
+``tests/cases/hd``. Its writes ``0x000007ff`` to the width (1280 in release 4.0, 1920
+here) and ``0x00000508`` (1280, here 1288), and ``0x0100fc02``, ``0x01fffc05`` and
+``0x01000400`` to the height (2, 5 and 1 in release 4.0, here 1026, 1029 and 1024), each
+change the output. Every other locked case and release 4.0's ring cases write neither.
+
+The HD cases are in ``tests/cases/hd`` with runs of their own:
+
+================  =========================================================================
+Run               Checks
+================  =========================================================================
+``hd_workload``   two 1920 x 1080 frames at the 2,112 x 1,125 timing; prints
+                  ``FIGURE hd_mpixels_per_s``
+``hd_switch``     1280 x 800, 1920 x 1080 and 1280 x 800 frames, each size written in the
+                  vertical blanking before its frame
+``hd_widest``     rows of 1920 whose words are all different, through every address of
+                  the 1024-word memories up to 719 and 639
+``hd_clamp``      width writes at and above 1920 and below 32
+``hd_heights``    heights 1080 and 2047 with their flush rows
+``hd_blanking``   the least vertical blanking at 1920, and a frame start one cycle earlier
+``hd_abandon``    frame starts that abandon an HD frame mid-row and in its flush
+``hd_reset``      a reset in the middle of an HD row
+================  =========================================================================
+
+Release 4.0's access check (``make bench-hd-access``) watches the memory accesses on the
+HD workload and the ring cases.
