@@ -5,11 +5,15 @@ module dpf_ring_checks (
     input wire        reset_n,
     input wire        scan_en,
     input wire        beat,
-    input wire [10:0] f_row,
+    input wire [1:0]  ring_row,
     input wire [10:0] f_col,
     input wire [4:0]  line_enable,
     input wire [4:0]  line_write,
-    input wire [44:0] line_address,
+    input wire [9:0]  w0_address,
+    input wire [9:0]  w1_address,
+    input wire [9:0]  w2_address,
+    input wire [9:0]  w3_address,
+    input wire [9:0]  w4_address,
     input wire [2:0]  fill_enable,
     input wire [2:0]  fill_write,
     input wire [2:0]  capture_enable
@@ -38,6 +42,9 @@ module dpf_ring_checks (
 
     wire [2:0] slot = f_col[2:0] - 3'(SLOT_PHASE);
 
+    // the 512-word memories of release 4.0 drive the upper bit as 0
+    wire [9:0] line_address [5] = '{w0_address, w1_address, w2_address, w3_address, w4_address};
+
     wire [4:0] line_reads = line_enable & ~line_write;
     wire [4:0] line_writes = line_enable & line_write;
     wire [3:0] ring_writes = line_writes[4:1];
@@ -55,7 +62,7 @@ module dpf_ring_checks (
         end else begin
             read_slot <= beat & (slot <= 3'd2);
             write_slot <= beat & (slot >= 3'd3) & (slot <= 3'd5);
-            write_ring <= f_row[1:0] - {1'b0, f_col < 11'd8};
+            write_ring <= ring_row - {1'b0, f_col < 11'd8};
             fill_read_before <= fill_reads;
             scan_before <= scan_en;
         end
@@ -101,9 +108,8 @@ module dpf_ring_checks (
                 if (line_reads != 5'b11111)
                     fail(1, $sformatf("read slot enables W4..W0 %b with write %b", line_enable, line_write));
                 for (int m = 1; m < 5; m++)
-                    if (line_address[9*m +: 9] != line_address[8:0])
-                        fail(1, $sformatf("%s reads address %0d, W0 %0d", names[m], line_address[9*m +: 9],
-                            line_address[8:0]));
+                    if (line_address[m] != w0_address)
+                        fail(1, $sformatf("%s reads address %0d, W0 %0d", names[m], line_address[m], w0_address));
             end else if (line_reads != 5'd0) begin
                 fail(1, $sformatf("W4..W0 %b enabled without write outside a read slot", line_reads));
             end
@@ -144,14 +150,17 @@ bind dpf dpf_ring_checks u_ring_checks (
     .reset_n        (u_linebuf.reset_n),
     .scan_en        (u_linebuf.scan_en),
     .beat           (u_linebuf.beat),
-    .f_row          (u_linebuf.f_row),
+    .ring_row       (u_linebuf.f_row[1:0]),
     .f_col          (u_linebuf.f_col),
     .line_enable    ({u_linebuf.u_w4.enable, u_linebuf.u_w3.enable, u_linebuf.u_w2.enable,
                       u_linebuf.u_w1.enable, u_linebuf.u_w0.enable}),
     .line_write     ({u_linebuf.u_w4.write, u_linebuf.u_w3.write, u_linebuf.u_w2.write,
                       u_linebuf.u_w1.write, u_linebuf.u_w0.write}),
-    .line_address   ({u_linebuf.u_w4.address, u_linebuf.u_w3.address, u_linebuf.u_w2.address,
-                      u_linebuf.u_w1.address, u_linebuf.u_w0.address}),
+    .w0_address     (u_linebuf.u_w0.address),
+    .w1_address     (u_linebuf.u_w1.address),
+    .w2_address     (u_linebuf.u_w2.address),
+    .w3_address     (u_linebuf.u_w3.address),
+    .w4_address     (u_linebuf.u_w4.address),
     .fill_enable    ({u_holefill.u_c.enable, u_holefill.u_h1.enable, u_holefill.u_h0.enable}),
     .fill_write     ({u_holefill.u_c.write, u_holefill.u_h1.write, u_holefill.u_h0.write}),
     .capture_enable ({u_holefill.u_c_capture_gate.enable, u_holefill.u_h1_capture_gate.enable,
