@@ -192,19 +192,60 @@ POWER_ACCESS_RUNS = +test=workload $(foreach name,$(POWER_DIRECTED_RUNS),+test=.
 
 $(eval $(call bench_build,power_access,$(POWER_RTL) $(wildcard tb/cells/*.v) $(SRAM_MODELS),$(POWER_BENCH_TB) tb/dpf_ring_checks.sv))
 
-.PHONY: bench-power-access
-bench-power-access: $(SIM_DIR)/power_access/obj/dpf_tb
-	@mkdir -p $(SIM_DIR)/power_access/runs
+# access_bench_runs(variant, plusargs of one run each, without spaces)
+define access_bench_runs
+	@mkdir -p $(SIM_DIR)/$1/runs
 	@status=0; \
-	for args in $(POWER_ACCESS_RUNS); do \
-	    log=$(abspath $(SIM_DIR))/power_access/runs/$$(echo $$args | tr -d + | tr / _).log; \
+	for args in $2; do \
+	    log=$(abspath $(SIM_DIR))/$1/runs/$$(echo $$args | tr -d + | tr / _).log; \
 	    start=$$(date +%s.%N); \
-	    (cd $(BENCH_ROOT) && $(abspath $(SIM_DIR))/power_access/obj/dpf_tb $$args < /dev/null > $$log 2>&1); \
+	    (cd $(BENCH_ROOT) && $(abspath $(SIM_DIR))/$1/obj/dpf_tb $$args < /dev/null > $$log 2>&1); \
 	    end=$$(date +%s.%N); \
 	    last=$$(grep -v -e '^- ' -e '^ACCESS' $$log | tail -n 1); \
 	    access=$$(grep '^ACCESS' $$log | tail -n 1); \
-	    printf '%-12s %-42s %6.1f s  %s, %s\n' power_access "$$args" $$(awk "BEGIN { print $$end - $$start }") "$$last" "$${access:-no access verdict}"; \
+	    printf '%-12s %-42s %6.1f s  %s, %s\n' $1 "$$args" $$(awk "BEGIN { print $$end - $$start }") "$$last" "$${access:-no access verdict}"; \
 	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
 	    if grep -q '^ACCESS-FAIL' $$log || ! grep -qx 'ACCESS PASS' $$log; then status=1; fi; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: bench-power-access
+bench-power-access: $(SIM_DIR)/power_access/obj/dpf_tb
+	$(call access_bench_runs,power_access,$(POWER_ACCESS_RUNS))
+
+# release 5.0: the derivative's bench on its RTL, with the 1024-word memory's model beside
+# the 512-word one. It runs the configuration's plusargs, with the locked cases that the
+# derivative takes differently read from their regenerated copies, then release 4.0's ring
+# cases, the derivative's directed cases and its frame plans where the plusargs leave them
+# out.
+HD_BENCH_TB = $(HD_DIR)/tb/dpf_tb.sv
+HD_SRAM_MODELS = $(SRAM_MODELS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+
+$(HD_BENCH_TB) $(HD_DIR)/design.json: $(HD_DIR)/applied
+
+$(eval $(call bench_build,hd,$(HD_RTL) $(wildcard tb/cells/*.v) $(HD_SRAM_MODELS),$(HD_BENCH_TB)))
+
+.PHONY: bench-hd
+
+bench-hd: $(SIM_DIR)/hd/obj/dpf_tb $(HD_DIR)/design.json
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(HD_DIR)/design.json \
+	    | sed -E $(foreach name,$(HD_REGENERATED_RUNS),-e 's#=$(name)( |$$)#=../../hd/taps$(KERNEL_TAPS)/$(name)\1#g') \
+	    > $(SIM_DIR)/hd/runs.txt
+	for run in $(addprefix ../../power/taps$(KERNEL_TAPS)/,$(POWER_DIRECTED_RUNS)) \
+	        $(addprefix ../../hd/taps$(KERNEL_TAPS)/,$(HD_DIRECTED_RUNS)) $(HD_PLAN_RUNS); do \
+	    grep -Eq "=$$run( |$$)" $(SIM_DIR)/hd/runs.txt || echo +test=$$run >> $(SIM_DIR)/hd/runs.txt; \
+	done
+	$(call eco_bench_runs,hd,$(SIM_DIR)/hd/runs.txt)
+
+# release 5.0's memory accesses: release 4.0's access check bound into the derivative's
+# RTL, on the HD workload, the widest rows and release 4.0's ring cases
+HD_ACCESS_RUNS = +test=hd_workload +test=../../hd/taps$(KERNEL_TAPS)/hd_widest \
+    $(foreach name,$(POWER_DIRECTED_RUNS),+test=../../power/taps$(KERNEL_TAPS)/$(name))
+
+$(eval $(call bench_build,hd_access,$(HD_RTL) $(wildcard tb/cells/*.v) $(HD_SRAM_MODELS),$(HD_BENCH_TB) tb/dpf_ring_checks.sv))
+
+.PHONY: bench-hd-access
+bench-hd-access: $(SIM_DIR)/hd_access/obj/dpf_tb
+	$(call access_bench_runs,hd_access,$(HD_ACCESS_RUNS))

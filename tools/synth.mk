@@ -62,7 +62,7 @@ equiv: $(NETLIST)
 define patched_synth
 $(1)/inputs.sha256: $(REMAKE) $(3)/applied
 	mkdir -p $$(@D)
-	sha256sum $(addprefix $(3)/,$(sort $(wildcard rtl/*.v))) $(wildcard constraints/*.sdc) tools/synth.tcl > $$@.new
+	sha256sum $$$$(LC_ALL=C ls $(3)/rtl/*.v) $(wildcard constraints/*.sdc) tools/synth.tcl > $$@.new
 	echo "KERNEL_TAPS $(KERNEL_TAPS)$(if $(4), $(4))" >> $$@.new
 	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
