@@ -104,9 +104,13 @@ ifneq ($(filter spares power hd,$(OUTLINE)),)
 OWN_CHECKS += spare-check spare-check-case
 endif
 
-# releases 4.0 and 5.0 also check that no SRAM clock stands behind the hole fill's clock gates
+# releases 4.0 and 5.0 also check that no SRAM clock stands behind the hole fill's clock gates,
+# and release 5.0 that no scan enable sink stands over 500 um from its driver
 ifneq ($(filter power hd,$(OUTLINE)),)
 OWN_CHECKS += clock-tree-case
+endif
+ifeq ($(OUTLINE),hd)
+OWN_CHECKS += scan-enable-tree
 endif
 
 # release 3.2 also checks the spares that it used, what the router touched, the capture of
@@ -152,6 +156,7 @@ endif
 scan-enable-tree: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/scan_enable_tree.tcl constraints/dpf_capture.sdc
 	mkdir -p $(VIEWS_DIR)/reports $(VIEWS_DIR)/logs
 	SCAN_ENABLE_OUT=$(VIEWS_DIR)/reports/scan_enable_tree.txt SCAN_ENABLE_DEF=$(FINAL_DEF) \
+	SCAN_ENABLE_FAR_FAIL=$(filter hd,$(OUTLINE)) \
 	SCAN_ENABLE_SPEF=$(VIEWS_DIR)/spef/dpf_slow.spef SCAN_ENABLE_SDC=constraints/dpf_capture.sdc \
 	    $(STA_SHELL) -no_init -exit scripts/scan_enable_tree.tcl > $(VIEWS_DIR)/logs/scan_enable_tree.log 2>&1 \
 	    || { grep -E 'SCAN-ENABLE-FAIL|Error' $(VIEWS_DIR)/logs/scan_enable_tree.log; exit 1; }

@@ -1,8 +1,9 @@
 # The scan enable tree of a routed layout in the capture mode: the buffers from the
 # scan_en port to the scan flops and clock gates, level by level, the latest arrival at
 # a sink after the loads of the port's net and the worst slew in the tree and at its sinks. It is a record
-# of the tree (release 4.0's designed tree against release 3.1's repair strings), not a
-# pass or fail of a limit: it fails only where it cannot measure.
+# of the tree (release 4.0's designed tree against release 3.1's repair strings). It fails
+# where it cannot measure, and, where SCAN_ENABLE_FAR_FAIL is set (release 5.0, whose tree
+# is built after the clock tree), where a sink stands farther than 500 um from its driver.
 source flow/settings.tcl
 source scripts/routed_layout.tcl
 set out $::env(SCAN_ENABLE_OUT)
@@ -160,3 +161,10 @@ foreach {kind label} {flop "scan flops" gate "clock gates"} {
 puts $fh [format "worst slew at a sink     %.3f ns, at %s" $sink_slew $sink_slew_pin]
 puts $fh [format "worst slew in the tree   %.3f ns, at %s" $tree_slew $tree_slew_pin]
 close $fh
+
+if {[info exists ::env(SCAN_ENABLE_FAR_FAIL)] && $::env(SCAN_ENABLE_FAR_FAIL) ne ""} {
+    set far_sinks [expr {$far(flop) + $far(gate) + $far(other)}]
+    if {$far_sinks > 0} {
+        fail "$far_sinks sinks over $far_limit um from their driver"
+    }
+}
