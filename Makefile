@@ -110,7 +110,7 @@ ifneq ($(filter power hd,$(OUTLINE)),)
 OWN_CHECKS += clock-tree-case
 endif
 ifeq ($(OUTLINE),hd)
-OWN_CHECKS += scan-enable-tree
+OWN_CHECKS += scan-enable-tree scan-enable-far-case
 endif
 
 # release 3.2 also checks the spares that it used, what the router touched, the capture of
@@ -161,6 +161,18 @@ scan-enable-tree: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/scan_enab
 	    $(STA_SHELL) -no_init -exit scripts/scan_enable_tree.tcl > $(VIEWS_DIR)/logs/scan_enable_tree.log 2>&1 \
 	    || { grep -E 'SCAN-ENABLE-FAIL|Error' $(VIEWS_DIR)/logs/scan_enable_tree.log; exit 1; }
 	cat $(VIEWS_DIR)/reports/scan_enable_tree.txt
+
+# the far-sink rule of release 5.0 on release 4.0's routed layout, whose tree was built
+# before the clock tree moved its gates, which the report must reject
+.PHONY: scan-enable-far-case
+scan-enable-far-case: $(BUILD)/pnr_power/final.def $(BUILD)/views_power/spef/dpf_slow.spef scripts/scan_enable_tree.tcl
+	mkdir -p $(CHECKS_DIR)/scan_enable_case
+	if SCAN_ENABLE_OUT=$(CHECKS_DIR)/scan_enable_case/scan_enable_tree.txt SCAN_ENABLE_DEF=$(BUILD)/pnr_power/final.def \
+	    SCAN_ENABLE_SPEF=$(BUILD)/views_power/spef/dpf_slow.spef SCAN_ENABLE_SDC=constraints/dpf_capture.sdc \
+	    SCAN_ENABLE_FAR_FAIL=1 $(STA_SHELL) -no_init -exit scripts/scan_enable_tree.tcl \
+	    > $(CHECKS_DIR)/scan_enable_case/check.log 2>&1; then \
+	    echo "release 4.0's far scan enable sinks not rejected"; exit 1; fi
+	grep 'SCAN-ENABLE-FAIL: [0-9]* sinks over 500.0 um from their driver' $(CHECKS_DIR)/scan_enable_case/check.log
 
 # release 3.2's change list and mask list
 ifeq ($(OUTLINE),metal)
