@@ -150,3 +150,90 @@ Two mutants that change no output but cost power, every ring memory enabled in t
 slots and a hole-fill capture gate left open, are caught by the access check of the
 memories rather than by the bench's outputs (``make bench-power-access``, faults
 ``power_all_rings_enabled`` and ``power_capture_every_cycle``).
+
+Release 5.0
+-----------
+
+Release 5.0 widens the frame to 1920 x 1080 and puts W0 to W4, H0 and H1 in 1024-word
+memories (Specification, "HD derivative (release 5.0)"). Its faults patch the changed lines of release
+5.0's copies under ``build/hd``: the width clamp, the height field and every compare of
+a row against it, the row count, the memory addresses and the memory depth. Each fault
+was built with the bench of ``eco/hd`` and run, outside the sign-off command, on every
+run of ``make bench-hd`` one case at a time: release 3.2's runs with ``config`` read from
+its regenerated copy, release 4.0's ring cases, the six HD directed cases and the two
+frame plans (``hd_switch``, ``hd_workload``). Every fault failed at least one run.
+
+===========================  ======================================  ==============================  ==========================
+Fault                        Change                                  Runs that fail                  First failing run
+===========================  ======================================  ==============================  ==========================
+``hd_width_clamp_160``       the width clamps at 160 groups, as in   ``hd_widest``, ``hd_clamp``,    ``hd_widest``: cycle 1285,
+                             release 4.0                             ``hd_blanking``,                ``frame_error`` on tlast
+                                                                     ``hd_abandon``, ``hd_reset``,
+                                                                     ``config``, ``hd_switch``,
+                                                                     ``hd_workload``
+``hd_width_clamp_241``       the width clamps at 241 groups          ``hd_clamp``                    ``hd_clamp``: cycle 13678
+``hd_height_field``          a height write keeps bits 9:0           ``hd_clamp``, ``hd_heights``,   ``hd_clamp``: cycle 79537
+                                                                     ``config``, ``hd_switch``,
+                                                                     ``hd_workload``
+``hd_height_zero``           a height write stores 1 when bits 9:0   ``hd_clamp``                    ``hd_clamp``: cycle 79738
+                             are 0
+``hd_height_reset``          the shadow height resets to 1080        ``hd_switch``, ``workload``     ``hd_switch``: cycle
+                                                                                                     1188003
+``hd_frame_height``          the frame unit's last and flush rows    ``hd_clamp``, ``hd_heights``,   ``hd_clamp``: cycle 79537
+                             from height bits 9:0                    ``config``, ``hd_switch``,
+                                                                     ``hd_workload``
+``hd_row_counter``           the row count wraps at 10 bits          ``hd_heights``, ``hd_switch``,  ``hd_heights``: cycle 32774
+                                                                     ``hd_workload``
+``hd_flush_row``             the flush's last row counted in 11      ``hd_heights``                  ``hd_heights``: cycle
+                             bits                                                                    100838
+``hd_output_height``         the output unit's row compare on        ``hd_clamp``, ``hd_heights``,   ``hd_clamp``: cycle 79897
+                             height bits 9:0                         ``hd_switch``, ``hd_workload``
+``hd_output_row``            the output row from 11 bits of the      ``hd_heights``                  ``hd_heights``: cycle
+                             row count                                                               100550
+``hd_linebuf_height``        the line buffers' row mask on height    as ``hd_output_height``         ``hd_clamp``: cycle 79897
+                             bits 9:0
+``hd_holefill_height``       hole fill's row mask on height bits     as ``hd_output_height``         ``hd_clamp``: cycle 79897
+                             9:0
+``hd_w_address``             the window memories' address summed     ``hd_widest``, ``hd_clamp``,    ``hd_widest``: cycle 9637
+                             in 9 bits                               ``hd_blanking``,
+                                                                     ``hd_abandon``, ``hd_reset``,
+                                                                     ``hd_switch``, ``hd_workload``
+``hd_ring_address``          the ring memories' write address        as ``hd_w_address``             ``hd_widest``: cycle 9637
+                             summed in 9 bits
+``hd_w0_address``            W0's address port connected with 9      as ``hd_w_address``             ``hd_widest``: cycle 9637
+                             bits, bit 9 undriven
+``hd_w3_address``            W3's address bit 9 tied low             as ``hd_w_address`` without     ``hd_widest``: cycle 9637
+                                                                     ``hd_clamp``
+``hd_w_depth``               W2 a 512-word memory again              as ``hd_w_address``             ``hd_widest``: cycle 9637
+``hd_h0_address``            H0's address bit 9 tied low             as ``hd_w_address``             ``hd_widest``: cycle 9637
+``hd_h1_address``            H1's address port connected with 9      as ``hd_w_address``             ``hd_widest``: cycle 11173
+                             bits, bit 9 undriven
+``hd_h_depth``               H1 a 512-word memory again              as ``hd_w_address``             ``hd_widest``: cycle 11173
+``hd_macro_depth``           the 1024-word wrapper holds the         as ``hd_w_address``             ``hd_widest``: cycle 9637
+                             512-word macro
+``hd_last_word``             the last word of a hole-fill row kept   as ``hd_w_address``             ``hd_widest``: cycle 9637
+                             in 9 bits
+``hd_width_third``           the third of the width multiplied out   as ``hd_w_address``             ``hd_widest``: cycle 9637
+                             in 20 bits
+===========================  ======================================  ==============================  ==========================
+
+Cycle 9637 is the first output pixel of ``hd_widest``'s 1920-pixel frame, and cycle 11173
+its pixel at column 1536 of row 0, the first held in word 512 of H0 and H1. In
+``hd_clamp``, cycle 79537 is the first pixel of row 5 after the height write
+``0x00fffc05``, which release 4.0 takes as 5 and release 5.0 as 1029, so with bits 9:0
+alone that pixel is a stray. Cycles 79738 and 79897 follow the height write ``0x400``
+(1024), which bits 9:0 alone store as 1 or compare as 0. The flush row and the output row
+fail only ``hd_heights``, whose height of 2047 runs the flush rows up to 2052, beyond 11
+bits, and in ``hd_switch`` cycle 1188003 is the pulse of the size write taken while the
+first frame, 1080 rows high from reset, is still in progress. No run of release 4.0's
+bench fails on any fault except ``hd_height_reset``, which the 1280 x 800 workload also
+sees, so the checks of the change rest on the HD cases.
+
+A fault on the active height's reset value (1080 instead of 800) survives every run and
+is listed here rather than among the faults: the active copy is loaded from the shadow
+copy at every frame start, before any row is counted, so its reset value never reaches a
+port, and no case can see it. The shadow copy's reset value reaches the first frame after
+reset, and ``hd_height_reset`` changes that one. W1, W2 and
+W4 with address bit 9 tied low, patches that were not kept, were caught as well: W1 and
+W4 failed the six runs that ``hd_w3_address`` fails, and W2 the seven of
+``hd_w_address``.
