@@ -239,6 +239,10 @@ bench-hd: $(SIM_DIR)/hd/obj/dpf_tb $(HD_DIR)/design.json
 	done
 	$(call eco_bench_runs,hd,$(SIM_DIR)/hd/runs.txt)
 
+# the runs that only bench-hd makes, outside the description's twelve
+HD_BENCH_LOGS = $(SIM_DIR)/hd/runs/test=.._.._hd_taps$(KERNEL_TAPS)_hd_abandon.log \
+    $(SIM_DIR)/hd/runs/test=.._.._hd_taps$(KERNEL_TAPS)_hd_reset.log $(SIM_DIR)/hd/runs/test=hd_switch.log
+
 # release 5.0's memory accesses: release 4.0's access check bound into the derivative's
 # RTL, on the HD workload, the widest rows and release 4.0's ring cases
 HD_ACCESS_RUNS = +test=hd_workload +test=../../hd/taps$(KERNEL_TAPS)/hd_widest \
