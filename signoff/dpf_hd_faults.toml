@@ -65,24 +65,23 @@ patch = "tests/faults/hd_power_ring_runs_on.patch"
 command = "make bench-hd-access"
 says = "ACCESS-FAIL"
 
-# review findings reintroduced in the released sources, then copied and patched again
+# review findings reintroduced: DR1 to DR3 in release 5.0's copies, since the released
+# sources with them no longer take eco/hd's patch, and DR4 and DR6 in the released sources,
+# then copied and patched again
 
 # flush without tail run
 [[fault]]
-patch = "tests/faults/dr1_no_flush_tail.patch"
-build = "make hd-sources"
+patch = "tests/faults/hd_dr1_no_flush_tail.patch"
 fails = "bench"
 
 # one turnaround word forwarded
 [[fault]]
-patch = "tests/faults/dr2_one_word_forwarded.patch"
-build = "make hd-sources"
+patch = "tests/faults/hd_dr2_one_word_forwarded.patch"
 fails = "bench"
 
 # settings load after flush
 [[fault]]
-patch = "tests/faults/dr3_load_after_flush.patch"
-build = "make hd-sources"
+patch = "tests/faults/hd_dr3_load_after_flush.patch"
 fails = "bench"
 
 # dividend without half weight
