@@ -202,7 +202,7 @@ SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares metal power hd
 # Outlines whose sign-off runs go side by side once every layout is built, each lane a
 # comma-separated list taken in order. Three runs at once fit the machine's memory (a run
 # takes up to 13 GB while the kit's DRC deck runs).
-SIGNOFF_LANES ?= frozen,eco,power compact,120fps,hd spares,metal
+SIGNOFF_LANES ?= hd,frozen eco,power,compact 120fps,spares,metal
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff-outline
