@@ -556,3 +556,66 @@ clock-tree stage moved 1.3 mm from its leaf buffer after the tree was built. In 
 +0.434 ns at a scan flop and +0.657 ns at a clock gate (fast). The SRAM clock pins are
 clocked 0.77 to 0.93 ns ahead of their earliest capture register at the slow corner, and
 the register insertion delay is 1.62 to 2.01 ns (``make OUTLINE=power clock-tree``).
+
+Release 5.0
+-----------
+
+Release 5.0 is the HD derivative: release 4.0's function for a 1920 x 1080 image at 50
+frames/s, in a frame of 2,112 by 1,125 clocks at 118.8 MHz, with W0 to W4, H0 and H1 on
+the 1024-word memory (Specification, "HD derivative (release 5.0)"). It is a block of
+its own for the HD chip, with a new outline, pins, LEF and masks, and it signs off as
+``dpf_hd``. ``make OUTLINE=hd views`` builds its views in ``build/views_hd/``.
+
+=====================  ==========================================================
+Figure                 Release 5.0
+=====================  ==========================================================
+die                    2,539.20 x 1,844.64 um (4,683,910 um2), core 2,519.04 x
+                       1,821.96 um with the core margins of release 1.0
+macros                 seven ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and one
+                       ``RM_IHPSG13_1P_512x64_c2_bm_bist``, inside the outline
+``s_axis_*``           west edge, Metal3, y 550.62 to 584.22 um, beside channel A
+``m_axis_*``,          east edge, Metal3, y 1,134.42 to 1,165.50 um, beside
+``frame_error``        channel E
+``clk``, ``rst_n``,    south edge, Metal2, x 1,119.84 to 1,419.36 um (``clk`` at
+``test_mode``,         1,119.84, ``scan_en`` at 1,172.64, ``rst_n`` at 1,270.56)
+``scan_*``
+supply pins, feeds     TopMetal1 straps as in release 1.0, 408 ``VDD`` and 396
+                       ``VSS`` feed points on the chip's 151.2 um pitch
+                       (``signoff/dpf_hd_feeds.toml``)
+clock                  118.8 MHz (8.417 ns) in operation, 50 MHz in shift and
+                       capture; register insertion 1.54 to 2.05 ns (slow), 0.97
+                       to 1.26 ns (typical), 0.65 to 0.81 ns (fast); port
+                       registers within 0.128 ns of the mean at the slow corner
+power, typical, HD     78.41 mW: memories 38.59, clock network 7.59, registers
+workload               and latches 22.88, other cells 9.35
+static drop            0.059% on ``VDD``, 0.049% on ``VSS``, both within the
+                       block's share of 0.1%
+chain definitions      eight chains of 673 (three) and 672 (five) flops on the
+                       same ports, 5,379 flops in all
+spare cells            120 clusters by release 3.1's rule (``spare_cells.txt``)
+Liberty                ``func`` and ``capture`` at the slow and fast corners
+=====================  ==========================================================
+
+The power is 65 mA at 1.2 V, or 0.16 mA on average at each ``VDD`` feed point. The
+memories draw more per access than the 512-word ones (91.8 against 68.9 pJ a read), and
+the clock is release 1.0's, so the block draws about 4 mW less than release 4.0 at
+142.56 MHz.
+
+The block leaves reset as the 1280 x 800 block, with the width at 1280 and the height at
+800. The firmware writes the HD size in a vertical blanking, before the first HD frame
+start: ``0x00000780`` to the width register (``0x00``, 1920) and ``0x00000438`` to the
+height register (``0x01``, 1080). Each applies from the next accepted frame start, and a
+write during a frame pulses ``frame_error`` as in release 3.2 (Interface, "Malformed
+input"). The next frame start must come at least ``5 * width + 193 + 32`` cycles after a
+frame's last pixel, 9,825 cycles at 1920, and the HD frame leaves 95,233. A 1280 x 800
+frame in its 1,440 by 825 timing leaves the block exactly as it leaves release 4.0, so
+the chip can run either size after writing it.
+
+Against the 1280 x 800 block of release 4.0, release 5.0 differs in its die (4.68
+against 2.52 mm2), outline, pins and LEF, its memories and their clock-to-output (about
+7.4 ns at the slow corner, against 6.5 ns, which the SRAM clock offset of 0.75 to 0.91
+ns covers), its period (8.417 ns, not 7.014 ns), its chains (673 and 672 flops), its 120
+spare clusters, and the wider width and height fields. Its ``scan_en`` tree is built
+after the clock tree: 779 buffers in five levels, no sink farther than 345 um from its
+driver, 2.10 ns to the latest scan flop and clock gate in ``capture`` at the slow corner
+(``make OUTLINE=hd scan-enable-tree``).

@@ -126,4 +126,13 @@ d291a4e    release 4.0 record    sign-off   +0.163     0.000     +0.091     n/a 
 bd4e66d    release 4.0 from      sign-off   +0.163     0.000     +0.091     n/a         0      2.454        ``signoff.rst``
            empty, seven                                          (fast)
            configurations
+(trial     release 5.0 trial,    detailed   +0.822     0.000     +0.038     0           0      4.588        ``hd_layout.rst``
+netlist)   hand-made deep        route                           (fast)
+           memories
+21a620e    release 5.0, first    global     +0.140     0.000     -0.719     19          not    4.590        ``hd_layout.rst``
+           placement             placement                                              run
+21a620e    release 5.0, routed   detailed   +0.838     0.000     +0.050     0           0      4.590        ``hd_layout.rst``
+           with ECO              route                           (fast)
+1ed3d36    release 5.0 record    sign-off   +0.837     0.000     +0.071     n/a         0      4.590        ``signoff.rst``,
+           run, 78.41 mW                                         (fast)                                     ``hd_layout.rst``
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

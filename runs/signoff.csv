@@ -55,6 +55,21 @@ dpf_eco,setup_slack_ns,0.791396
 dpf_eco,synth_cells,27542
 dpf_eco,timed_endpoints,28118
 dpf_eco,wire_length_um,2.19402e+06
+dpf_hd,bench_hd_mpixels_per_s,108.05
+dpf_hd,bench_mpixels_per_s,105.68
+dpf_hd,cell_area_um2,633356
+dpf_hd,core_area_um2,4.58959e+06
+dpf_hd,die_area_um2,4.68391e+06
+dpf_hd,excepted_endpoints,27
+dpf_hd,exceptions,9
+dpf_hd,hold_slack_ns,0.071135
+dpf_hd,max_delays_ns,8.417
+dpf_hd,period_ns,8.417
+dpf_hd,power_mw,78.4106
+dpf_hd,setup_slack_ns,0.837207
+dpf_hd,synth_cells,27220
+dpf_hd,timed_endpoints,45255
+dpf_hd,wire_length_um,2.3062e+06
 dpf_metal,bench_mpixels_per_s,126.82
 dpf_metal,cell_area_um2,626616
 dpf_metal,core_area_um2,2.45369e+06

@@ -1,6 +1,52 @@
 Sign-off
 ========
 
+HD derivative (release 5.0)
+---------------------------
+
+``signoff run signoff/dpf_hd.toml --record`` ran on the layout of commit ``1ed3d36``
+(``make OUTLINE=hd gds views``, ``final.def`` of the netlist of commit ``92b2dbf``), in
+49 minutes, and wrote the 15 figures of ``dpf_hd`` to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL dpf_hd (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+    ERROR faults       37 of 40 items passed, 482 s
+            error dr1_no_flush_tail: the fault's build failed, which is no catch ...
+            error dr2_one_word_forwarded: the fault's build failed, which is no catch ...
+            error dr3_load_after_flush: the fault's build failed, which is no catch ...
+
+The three review faults DR1 to DR3 are planted in the released sources and copied
+through every patch, and ``eco/hd/rtl.patch`` no longer applies on top of them, since it
+changes the same lines of ``dpf_frame.v``, ``dpf_holefill.v`` and ``dpf.v``. They are
+now planted in release 5.0's copies after ``make hd-sources``, with the derivative's
+widths (``tests/faults/hd_dr1_no_flush_tail.patch`` and the two beside it), as release
+4.0's own faults are. Every other check passed, with these lines of its report::
+
+    PASS  bench        15 of 15 items passed
+            note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        51 of 51 items passed
+    PASS  power        3 of 3 items passed
+            78.41 mW on the run test=hd_workload, mode func, corner typ_1p20V_25C
+    PASS  ir           2 of 2 items passed
+            drop/VDD 0.058833 % (at most 3), drop/VSS 0.049 % (at most 3)
+    PASS  drc          3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+    figures: bench_mpixels_per_s=105.68 bench_hd_mpixels_per_s=108.05 die_area_um2=4.6839e+06
+        power_mw=78.411 period_ns=8.417 setup_slack_ns=0.83721 hold_slack_ns=0.071135
+
+The setup figure is the H0 read into its capture register at the slow corner, the hold
+figure H1's input ``A_DIN[0]`` at the fast corner, and capture's setup +8.238 ns from
+``scan_en`` to a clock gate. ``signoff run signoff/dpf_hd.toml --only faults`` then ran
+with the three faults moved:
+
+::
+
+    PASS  faults       40 of 40 items passed, 483 s
+
+The whole configuration signs off in the release run, which rebuilds it from an empty
+build folder.
+
 Release 4.0 run
 ---------------
 
