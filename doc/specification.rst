@@ -1547,8 +1547,10 @@ of channels B and E. The 512-word C leaves channel E 145 um taller than B.
 Outline
 ~~~~~~~
 
-The outline is fixed from the derivative's scan-swapped netlist at the RTL freeze, with
-the spare clusters of release 3.1's rule, at 56% utilization. The height is the column
+The outline is fixed from the derivative's scan-swapped netlist at the RTL freeze, commit
+``92b2dbf`` (``eco/hd/rtl.patch``), with the spare clusters of release 3.1's rule, at 56%
+utilization. After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the floorplan keeps this outline. The height is the column
 of four macros with channels A and B of release 2.0 (240 and 216.9 um before rounding)
 and one macro gap, on whole rows, and the width follows from the area.
 
