@@ -1569,7 +1569,7 @@ central column                                       940.1 um
 channels A, B, D and E                               241.9, 219.2, 241.9 and 364.3 um
 ===================================================  ======================
 
-The first placement (``runs/hd_layout.rst``) puts 27% to 34% of the channels' rows under
+The first placement (``runs/hd_layout.rst``) puts 13% to 34% of the channels' rows under
 cells and 24% of the central column's, with 19 of the global router's cells over
 capacity before routing.
 
