@@ -135,4 +135,7 @@ netlist)   hand-made deep        route                           (fast)
            with ECO              route                           (fast)
 1ed3d36    release 5.0 record    sign-off   +0.837     0.000     +0.071     n/a         0      4.590        ``signoff.rst``,
            run, 78.41 mW                                         (fast)                                     ``hd_layout.rst``
+ec6c1b7    release 5.0 from      sign-off   +0.837     0.000     +0.071     n/a         0      4.590        ``signoff.rst``
+           empty, eight                                          (fast)
+           configurations
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================

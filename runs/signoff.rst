@@ -1,6 +1,49 @@
 Sign-off
 ========
 
+Release 5.0 run
+---------------
+
+``make signoff`` ran from an empty build folder on commit ``ec6c1b7``, in a clean clone.
+It synthesized the released RTL and the patched copies of releases 2.1, 3.2, 4.0 and
+5.0, built each of the eight layouts to its views in turn, and then ran the sign-off
+command, the block's own checks and the port timing of each in three lanes side by side
+(``dpf_hd`` then ``dpf``; ``dpf_eco``, ``dpf_power`` then ``dpf_compact``;
+``dpf_120fps``, ``dpf_spares`` then ``dpf_metal``). It took 160 minutes and no step
+failed::
+
+    SIGNOFF PASS dpf: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_compact: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dpf_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_120fps: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_spares: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_metal: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_power: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS dpf_hd: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every ``record`` check passed (16 of 16 each, 17 of 17 for ``dpf_hd``). The seven
+released ``final.def`` came out byte for byte as released: release 1.0 ``f94dbc85...``,
+release 2.0 ``b26024d5...``, release 2.1 ``342698af...``, release 3.0 ``0607c2fc...``,
+release 3.1 ``390c7d42...``, release 3.2 ``1487b05d...`` and release 4.0
+``5e8b3085...``. Release 5.0's was ``46ee34f0...``, the layout of its ``--record`` run
+above, with the same figures (setup +0.83721 ns, hold +0.071135 ns, 105.68 and 108.05
+Mpixel/s, 78.411 mW) and all 40 of its faults caught. Every own check passed on all eight
+layouts, and so did the port timing of each. On release 5.0's they were ``xcheck-rtl``,
+``xcheck-netlist``, ``scan-shift``, ``clock-tree``, ``outline``, ``topmetal2``,
+``weight-stage`` (+0.942 ns), ``feeds-check``, ``equiv-final`` (test_mode 0 and 1
+equal), ``spare-check`` with its bad input, ``clock-tree-case`` (the copy with an SRAM
+clock behind a gate rejected), ``scan-enable-tree`` (no sink over 500 um) and
+``scan-enable-far-case`` (release 4.0's layout rejected with 17 far sinks).
+
+The release bars then ran on that build (``signoff run signoff/dpf_hd.toml --release
+--out build/signoff_release_hd``), beside the last two lanes::
+
+    SIGNOFF PASS dpf_hd: 31 passed; not applicable: frozen, rebuilt, levels
+
+It passed in 35 minutes with nothing open and the same figures. As for the earlier
+releases, its DRC left out the kit's extra rules, which it runs only for a release under
+10,000 cells, and the density rules.
+
 HD derivative (release 5.0)
 ---------------------------
 
