@@ -382,6 +382,21 @@ ci-summary:
 ci: ci-run
 	@$(MAKE) --no-print-directory -s ci-summary
 
+# each SRAM's clock offset on its earliest capture register, and its reads and inputs by
+# setup and hold slack, at the slow and fast corners (SRAM_PATHS_SDC to time another period)
+SRAM_PATHS_SDC ?= $(FUNC_SDC)
+
+.PHONY: sram-paths
+sram-paths: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef $(VIEWS_DIR)/spef/dpf_fast.spef scripts/sram_paths.tcl
+	mkdir -p $(CHECKS_DIR)/sram_paths
+	@for corner in slow fast; do \
+	    SRAM_CORNER=$$corner SRAM_DEF=$(FINAL_DEF) SRAM_SPEF=$(VIEWS_DIR)/spef/dpf_$$corner.spef SRAM_SDC=$(SRAM_PATHS_SDC) \
+	    SRAM_OUT=$(CHECKS_DIR)/sram_paths/$$corner.txt $(STA_SHELL) -no_init -exit scripts/sram_paths.tcl \
+	        > $(CHECKS_DIR)/sram_paths/$$corner.log 2>&1 \
+	        || { grep -E 'SRAM-PATHS-FAIL|Error' $(CHECKS_DIR)/sram_paths/$$corner.log; exit 1; }; \
+	    cat $(CHECKS_DIR)/sram_paths/$$corner.txt; \
+	done
+
 # register inputs by setup slack on the routed layout, the basis of the spare-cell distance
 .PHONY: endpoint-slack
 endpoint-slack: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/endpoint_slack.tcl

@@ -1643,3 +1643,132 @@ Run               Checks
 
 Release 4.0's access check (``make bench-hd-access``) watches the memory accesses on the
 HD workload and the ring cases.
+
+HD 60 frames/s grade (release 6.0)
+----------------------------------
+
+The HD camera's 60 frames/s mode sends the same 1920x1080 image in the same frame of
+2,112 by 1,125 clocks, so the block runs at 142.56 MHz (7.014 ns), the clock of the
+120 frames/s grade. Release 6.0 is that speed grade of release 5.0: release 5.0's
+function and copies (``eco/hd``), synthesized and laid out again for 7.014 ns in release
+5.0's die with its pins, so that the chip takes either HD grade in the same place with
+the same LEF. Every target of release 5.0 stays, and so do release 3.1's spare clusters
+and capture mode, release 4.0's clock-tree leaves and hole-fill clock gates, and the
+``scan_en`` tree built after the clock tree with no sink over 500 um. The sustained rate
+must reach 122.88 Mpixel/s on the 1280 x 800 workload and 124.416 Mpixel/s (1920 x 1080
+x 60) on the HD workload, both at 7.014 ns, and the die stays within 4,700,000 um2.
+``OUTLINE=hd60`` builds it in its own folders, and it signs off as ``dpf_hd60``.
+
+The RTL, the bench and the cases are release 5.0's. Only the design description's
+period and functional constraints change (``eco/hd60/design.patch``, the 120 frames/s
+grade's ``constraints/dpf_120fps_func.sdc``), so both sustained rates follow from release
+5.0's cycle counts: 105.68 Mpixel/s becomes 126.8 and 108.05 becomes 129.7 Mpixel/s.
+
+Memory read at 7.014 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024-word macro's read is longer than the new period. Release 5.0's routed layout,
+timed at 7.014 ns with its own extracted wires (``make sram-paths``), shows every read
+of a 1024-word memory failing by up to 0.565 ns, while the macros' inputs keep at least
+1.5 ns:
+
+==========  ============  ============  ============  ============  ============
+Memory      Offset, slow  Read setup,   Input setup,  Read hold,    Input hold,
+                          slow          slow          fast          fast
+==========  ============  ============  ============  ============  ============
+W0          0.81 ns       -0.546 ns     +3.927 ns     +2.185 ns     +0.085 ns
+W1          0.82 ns       -0.531 ns     +3.817 ns     +2.176 ns     +0.084 ns
+W2          0.91 ns       -0.450 ns     +4.821 ns     +2.126 ns     +0.077 ns
+W3          0.78 ns       -0.555 ns     +4.643 ns     +2.189 ns     +0.059 ns
+W4          0.79 ns       -0.562 ns     +4.182 ns     +2.212 ns     +0.123 ns
+H0          0.75 ns       -0.565 ns     +2.061 ns     +2.225 ns     +0.051 ns
+H1          0.86 ns       -0.461 ns     +1.526 ns     +2.173 ns     +0.050 ns
+C (512)     0.78 ns       +0.323 ns     +1.590 ns     +1.915 ns     +0.062 ns
+==========  ============  ============  ============  ============  ============
+
+The offset is the clock-tree check's: the earliest capture register's clock arrival less
+the SRAM's, both late at the slow corner. With a capture arrival ``C`` and the derates of
+5%, the capture register's early arrival is 0.905 ``C``, so the read's slack is
+
+    slack = 7.014 - 0.25 - setup - access + offset - 0.095 C + CRPR
+
+At H0's routed read (7.678 ns with the late derate, 0.323 ns of setup) and a capture
+arrival near 2.9 ns, as the tree below gives, the read needs an offset of 1.49 ns, and
+1.77 ns at the tables' worst 7.58 ns (7.96 ns derated). The inputs' side bounds the offset
+from above. An input's setup slack falls by as much as the offset rises, and H1's 1.526 ns
+at release 5.0's 0.86 ns runs out near 2.38 ns. Input hold at the fast corner only grows
+with the offset, and the read's hold at the fast corner (about 2.2 ns) takes the fast
+corner's offset, about half the slow one's.
+
+Ways to give the read its time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ============================================================
+Way                                Outcome
+=================================  ============================================================
+SRAM clock lead on a deeper        chosen: the tree below the SRAMs' tap gains about 1.0 ns, for
+register tree                      nine buffers at the root (about 0.2 mW at 142.56 MHz) and
+                                   0.095 ns more of derate on the capture side
+one capture register at the        no gain alone: the read of 7.74 ns, 0.33 ns of setup and
+macro's pins                       0.25 ns of uncertainty exceed 7.014 ns by 1.3 ns, so the lead
+                                   stays needed, and every memory's data comes a cycle later
+read over two cycles               W0 is accessed in 6 of every 8 beats (3 reads, 3 writes), so
+                                   reads are followed by accesses, and W1 to W4 read every third
+                                   beat in the ring; the schedules of all seven memories would change
+two 512-word macros a memory       seven more macros do not fit release 5.0's outline, and the
+                                   512-word read (7.07 ns derated) still needs about 0.6 ns of lead
+=================================  ============================================================
+
+The register tree starts behind a chain of nine ``sg13g2_buf_8`` beside its root buffer.
+Each SRAM is clocked from a chain net through a driver of its own (``sg13g2_buf_16``)
+beside the chain, a repeater of the same cell halfway to the macro and the 120 frames/s
+grade's ``sg13g2_buf_8`` beside the macro, so that no long wire loads the register tree or
+slows the clock pin's edge. The driver takes the lowest chain net at which the macro's
+clock arrives at least 1.80 ns ahead of its earliest capture register, by the tree stage's
+estimate. The routed offsets must lie within 1.60 to 2.20 ns at the slow corner. The lower
+end keeps 0.1 ns of read slack at the routed loads, and the aim of 1.80 ns covers the
+tables' worst. The upper end keeps 0.18 ns of H1's input setup on release 5.0's wires.
+
+Other paths at 7.014 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0's cells were sized for 8.417 ns, and its routed layout at 7.014 ns also fails
+the weight stage (-0.461 ns), the line buffer's filtered line (-0.405 ns), the filter's
+centre product (-0.209 ns) and the frame unit's stray flag (-0.125 ns). The grade's netlist
+is synthesized for 7.014 ns (27,396 cells), as release 4.0's was for the same classes with
+10-bit counters and addresses in place of the derivative's wider ones. Placed with an ideal
+clock, its worst weight stage was -0.07 ns and its line-buffer word +0.09 ns before repair,
+and the reset's recovery to the far line-buffer registers +0.22 ns. The hole fill's
+recurrences, the 12-bit row count and the 21-bit ``width_third`` are not among the paths
+under 0.6 ns. The clock tree's chain adds the same delay to the launch and the capture of
+these paths, and the common path's pessimism is removed.
+
+Outline, pins and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core, channels, macro places and supply grid are release 5.0's, and the pins are
+taken shape for shape from release 5.0's floorplan, which the ``[frozen]`` comparison
+holds (ports, pins, pin order and outline). The spare clusters follow release 3.1's rule
+of 150 um to the nearest cluster centre with 5 um of it kept for the clusters'
+legalization. At the full distance the central region's grid reached 149.9 um, and one
+register of the grade's placement lay 150.4 um from its nearest cluster as placed. The
+allowance gives 128 clusters instead of 120 (about 1,600 um2 more, within the outline's
+utilization).
+
+Power
+~~~~~
+
+The clock scales every switching figure of release 5.0's sign-off run (78.41 mW at the
+typical corner on the HD workload) by 1.2. Its memories (38.59 mW) come to 46.3 mW and the
+other cells (39.82 mW) to 47.8 mW, so the grade is planned near 94 mW, with 0.2 mW for the
+chain and the SRAM clock drivers. The chip's budget takes that figure for the HD 60 frames/s
+mode, and the 3% drop limit with the block's share of 0.1% per rail stays.
+
+Verification
+~~~~~~~~~~~~
+
+No line of RTL changes, so no multicycle path is introduced, and the mutant runs of
+release 5.0 stand. Release 4.0's bench and release 5.0's HD bench run unchanged at 7.014 ns
+through the grade's description (``make hd60-sources``), on the RTL, on the routed netlist
+at gate level in the sign-off run, and in the four-state runs of the own checks. Release
+5.0's faults apply to the same copies and are planted again by the grade's sign-off run.
