@@ -13,7 +13,7 @@ Ports
 Port               Dir   Bits  Function
 =================  ====  ====  ======================================================
 ``clk``            in    1     clock, 118.8 MHz in operation (142.56 MHz in releases
-                               3.0 to 4.0), 50 MHz in scan shift and capture
+                               3.0 to 4.0 and 6.0), 50 MHz in scan shift and capture
 ``rst_n``          in    1     reset, asserted low asynchronously
 ``test_mode``      in    1     1 in every test mode, 0 in operation
 ``scan_en``        in    1     scan shift enable, 0 in operation and for the
@@ -125,8 +125,8 @@ The width is a multiple of 8 from 32 to 1280. A write stores ``8 * min(max(data[
 4), 160)``, so bits 2:0 are ignored and values out of range are clamped. The height is
 1 to 1023, and a write of 0 stores 1.
 
-Release 5.0, the HD derivative, takes wider frames with the same reset values (1280 and
-800):
+Release 5.0, the HD derivative, and release 6.0, its 60 frames/s grade, take wider
+frames with the same reset values (1280 and 800):
 
 =========  ===============  =====  ==========  =========================================
 Address    Field            Bits   Reset       Release 5.0
@@ -280,7 +280,7 @@ its flush is in progress          the beat starts a new frame
 pixel beat without frame start    pulse on the first such beat after the frame's
 while the block is idle or        last pixel, or after reset; the beat and every
 flushing                          later one up to the next frame start are dropped
-configuration beat while a frame  releases 3.2 to 5.0 only: pulse; the write goes
+configuration beat while a frame  releases 3.2 to 6.0 only: pulse; the write goes
 is in progress                    to the shadow copy as usual
 ================================  ===============================================
 
@@ -357,3 +357,8 @@ which is 108.0 Mpixel/s against the 103.68 Mpixel/s that the frame period carrie
 next frame start must come at least 9,825 cycles after the last pixel at 1920 (``5 *
 width + 193 + L``), and the HD frame puts it 95,233 cycles after. A 1280 x 800 frame keeps
 its figures above.
+
+Release 6.0 runs the same frame at 142.56 MHz, for 60 frames/s. Its cycle counts are
+release 5.0's, so a 1920 x 1080 frame's output beats span 15.99 ms, which is 129.7
+Mpixel/s against the 124.416 Mpixel/s that the frame period carries, and a 1280 x 800
+frame's span 126.8 Mpixel/s against 122.88.

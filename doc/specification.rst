@@ -1694,11 +1694,14 @@ the SRAM's, both late at the slow corner. With a capture arrival ``C`` and the d
 
 At H0's routed read (7.678 ns with the late derate, 0.323 ns of setup) and a capture
 arrival near 2.9 ns, as the tree below gives, the read needs an offset of 1.49 ns, and
-1.77 ns at the tables' worst 7.58 ns (7.96 ns derated). The inputs' side bounds the offset
-from above. An input's setup slack falls by as much as the offset rises, and H1's 1.526 ns
-at release 5.0's 0.86 ns runs out near 2.38 ns. Input hold at the fast corner only grows
-with the offset, and the read's hold at the fast corner (about 2.2 ns) takes the fast
-corner's offset, about half the slow one's.
+1.77 ns at the tables' worst 7.58 ns (7.96 ns derated). Taken memory by memory from the
+table, with 0.174 ns more of derate than in release 5.0 (the SRAMs' tap moves from about
+1 ns down the tree to the root, so most of the common path's credit is lost), W2 needs
+the most, 1.534 ns. The inputs' side bounds the offset from above. An input's setup slack
+falls by as much as the offset rises, and C's 1.590 ns at 0.78 ns and H1's 1.526 ns at
+0.86 ns run out near 2.37 and 2.39 ns. Input hold at the fast corner only grows with the
+offset, and the read's hold at the fast corner (about 2.2 ns) takes the fast corner's
+offset, about 0.45 of the slow one's, so it keeps at least 1.28 ns.
 
 Ways to give the read its time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1707,27 +1710,40 @@ Ways to give the read its time
 Way                                Outcome
 =================================  ============================================================
 SRAM clock lead on a deeper        chosen: the tree below the SRAMs' tap gains about 1.0 ns, for
-register tree                      nine buffers at the root (about 0.2 mW at 142.56 MHz) and
-                                   0.095 ns more of derate on the capture side
+register tree                      nine buffers at the root and the SRAMs' own clock feed
+                                   (about 1 mW at 142.56 MHz) and 0.174 ns more of derate
 one capture register at the        no gain alone: the read of 7.74 ns, 0.33 ns of setup and
 macro's pins                       0.25 ns of uncertainty exceed 7.014 ns by 1.3 ns, so the lead
                                    stays needed, and every memory's data comes a cycle later
-read over two cycles               W0 is accessed in 6 of every 8 beats (3 reads, 3 writes), so
-                                   reads are followed by accesses, and W1 to W4 read every third
-                                   beat in the ring; the schedules of all seven memories would change
+read over two cycles               W0 reads in consecutive cycles, and W1 to W4 read in three
+                                   consecutive beats of every eight in the ring, so a read is
+                                   followed by a read. H0 and H1 read once in three beats and
+                                   could take it, but W0 to W4 would still need the lead
 two 512-word macros a memory       seven more macros do not fit release 5.0's outline, and the
-                                   512-word read (7.07 ns derated) still needs about 0.6 ns of lead
+                                   512-word read (7.06 ns derated) still needs 0.72 to 0.89 ns of
+                                   lead
 =================================  ============================================================
 
 The register tree starts behind a chain of nine ``sg13g2_buf_8`` beside its root buffer.
 Each SRAM is clocked from a chain net through a driver of its own (``sg13g2_buf_16``)
 beside the chain, a repeater of the same cell halfway to the macro and the 120 frames/s
 grade's ``sg13g2_buf_8`` beside the macro, so that no long wire loads the register tree or
-slows the clock pin's edge. The driver takes the lowest chain net at which the macro's
-clock arrives at least 1.80 ns ahead of its earliest capture register, by the tree stage's
-estimate. The routed offsets must lie within 1.60 to 2.20 ns at the slow corner. The lower
-end keeps 0.1 ns of read slack at the routed loads, and the aim of 1.80 ns covers the
-tables' worst. The upper end keeps 0.18 ns of H1's input setup on release 5.0's wires.
+slows the clock pin's edge. The driver takes the chain net nearest the register tree at
+which the macro's clock arrives at least 1.80 ns ahead of its earliest capture register,
+by the tree stage's estimate. Every other sink, spare flops and clock gates included, hangs
+behind the chain, and the tree stage fails if the clock port drives anything but the
+root buffer once the tree is built. The routed offsets must lie within 1.65 to 2.20 ns
+at the slow corner. The lower end keeps 0.1 ns of read slack at W2's need of 1.534 ns.
+The aim covers the tables' worst read only by about 0.03 ns and the lower end does not,
+so the sign-off setup of every read at the routed loads is the measure, with at least
+0.1 ns kept. The upper end keeps 0.17 ns of C's input setup on release 5.0's wires, and
+the sign-off setup of every SRAM input judges it on the grade's own wires (``make
+OUTLINE=hd60 sram-paths`` prints both sides memory by memory).
+
+The chain delays every register by about 1.0 ns at the slow corner and 0.45 ns at the
+fast one against release 5.0, and every port arc measured at the ``clk`` pin moves with
+it. The LEF stays release 5.0's, but the chip balances its clock to the grade's own
+Liberty models (Integration, "Release 6.0").
 
 Other paths at 7.014 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1760,9 +1776,13 @@ Power
 
 The clock scales every switching figure of release 5.0's sign-off run (78.41 mW at the
 typical corner on the HD workload) by 1.2. Its memories (38.59 mW) come to 46.3 mW and the
-other cells (39.82 mW) to 47.8 mW, so the grade is planned near 94 mW, with 0.2 mW for the
-chain and the SRAM clock drivers. The chip's budget takes that figure for the HD 60 frames/s
-mode, and the 3% drop limit with the block's share of 0.1% per rail stays.
+other cells (39.82 mW) to 47.8 mW. The chain, the SRAMs' drivers and repeaters and their
+11 to 14 mm of branch wire add about 1 mW, so the grade is planned near 95 mW. The chip's
+budget takes that figure for the HD 60 frames/s mode. In the 1280 x 800 mode at 142.56 MHz
+the grade draws about 93.6 mW (its memories 45.8 mW on the sign-off basis), above release
+4.0's 86.0 mW, so release 4.0 stays the block for a chip that runs only that mode. Release
+5.0's drop of 0.059% on ``VDD`` and 0.049% on ``VSS`` scaled by 1.2 gives 0.071% and 0.059%,
+within the block's share of 0.1% per rail.
 
 Verification
 ~~~~~~~~~~~~
