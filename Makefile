@@ -16,9 +16,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 # (release 3.0: the 120 frames/s grade in the compact outline), spares (release 3.1:
 # the grade with spare cells and a timed scan capture), metal (release 3.2: release
 # 3.1's database with the metal-only change of eco/metal), power (release 4.0: the
-# grade with the rotated window rows of eco/power, laid out again for power), or hd
+# grade with the rotated window rows of eco/power, laid out again for power), hd
 # (release 5.0: release 4.0's function for a 1920 x 1080 frame with the 1024-word
-# memories of eco/hd, in an outline of its own).
+# memories of eco/hd, in an outline of its own), or hd60 (release 6.0: release 5.0's
+# function at 7.014 ns in release 5.0's outline with its pins).
 # Each builds in its own folders and signs off with its own configuration.
 OUTLINE ?= frozen
 export OUTLINE
@@ -31,10 +32,10 @@ PNR_DIR := $(BUILD)/pnr$(OUTLINE_SUFFIX)
 VIEWS_DIR := $(BUILD)/views$(OUTLINE_SUFFIX)
 CHECKS_DIR := $(BUILD)/checks$(OUTLINE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(OUTLINE_NAME).toml
-OUTLINE_BASE := $(if $(filter eco 120fps spares metal power hd,$(OUTLINE)),compact)
-OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) $(if $(filter spares metal power hd,$(OUTLINE)),flow/outline_120fps.tcl) \
-    $(if $(filter metal power hd,$(OUTLINE)),flow/outline_spares.tcl) $(if $(filter hd,$(OUTLINE)),flow/outline_power.tcl) \
-    flow/outline_$(OUTLINE).tcl
+OUTLINE_BASE := $(if $(filter eco 120fps spares metal power hd hd60,$(OUTLINE)),compact)
+OUTLINE_FILES := $(if $(OUTLINE_BASE),flow/outline_$(OUTLINE_BASE).tcl) $(if $(filter spares metal power hd hd60,$(OUTLINE)),flow/outline_120fps.tcl) \
+    $(if $(filter metal power hd hd60,$(OUTLINE)),flow/outline_spares.tcl) $(if $(filter hd hd60,$(OUTLINE)),flow/outline_power.tcl) \
+    $(if $(filter hd60,$(OUTLINE)),flow/outline_hd.tcl) flow/outline_$(OUTLINE).tcl
 MACRO_ARRANGEMENT := $(or $(OUTLINE_BASE),$(OUTLINE))
 SETTINGS_FILES := --settings flow/settings.tcl $(addprefix --settings ,$(OUTLINE_FILES))
 OUTLINE_SETTINGS := $(SETTINGS_FILES) --outline $(OUTLINE)
@@ -65,11 +66,25 @@ EQCHECK_RTL = $(HD_RTL)
 EQCHECK_HINTS = $(HD_SYNTH_DIR)/stages
 EQCHECK_MEMORIES = $(HD_MEMORIES)
 endif
+
+# Release 6.0 (OUTLINE=hd60) lays out release 5.0's copies, synthesized at the grade's
+# period, with release 5.0's pins.
+ifeq ($(OUTLINE),hd60)
+PNR_NETLIST := $(BUILD)/synth_hd60/dpf.v
+PNR_SDC := $(GRADE_FUNC_SDC)
+PNR_PIN_DEF := $(BUILD)/pnr_hd/1_floorplan.def
+FUNC_SDC := $(GRADE_FUNC_SDC)
+FUNC_PERIOD := 7.014
+XCHECK_RTL = $(HD_RTL)
+EQCHECK_RTL = $(HD_RTL)
+EQCHECK_HINTS = $(HD60_SYNTH_DIR)/stages
+EQCHECK_MEMORIES = $(HD_MEMORIES)
+endif
 FUNC_SDC ?= constraints/dpf_func.sdc
 FUNC_PERIOD ?= 8.417
 
-# releases 3.1 to 5.0 also time the scan capture, and model it for the chip
-ifneq ($(filter spares metal power hd,$(OUTLINE)),)
+# releases 3.1 to 6.0 also time the scan capture, and model it for the chip
+ifneq ($(filter spares metal power hd hd60,$(OUTLINE)),)
 VIEW_MODES := func shift capture
 LIBERTY_TEST_MODES := capture
 endif
@@ -79,6 +94,7 @@ include grade/grade.mk
 include eco/metal.mk
 include eco/power.mk
 include eco/hd.mk
+include eco/hd60.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
@@ -97,19 +113,19 @@ endif
 ifeq ($(OUTLINE),eco)
 OWN_CHECKS += eco-wires
 endif
-ifneq ($(filter 120fps spares metal power,$(OUTLINE)),)
+ifneq ($(filter 120fps spares metal power hd60,$(OUTLINE)),)
 OWN_CHECKS += lef-compare
 endif
-ifneq ($(filter spares power hd,$(OUTLINE)),)
+ifneq ($(filter spares power hd hd60,$(OUTLINE)),)
 OWN_CHECKS += spare-check spare-check-case
 endif
 
-# releases 4.0 and 5.0 also check that no SRAM clock stands behind the hole fill's clock gates,
-# and release 5.0 that no scan enable sink stands over 500 um from its driver
-ifneq ($(filter power hd,$(OUTLINE)),)
+# releases 4.0 to 6.0 also check that no SRAM clock stands behind the hole fill's clock gates,
+# and releases 5.0 and 6.0 that no scan enable sink stands over 500 um from its driver
+ifneq ($(filter power hd hd60,$(OUTLINE)),)
 OWN_CHECKS += clock-tree-case
 endif
-ifeq ($(OUTLINE),hd)
+ifneq ($(filter hd hd60,$(OUTLINE)),)
 OWN_CHECKS += scan-enable-tree scan-enable-far-case
 endif
 
@@ -129,13 +145,13 @@ SPARE_CHECK = python3 scripts/check_spares.py $(SETTINGS_FILES) --chains $(FINAL
 spare-check: $(FINAL_DEF) $(FINAL_CHAINS) scripts/check_spares.py
 	$(SPARE_CHECK) --def $(FINAL_DEF)
 
-ifneq ($(filter spares metal power hd,$(OUTLINE)),)
+ifneq ($(filter spares metal power hd hd60,$(OUTLINE)),)
 views: $(VIEWS_DIR)/spare_cells.txt
 endif
 
 # power by group, unit and cell class from the sign-off run's table of instances, made
-# after that run for releases 4.0 and 5.0
-ifneq ($(filter power hd,$(OUTLINE)),)
+# after that run for releases 4.0 to 6.0
+ifneq ($(filter power hd hd60,$(OUTLINE)),)
 SIGNOFF_VIEWS += power-report
 endif
 
@@ -147,8 +163,8 @@ power-report: $(BUILD)/signoff$(OUTLINE_SUFFIX)/power/instances.tsv scripts/powe
 	head -n 9 $(VIEWS_DIR)/power.txt
 
 # the scan enable tree in capture at the slow corner, a record of the designed trees of
-# releases 4.0 and 5.0 beside release 3.1's, made with the views of each
-ifneq ($(filter spares metal power hd,$(OUTLINE)),)
+# releases 4.0 to 6.0 beside release 3.1's, made with the views of each
+ifneq ($(filter spares metal power hd hd60,$(OUTLINE)),)
 SIGNOFF_VIEWS += scan-enable-tree
 endif
 
@@ -156,7 +172,7 @@ endif
 scan-enable-tree: $(FINAL_DEF) $(VIEWS_DIR)/spef/dpf_slow.spef scripts/scan_enable_tree.tcl constraints/dpf_capture.sdc
 	mkdir -p $(VIEWS_DIR)/reports $(VIEWS_DIR)/logs
 	SCAN_ENABLE_OUT=$(VIEWS_DIR)/reports/scan_enable_tree.txt SCAN_ENABLE_DEF=$(FINAL_DEF) \
-	SCAN_ENABLE_FAR_FAIL=$(filter hd,$(OUTLINE)) \
+	SCAN_ENABLE_FAR_FAIL=$(filter hd hd60,$(OUTLINE)) \
 	SCAN_ENABLE_SPEF=$(VIEWS_DIR)/spef/dpf_slow.spef SCAN_ENABLE_SDC=constraints/dpf_capture.sdc \
 	    $(STA_SHELL) -no_init -exit scripts/scan_enable_tree.tcl > $(VIEWS_DIR)/logs/scan_enable_tree.log 2>&1 \
 	    || { grep -E 'SCAN-ENABLE-FAIL|Error' $(VIEWS_DIR)/logs/scan_enable_tree.log; exit 1; }

@@ -58,6 +58,8 @@ OUTLINES["power"] = OUTLINES["spares"]
 # release 5.0 keeps the compact arrangement with 1024-word memories in a die of its own,
 # fixed at 56% from its scan-swapped netlist with the spare clusters
 OUTLINES["hd"] = dict(OUTLINES["compact"], utilization=0.56, die_area_max=4700000.0)
+# release 6.0 keeps release 5.0's outline for its own netlist at the shorter period
+OUTLINES["hd60"] = OUTLINES["hd"]
 
 # side that an SRAM's pin edge faces in each DEF orientation, south as drawn
 TURNED = {"N": "south", "FS": "north", "S": "north", "FN": "south",

@@ -44,6 +44,33 @@ clock_tree_synthesis -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# Where the settings give the root a chain of buffers, the whole register tree starts
+# behind it beside the root buffer, and the SRAMs, joined above it, lead their capture
+# registers by the chain's delay more than the tree alone allows.
+if {[info exists register_tree_root_chain]} {
+    set block [ord::get_db_block]
+    set port_net [$block findNet [get_full_name [get_nets -of_objects [get_ports clk]]]]
+    set root_loads [lmap iterm [$port_net getITerms] {
+        expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
+    if {[llength $root_loads] != 1} {
+        fail "the clock port drives [llength $root_loads] pins after the tree, not its root buffer alone"
+    }
+    set root_location [[$block findInst [file dirname [lindex $root_loads 0]]] getLocation]
+    set dbu [$block getDbUnitsPerMicron]
+    set root_location [lmap coordinate $root_location {expr {$coordinate / double($dbu)}}]
+    set position 0
+    set root_chain {}
+    foreach cell $register_tree_root_chain {
+        set loads [lmap iterm [$port_net getITerms] {
+            expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
+        }]
+        lappend root_chain [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
+            -location $root_location -buffer_name clk_root_$position -net_name clk_root_$position]]]
+        incr position
+    }
+}
+
 # scan enable tree from the places that the clock tree left, where the settings ask for it
 if {[info exists scan_enable_after_tree] && $scan_enable_after_tree} {
     set block [ord::get_db_block]

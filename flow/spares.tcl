@@ -72,7 +72,7 @@ dict for {span start} $open {
 
 # Each region gets the fewest clusters in a regular grid for which no point of the
 # region is farther from a cluster centre than the distance that the settings allow.
-set limit [expr {$spare_distance * $dbu}]
+set limit [expr {($spare_distance - ([info exists spare_grid_allowance] ? $spare_grid_allowance : 0.0)) * $dbu}]
 set smallest [expr {$spare_region_min * $dbu}]
 set centres {}
 set report [open $::env(PNR_OUT)/reports/spares.rpt w]

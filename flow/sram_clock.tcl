@@ -42,33 +42,82 @@ proc odb_net {net} {
 # until the arrival is at or before the aim, never short of it.
 set block [ord::get_db_block]
 set sram_clock_rows {}
-foreach iterm $sram_clock_iterms {
-    set macro [[$iterm getInst] getName]
-    set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
-    set captures [capture_clock_pins $macro]
-    set aim [expr {[earliest_arrival $captures] - $sram_clock_advance}]
-    set sources [tree_nets_above [lindex $captures 0]]
+if {[info exists sram_clock_root_driver]} {
+    # Behind a chain at the root, each SRAM is clocked through a driver of its own beside
+    # the chain, a repeater halfway and its buffer beside the macro, so that no long wire
+    # loads the register tree or slows the clock pin's edge. The driver takes the lowest net of the chain whose arrival at the macro
+    # reaches the planned advance, as the walk up the tree does.
+    set chain_nets [lmap inst $root_chain {[$inst findITerm X] getNet}]
+    set root_location [lmap coordinate [[lindex $root_chain end] getLocation] {
+        expr {$coordinate / double([$block getDbUnitsPerMicron])}
+    }]
+    foreach iterm $sram_clock_iterms {
+        set macro [[$iterm getInst] getName]
+        set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
+        set captures [capture_clock_pins $macro]
+        set aim [expr {[earliest_arrival $captures] - $sram_clock_advance}]
 
-    $iterm connect [odb_net [lindex $sources 0]]
-    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $clock_pin \
-        -buffer_name ${macro}_clock -net_name ${macro}_clock]
-    dict set sram_clock_buffers $macro [get_full_name $buffer]
-    set input [[$block findInst [get_full_name $buffer]] findITerm A]
-    estimate_parasitics -placement
-    set chosen [lindex $sources 0]
-    foreach source [lrange $sources 1 end] {
-        if {[get_property $clock_pin arrival_max_rise] <= $aim} {
-            break
-        }
-        $input disconnect
-        $input connect [odb_net $source]
+        $iterm connect [lindex $chain_nets 0]
+        set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $clock_pin \
+            -buffer_name ${macro}_clock -net_name ${macro}_clock]
+        set buffer_location [lmap coordinate [[$block findInst [get_full_name $buffer]] getLocation] {
+            expr {$coordinate / double([$block getDbUnitsPerMicron])}
+        }]
+        set repeater [insert_buffer -buffer_cell $sram_clock_root_driver -load_pins [get_pins [get_full_name $buffer]/A] \
+            -location [lmap from $root_location to $buffer_location {expr {($from + $to) / 2.0}}] \
+            -buffer_name ${macro}_clock_middle -net_name ${macro}_clock_middle]
+        set driver [insert_buffer -buffer_cell $sram_clock_root_driver -load_pins [get_pins [get_full_name $repeater]/A] \
+            -location $root_location -buffer_name ${macro}_clock_root -net_name ${macro}_clock_root]
+        dict set sram_clock_buffers $macro [get_full_name $driver]
+        set input [[$block findInst [get_full_name $driver]] findITerm A]
         estimate_parasitics -placement
-        set chosen $source
+        set chosen [lindex $chain_nets 0]
+        foreach net [lrange $chain_nets 1 end] {
+            if {[get_property $clock_pin arrival_max_rise] <= $aim} {
+                break
+            }
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set chosen $net
+        }
+        if {[get_property $clock_pin arrival_max_rise] > $aim} {
+            fail [format "%s cannot be clocked %.2f ns before its capture registers (%.3f ns): %.3f ns at the chain's top" \
+                $macro $sram_clock_advance [earliest_arrival $captures] [get_property $clock_pin arrival_max_rise]]
+        }
+        lappend sram_clock_rows [list $macro [$chosen getName] $captures]
     }
-    if {[get_property $clock_pin arrival_max_rise] > $aim} {
-        fail "$macro cannot be clocked $sram_clock_advance ns before its capture registers"
+} else {
+    foreach iterm $sram_clock_iterms {
+        set macro [[$iterm getInst] getName]
+        set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
+        set captures [capture_clock_pins $macro]
+        set aim [expr {[earliest_arrival $captures] - $sram_clock_advance}]
+        set sources [tree_nets_above [lindex $captures 0]]
+
+        $iterm connect [odb_net [lindex $sources 0]]
+        set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $clock_pin \
+            -buffer_name ${macro}_clock -net_name ${macro}_clock]
+        dict set sram_clock_buffers $macro [get_full_name $buffer]
+        set input [[$block findInst [get_full_name $buffer]] findITerm A]
+        estimate_parasitics -placement
+        set chosen [lindex $sources 0]
+        foreach source [lrange $sources 1 end] {
+            if {[get_property $clock_pin arrival_max_rise] <= $aim} {
+                break
+            }
+            $input disconnect
+            $input connect [odb_net $source]
+            estimate_parasitics -placement
+            set chosen $source
+        }
+        if {[get_property $clock_pin arrival_max_rise] > $aim} {
+            fail [format "%s cannot be clocked %.2f ns before its capture registers (%.3f ns): %.3f ns at the clock port's net" \
+                $macro $sram_clock_advance [earliest_arrival $captures] [get_property $clock_pin arrival_max_rise]]
+        }
+        lappend sram_clock_rows [list $macro [get_full_name $chosen] $captures]
     }
-    lappend sram_clock_rows [list $macro [get_full_name $chosen] $captures]
+
 }
 
 # A tree net that the SRAM buffers take past the fanout limit, or whose slew at their

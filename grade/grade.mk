@@ -38,9 +38,12 @@ $(BUILD)/pnr_compact/final.def: $(REMAKE)
 $(PNR_PIN_DEF): $(REMAKE)
 	$(MAKE) --no-print-directory OUTLINE=compact $(BUILD)/pnr_compact/1_floorplan.odb
 
+endif
+
 # the grade's LEF against release 2.0's, those of releases 3.2 and 4.0 against release
-# 3.1's: outline, pins and obstructions equal
-REFERENCE_OUTLINE := $(if $(filter metal power,$(OUTLINE)),spares,compact)
+# 3.1's, and release 6.0's against release 5.0's: outline, pins and obstructions equal
+ifneq ($(filter 120fps spares metal power hd60,$(OUTLINE)),)
+REFERENCE_OUTLINE := $(if $(filter metal power,$(OUTLINE)),spares,$(if $(filter hd60,$(OUTLINE)),hd,compact))
 REFERENCE_LEF := $(BUILD)/views_$(REFERENCE_OUTLINE)/dpf.lef
 
 $(REFERENCE_LEF): $(REMAKE)
