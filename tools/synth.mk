@@ -101,3 +101,11 @@ $(eval $(call patched_synth,$(HD_SYNTH_DIR),constraints/dpf_func.sdc,$(HD_DIR),$
 
 .PHONY: hd-synth
 hd-synth: $(HD_SYNTH_NETLIST)
+
+# release 6.0's copies are release 5.0's, synthesized at the 120 frames/s grade's period
+HD60_SYNTH_DIR := $(BUILD)/synth_hd60
+HD60_SYNTH_NETLIST := $(HD60_SYNTH_DIR)/dpf.v
+$(eval $(call patched_synth,$(HD60_SYNTH_DIR),$(GRADE_FUNC_SDC),$(HD_DIR),$(HD_MEMORIES)))
+
+.PHONY: hd60-synth
+hd60-synth: $(HD60_SYNTH_NETLIST)

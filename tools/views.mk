@@ -26,7 +26,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(if $(filter hd,$(OUTLINE)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v)
+              $(if $(filter hd hd60,$(OUTLINE)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v)
 XCHECK_RTL ?= $(sort $(wildcard rtl/*.v))
 
 views_spef := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/dpf_$(corner).spef)
@@ -197,12 +197,12 @@ checks:
 
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares metal power hd
+SIGNOFF_OUTLINES ?= frozen compact eco 120fps spares metal power hd hd60
 
 # Outlines whose sign-off runs go side by side once every layout is built, each lane a
 # comma-separated list taken in order. Three runs at once fit the machine's memory (a run
 # takes up to 13 GB while the kit's DRC deck runs).
-SIGNOFF_LANES ?= hd,frozen eco,power,compact 120fps,spares,metal
+SIGNOFF_LANES ?= hd60,120fps,compact hd,frozen,metal power,spares,eco
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 .PHONY: signoff-outline
@@ -211,7 +211,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 # fails if any of them failed
 signoff:
 	@$(MAKE) --no-print-directory eco-sources grade-sources metal-sources metal-synth power-sources power-synth \
-	    hd-sources hd-synth
+	    hd-sources hd-synth hd60-sources hd60-synth
 	@for outline in $(SIGNOFF_OUTLINES); do \
 	    $(MAKE) --no-print-directory OUTLINE=$$outline gds views || exit 1; \
 	done
