@@ -346,12 +346,12 @@ port-timing: $(FINAL_DEF) $(VIEWS_DIR)/dpf.lef $(views_spef) $(views_liberty) sc
 .PHONY: ci-outline ci-run ci-summary
 ci-outline: place equiv-placed early check-floorplan check-chains
 
-CI_OUTLINES ?= frozen compact 120fps spares power hd
+CI_OUTLINES ?= frozen compact 120fps spares power hd hd60
 ci_suffix = $(if $(filter frozen,$1),,_$1)
 
 ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff grade-bench-signoff spares-bench-signoff \
     metal-cases-check metal-bench-signoff power-cases-check power-bench-signoff bench-power bench-power-access \
-    hd-cases-check hd-bench-signoff bench-hd bench-hd-access
+    hd-cases-check hd-bench-signoff bench-hd bench-hd-access hd60-bench-signoff
 	for outline in $(CI_OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-outline || exit 1; done
 
 # release 2.1's design and bench on the patched copies
@@ -384,12 +384,18 @@ power-bench-signoff: power-sources
 hd-bench-signoff: hd-sources
 	signoff run signoff/dpf_hd.toml --only lock,design,bench --out $(BUILD)/signoff_hd_bench
 
+# release 6.0's design and bench on release 5.0's copies at 7.014 ns
+.PHONY: hd60-bench-signoff
+hd60-bench-signoff: hd60-sources
+	signoff run signoff/dpf_hd60.toml --only lock,design,bench --out $(BUILD)/signoff_hd60_bench
+
 ci-summary:
 	@python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
 	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS) $(POWER_BENCH_LOGS) $(HD_BENCH_LOGS)) \
 	    --eco-signoff $(BUILD)/signoff_eco_bench/report.json --grade-signoff $(BUILD)/signoff_120fps_bench/report.json \
 	    --spares-signoff $(BUILD)/signoff_spares_bench/report.json --metal-signoff $(BUILD)/signoff_metal_bench/report.json \
 	    --power-signoff $(BUILD)/signoff_power_bench/report.json --hd-signoff $(BUILD)/signoff_hd_bench/report.json \
+	    --hd60-signoff $(BUILD)/signoff_hd60_bench/report.json \
 	    $(foreach o,$(CI_OUTLINES),--early $o:$(BUILD)/signoff_early$(call ci_suffix,$o)/report.json \
 	        $(foreach v,$(call equiv_verdicts,$(BUILD)/pnr$(call ci_suffix,$o)),--equiv $o:$v) \
 	        --floorplan $o:$(BUILD)/pnr$(call ci_suffix,$o)/reports/check_floorplan.txt \

@@ -17,6 +17,7 @@ Sources (all given on the command line):
   --metal-signoff FILE   report.json of release 3.2's sign-off run (checks lock, design, bench)
   --power-signoff FILE   report.json of release 4.0's sign-off run (checks lock, design, bench)
   --hd-signoff FILE      report.json of release 5.0's sign-off run (checks lock, design, bench)
+  --hd60-signoff FILE    report.json of release 6.0's sign-off run (checks lock, design, bench)
   --bench-log FILE  one bench run's log, whose last line is BENCH PASS (repeatable)
 Per outline, given as OUTLINE:FILE and repeatable:
   --early           report.json of the early sign-off run on the placed layout
@@ -166,6 +167,7 @@ def main():
     parser.add_argument("--metal-signoff", required=True)
     parser.add_argument("--power-signoff", required=True)
     parser.add_argument("--hd-signoff", required=True)
+    parser.add_argument("--hd60-signoff", required=True)
     parser.add_argument("--early", action="append", required=True)
     parser.add_argument("--bench-log", action="append", default=[])
     parser.add_argument("--equiv", action="append", default=[])
@@ -181,6 +183,7 @@ def main():
     signoff_checks(summary, "sign-off of release 3.2", args.metal_signoff, ["lock", "design", "bench"])
     signoff_checks(summary, "sign-off of release 4.0", args.power_signoff, ["lock", "design", "bench"])
     signoff_checks(summary, "sign-off of release 5.0", args.hd_signoff, ["lock", "design", "bench"])
+    signoff_checks(summary, "sign-off of release 6.0", args.hd60_signoff, ["lock", "design", "bench"])
     bench_logs(summary, args.bench_log)
     for outline, paths in by_outline(args.early).items():
         for path in paths:
