@@ -33,9 +33,10 @@ if {$window_count == 0 || $weight_count == 0} {
 # The worst setup path of each pair of a window and a weight register, as a dict from
 # the pair to what the path is bounded by. Each window register is a start of its own,
 # so that an exception on part of the group cannot hide behind a worse path from
-# another start. The capture edge is read back from the required time, less the
-# reconvergence pessimism of a few picoseconds: a multicycle path moves it by a whole
-# period.
+# another start. The capture edge is read back from the required time, which still
+# holds the reconvergence pessimism's credit: a few picoseconds, or about 0.2 ns where
+# the tree starts behind a chain at its root. A multicycle path moves it by a whole
+# period and the other edge by half of one, so a quarter period tells them apart.
 proc pair_paths {} {
     set pairs {}
     foreach clock_pin $::window_clock_pins {
@@ -93,7 +94,7 @@ foreach pair $joined {
         fail "$start to $end is not launched and captured by clk"
     }
     set capture [dict get $path capture]
-    if {abs($capture - $period) > 0.1} {
+    if {abs($capture - $period) > $period / 4.0} {
         fail "$start to $end is captured at [format %.3f $capture] ns, not one period of $period ns"
     }
 
