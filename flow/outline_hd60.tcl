@@ -22,3 +22,10 @@ set sram_clock_offset_band {1.65 2.20}
 # and left a register 150.4 um from its nearest cluster as placed
 set spare_grid_allowance 5.0
 set spare_cluster_count 128
+
+# power grid: at 142.56 MHz the rail ends at the central column's east edge dropped
+# 0.104% on VDD, over the block's share of 0.1%, so a Metal4 pair ties them to Metal5,
+# set in from the edge to clear the TopMetal1 strap of VSS 5 um inside it
+set rail_end_strap_width 2.0
+set rail_end_strap_spacing 2.0
+set rail_end_strap_inset 14.0

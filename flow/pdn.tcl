@@ -33,6 +33,37 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
+# The rails of the central column end at the macro columns up to 62 um past the last
+# TopMetal1 strap of their net. Where the settings ask for it, a Metal4 pair just inside
+# each edge of the column ties those ends to the Metal5 straps that cross it.
+if {[info exists rail_end_strap_width]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0}]
+    set west_edge -1e9
+    set east_edge 1e9
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] < $core_middle} {
+            set west_edge [expr {max($west_edge, [$box xMax] / double($dbu))}]
+        } else {
+            set east_edge [expr {min($east_edge, [$box xMin] / double($dbu))}]
+        }
+    }
+    set pair_width [expr {2 * $rail_end_strap_width + $rail_end_strap_spacing}]
+    set rail_end_pairs [list [expr {$west_edge + $macro_halo + $rail_end_strap_inset}] \
+        [expr {$east_edge - $macro_halo - $rail_end_strap_inset - $pair_width}]]
+    foreach x $rail_end_pairs {
+        add_pdn_stripe -grid core -layer Metal4 -width $rail_end_strap_width -spacing $rail_end_strap_spacing \
+            -pitch [expr {2 * $pair_width}] -offset [expr {$x - $core_x}] -number_of_straps 1
+    }
+    add_pdn_connect -grid core -layers {Metal1 Metal4}
+    add_pdn_connect -grid core -layers {Metal4 Metal5}
+}
+
 # SRAM grid
 # VDD! reaches only the 39 um next to the pin edge, so the Metal5 pitch must put
 # power straps there whichever way the macro is turned.
@@ -43,6 +74,27 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# A pair under a TopMetal1 strap would block that strap's vias to the rails and change
+# its ends, which are the supply pins.
+if {[info exists rail_end_pairs]} {
+    foreach net [list $power_net $ground_net] {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1" || [$wire getDX] > [$wire getDY]} {
+                    continue
+                }
+                foreach x $rail_end_pairs {
+                    set left [expr {round(($x - 1.0) * $dbu)}]
+                    set right [expr {round(($x + $pair_width + 1.0) * $dbu)}]
+                    if {[$wire xMin] < $right && [$wire xMax] > $left} {
+                        fail "the rail-end pair at $x um lies under a TopMetal1 strap of $net"
+                    }
+                }
+            }
+        }
+    }
+}
 
 # every supply pin reached
 check_supplies [list $power_net $ground_net]
