@@ -70,6 +70,21 @@ dpf_hd,setup_slack_ns,0.837207
 dpf_hd,synth_cells,27220
 dpf_hd,timed_endpoints,45255
 dpf_hd,wire_length_um,2.3062e+06
+dpf_hd60,bench_hd_mpixels_per_s,129.67
+dpf_hd60,bench_mpixels_per_s,126.82
+dpf_hd60,cell_area_um2,636689
+dpf_hd60,core_area_um2,4.58959e+06
+dpf_hd60,die_area_um2,4.68391e+06
+dpf_hd60,excepted_endpoints,27
+dpf_hd60,exceptions,9
+dpf_hd60,hold_slack_ns,0.107054
+dpf_hd60,max_delays_ns,7.014
+dpf_hd60,period_ns,7.014
+dpf_hd60,power_mw,94.5614
+dpf_hd60,setup_slack_ns,0.231811
+dpf_hd60,synth_cells,27388
+dpf_hd60,timed_endpoints,45255
+dpf_hd60,wire_length_um,2.39401e+06
 dpf_metal,bench_mpixels_per_s,126.82
 dpf_metal,cell_area_um2,626616
 dpf_metal,core_area_um2,2.45369e+06
