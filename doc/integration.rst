@@ -619,3 +619,50 @@ spare clusters, and the wider width and height fields. Its ``scan_en`` tree is b
 after the clock tree: 779 buffers in five levels, no sink farther than 345 um from its
 driver, 2.10 ns to the latest scan flop and clock gate in ``capture`` at the slow corner
 (``make OUTLINE=hd scan-enable-tree``).
+
+Release 6.0
+-----------
+
+Release 6.0 is the HD derivative's 60 frames/s grade: release 5.0's function at 142.56
+MHz, in release 5.0's die with the same pins and LEF (Specification, "HD 60 frames/s grade
+(release 6.0)"). It signs off as ``dpf_hd60``, and ``make OUTLINE=hd60 views`` builds its
+views in ``build/views_hd60/``. What the chip sees differ from release 5.0:
+
+=====================  ==========================================================
+Figure                 Release 6.0
+=====================  ==========================================================
+die, pins, LEF         release 5.0's (``make OUTLINE=hd60 lef-compare``: outline,
+                       pins and obstructions equal)
+supply pins, feeds     release 5.0's TopMetal1 straps and feed points
+                       (``signoff/dpf_hd60_feeds.toml``)
+clock                  142.56 MHz (7.014 ns) in operation, 50 MHz in shift and
+                       capture; register insertion 2.47 to 2.89 ns (slow), 1.54
+                       to 1.80 ns (typical), 1.02 to 1.19 ns (fast), about 0.95,
+                       0.75 and 0.40 ns later than release 5.0's; port registers
+                       within 0.175 ns of the mean at the slow corner
+Liberty, at the pin    clock to output up to 4.12 ns and at least 3.14 ns at the
+                       slow corner, input setup -0.57 ns and hold 1.86 ns
+                       (``make OUTLINE=hd60 port-timing``)
+power, typical, HD     94.51 mW: memories 46.31, clock network 8.66, registers
+workload               27.45, other cells 12.08
+static drop            0.061% on ``VDD``, 0.064% on ``VSS``, both within the
+                       block's share of 0.1%
+chain definitions      eight chains of 673 (three) and 672 (five) flops, 5,379
+                       flops in all as in release 5.0; 128 spare clusters
+Liberty views          ``func`` and ``capture`` at the slow and fast corners
+=====================  ==========================================================
+
+The chain at the root of the register tree puts the registers about 1 ns later behind
+the ``clk`` pin than in release 5.0, and every port arc of the Liberty models moves with
+it. The port budgets count from the mean register arrival (2.77 ns at the slow corner),
+so the chip balances its clock to this grade's own models, not to release 5.0's, even
+though the two share a LEF. The power is 79 mA at 1.2 V, 0.19 mA on average at each
+``VDD`` feed point. In the 1280 x 800 mode at 142.56 MHz the grade is estimated near 93.6
+mW, above release 4.0's 86.0 mW, so release 4.0 stays the block for a chip that runs only
+that mode.
+
+The firmware writes the HD size as for release 5.0, and the least vertical blanking in
+cycles is release 5.0's (9,825 cycles at 1920, 95,233 in the HD frame). The ``scan_en``
+tree is built after the clock tree as in release 5.0: 779 buffers in five levels, no sink
+farther than 340 um from its driver, 2.08 ns to the latest scan flop in ``capture`` at the
+slow corner (``make OUTLINE=hd60 scan-enable-tree``).

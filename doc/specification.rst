@@ -1784,6 +1784,16 @@ the grade draws about 93.6 mW (its memories 45.8 mW on the sign-off basis), abov
 5.0's drop of 0.059% on ``VDD`` and 0.049% on ``VSS`` scaled by 1.2 gives 0.071% and 0.059%,
 within the block's share of 0.1% per rail.
 
+The scaling held for the block as a whole but not at the central column's edges, where
+the Metal1 rails end at the macro columns up to 62 um past the last TopMetal1 strap of
+their net. With the filter's divider registers placed on such a stub, the first sign-off
+run measured 0.104% on ``VDD``. The supply grid therefore adds one thing to release 5.0's:
+a Metal4 pair (``VDD`` and ``VSS``, 2 um wide and 2 um apart) 14 um inside each edge of
+the central column, over its full height, tied to every rail it crosses and to the
+Metal5 straps, which reach the TopMetal1 straps. The pair clears the TopMetal1 straps,
+which stay release 5.0's supply pins, and the grade's drop is 0.061% on ``VDD`` and
+0.064% on ``VSS``.
+
 Verification
 ~~~~~~~~~~~~
 

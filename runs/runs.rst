@@ -138,4 +138,20 @@ netlist)   hand-made deep        route                           (fast)
 ec6c1b7    release 5.0 from      sign-off   +0.837     0.000     +0.071     n/a         0      4.590        ``signoff.rst``
            empty, eight                                          (fast)
            configurations
+(before    release 6.0 trial,    detailed   +0.164     0.000     +0.061     6           0      4.590        ``hd60_layout.rst``
+462cd1a)   chain of eight, no    route                           (fast)
+           repeater
+462cd1a    release 6.0, first    global     -1.356     -1356.0   -0.700     68          not    4.590        ``hd60_layout.rst``
+           placement, ideal      placement                                              run
+           clock
+462cd1a    release 6.0, chain    detailed   +0.155     0.000     +0.069     5           0      4.590        ``hd60_layout.rst``
+           of nine, routed       route                           (fast)
+462cd1a    release 6.0 record    sign-off   +0.232     0.000     +0.107     n/a         0      4.590        ``signoff.rst``,
+           run, VDD drop                                         (fast)                                     ``hd60_layout.rst``
+           0.104%
+02bbba3    release 6.0, rail-    detailed   +0.177     0.000     +0.067     2           0      4.590        ``hd60_layout.rst``
+           end pair, routed      route                           (fast)
+02bbba3    release 6.0 grid,     sign-off   +0.261     0.000     +0.116     n/a         n/a    4.590        ``signoff.rst``,
+           drop and timing                                       (fast)                                     ``hd60_layout.rst``
+           checks
 =========  ====================  =========  =========  ========  =========  ==========  =====  ===========  ==================================
