@@ -1,17 +1,8 @@
 source flow/settings.tcl
+source scripts/routed_layout.tcl
 set corner $::env(SRAM_CORNER)
 set libs [dict get [dict create slow $slow_libs typ $typical_libs fast $fast_libs] $corner]
-foreach lib $libs {
-    read_liberty $lib
-}
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-read_def $::env(SRAM_DEF)
-read_spef $::env(SRAM_SPEF)
-set ::clock_tree_built 1
+read_routed_layout $::env(SRAM_DEF) $::env(SRAM_SPEF) $libs
 read_sdc $::env(SRAM_SDC)
 set_propagated_clock [all_clocks]
 
