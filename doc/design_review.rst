@@ -538,52 +538,52 @@ band's lower end from 1.60 to 1.65 ns.
 ========  ========  ==================================  ==================================  ======================================
 Finding   Severity  Failing case                        Fix                                 Covered by
 ========  ========  ==================================  ==================================  ======================================
-HG1       medium    The band's lower end of 1.60 ns     The lower end is 1.65 ns, from W2's ``make OUTLINE=hd60 clock-tree``
-                    was checked on H0 alone. W2 needs   need. The plan says that the aim    (offsets within 1.65 to 2.20 ns at
-                    the most, 1.534 ns, so 1.60 ns      covers the tables' worst only by    the slow corner) and the sign-off
-                    leaves it 0.066 ns. At the tables'  about 0.03 ns and the band does     setup of every read, with at least
-                    worst 7.58 ns the lower end gives   not, so the sign-off setup of each  0.1 ns kept (``runs/hd60_layout.rst``).
+HG1       medium    The band's lower end of 1.60 ns     The lower end is 1.65 ns, from      ``make OUTLINE=hd60 clock-tree``
+                    was checked on H0 alone. W2 needs   W2's need. The plan says that the   (offsets within 1.65 to 2.20 ns at the
+                    the most, 1.534 ns, so 1.60 ns      aim covers the tables' worst only   slow corner) and the sign-off setup of
+                    leaves it 0.066 ns. At the tables'  by about 0.03 ns and the band does  every read, with at least 0.1 ns kept
+                    worst 7.58 ns the lower end gives   not, so the sign-off setup of each  (``runs/hd60_layout.rst``).
                     -0.17 to -0.23 ns, and the aim of   read at its routed loads is the
                     1.80 ns keeps only +0.03 ns.        measure.
-HG2       medium    At the band's upper end C binds,    The plan names C's 0.17 ns at       Sign-off setup of every SRAM input;
-                    not H1: 1.590 - (2.20 - 0.78) =     2.20 ns and leaves the judgement    ``make OUTLINE=hd60 sram-paths``
-                    0.170 ns on release 5.0's wires.    of each input to the sign-off       prints each memory's input setup.
-                    A new tree can move its input       setup on the grade's own wires.
-                    registers by up to the register     C keeps the common band.
+HG2       medium    At the band's upper end C binds,    The plan names C's 0.17 ns at 2.20  Sign-off setup of every SRAM input;
+                    not H1: 1.590 - (2.20 - 0.78) =     ns and leaves the judgement of      ``make OUTLINE=hd60 sram-paths``
+                    0.170 ns on release 5.0's wires. A  each input to the sign-off setup    prints each memory's input setup.
+                    new tree can move its input         on the grade's own wires. C keeps
+                    registers by up to the register     the common band.
                     skew (0.31 ns).
 HG3       medium    The chain moves every register's    The plan states the move, and       Integration, "Release 6.0", and the
                     clock by about 1.0 ns slow and      "Release 6.0" in the integration    port timing of the grade's Liberty
-                    0.45 ns fast, so every port arc at  notes gives the insertion at each   against its routed layout
-                    the ``clk`` pin moves. The          corner. The interface lists 6.0     (``make OUTLINE=hd60 port-timing``).
+                    0.45 ns fast, so every port arc at  notes gives the insertion at each   against its routed layout (``make
+                    the ``clk`` pin moves. The          corner. The interface lists 6.0     OUTLINE=hd60 port-timing``).
                     interface still named 3.2 to 5.0    for the pulse, 142.56 MHz and both
                     for the configuration pulse, 3.0    rates.
                     to 4.0 for 142.56 MHz, and had no
                     6.0 rates.
 HG4       medium    The grade also serves the 1280 x    The plan gives the 1280 x 800       Sign-off ``power`` of ``dpf_hd60`` on
-                    800 mode at 142.56 MHz, where it    figure and keeps release 4.0 for a  the HD workload (``runs/signoff.rst``).
-                    draws about 93.6 mW, above release  chip that runs only that mode.
+                    800 mode at 142.56 MHz, where it    figure and keeps release 4.0 for a  the HD workload
+                    draws about 93.6 mW, above release  chip that runs only that mode.      (``runs/signoff.rst``).
                     4.0's 86.0 mW.
 HG5       low       The SRAM clock feed (16             Corrected to about 1 mW, and the    Sign-off ``power``, clock group.
                     ``sg13g2_buf_16``, 11 to 14 mm of   grade near 95 mW.
                     wire) draws about 1 mW, not the
                     0.2 mW planned.
 HG6       low       The two-cycle read was argued from  Restated: W0 to W4 read in          ``make bench-hd-access`` (the access
-                    accesses. A write does not move     consecutive cycles. H0 and H1 could schedules).
-                    ``A_DOUT``, W1 to W4 read three     take it, but W0 to W4 would still
-                    consecutive beats of eight, and H0  need the lead.
+                    accesses. A write does not move     consecutive cycles. H0 and H1       schedules).
+                    ``A_DOUT``, W1 to W4 read three     could take it, but W0 to W4 would
+                    consecutive beats of eight, and H0  still need the lead.
                     and H1 read once in three.
 HG7       low       The lead's derate cost is 0.174 ns  Both corrected.                     None: documents only.
                     (the tap moves to the root and the
                     common path's credit goes), not
                     0.095 ns. The 512-word read needs
                     0.72 to 0.89 ns of lead, not 0.6.
-HG8       low       The static drop at 142.56 MHz was   Release 5.0's 0.059% and 0.049%    Sign-off ``ir`` of ``dpf_hd60``,
-                    not derived.                        scaled by 1.2: 0.071% and 0.059%,   within 0.1% per rail.
-                                                        within the block's share.
-HG9       low       "The lowest chain net" could read   Reworded: the net nearest the       The tree stage fails if the clock
-                    as the first net from the root,     register tree that meets the aim.   port drives more than the root
-                    which would put near macros over    Every other sink, spare flops       buffer; ``make OUTLINE=hd60
-                    2.20 ns, and the plan did not say   included, hangs behind the chain.   clock-tree`` holds the band.
+HG8       low       The static drop at 142.56 MHz was   Release 5.0's 0.059% and 0.049%     ign-off ``ir`` of ``dpf_hd60``, within
+                    not derived.                        S scaled by 1.2: 0.071% and         0.1% per rail.
+                                                        0.059%, within the block's share.
+HG9       low       "The lowest chain net" could read   Reworded: the net nearest the       The tree stage fails if the clock port
+                    as the first net from the root,     register tree that meets the aim.   drives more than the root buffer;
+                    which would put near macros over    Every other sink, spare flops       ``make OUTLINE=hd60 clock-tree`` holds
+                    2.20 ns, and the plan did not say   included, hangs behind the chain.   the band.
                     that spare flops hang behind the
                     chain.
 ========  ========  ==================================  ==================================  ======================================

@@ -626,7 +626,9 @@ Release 6.0
 Release 6.0 is the HD derivative's 60 frames/s grade: release 5.0's function at 142.56
 MHz, in release 5.0's die with the same pins and LEF (Specification, "HD 60 frames/s grade
 (release 6.0)"). It signs off as ``dpf_hd60``, and ``make OUTLINE=hd60 views`` builds its
-views in ``build/views_hd60/``. What the chip sees differ from release 5.0:
+views in ``build/views_hd60/``. What the chip sees differ from release 5.0, by the sign-off
+of ``dpf_hd60`` in the release run on commit ``9756c21`` and the views and own checks of
+that build:
 
 =====================  ==========================================================
 Figure                 Release 6.0

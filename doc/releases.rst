@@ -525,6 +525,84 @@ commit gave SIGNOFF PASS for all eight configurations (``dpf``, ``dpf_compact``,
 with its power report after its sign-off run (``make OUTLINE=hd power-report``).
 Integration ("Release 5.0") says what the chip takes.
 
+Release 6.0
+-----------
+
+Release 6.0 is the HD derivative's 60 frames/s grade: release 5.0's function and copies
+(``eco/hd``), synthesized at 7.014 ns and laid out again in release 5.0's die with its
+pins (Specification, "HD 60 frames/s grade (release 6.0)"). The 1024-word read (7.68 ns
+late-derated at the slow corner) is longer than the period, so each SRAM is clocked 1.72
+to 2.07 ns ahead of its earliest capture register, on a register tree that starts behind a
+chain of nine buffers at its root, with a driver, a repeater and a buffer of its own. A
+Metal4 pair at each edge of the central column ties the rail ends there to the Metal5
+straps. It keeps release 3.1's spare clusters (128 by the same rule, with 5 um kept for
+legalization), capture mode, release 4.0's clock leaves and hole-fill gates and release
+5.0's ``scan_en`` tree, and signs off as ``dpf_hd60`` in ``func``, ``shift`` and
+``capture`` (``make OUTLINE=hd60``, ``runs/hd60_layout.rst``). The figures below come from
+the sign-off of ``dpf_hd60`` in the release run on commit ``9756c21``, whose layout
+(``final.def`` ``b6c97595...``) is that of commit ``02bbba3``, from the views' timing
+reports and from the block's own checks of that build.
+
+=============================  ======================  ==============================  ==============================
+Target                         Required                Release 5.0                     Release 6.0
+=============================  ======================  ==============================  ==============================
+image and clock                1920 x 1080 at 50       1920 x 1080 at 50 frames/s at   1920 x 1080 at 60 frames/s, or
+                               frames/s (5.0), at 60   118.8 MHz                       1280 x 800 at 120, at 142.56
+                               (6.0)                                                   MHz
+clock, slow corner             8.417 ns (5.0), 7.014   setup slack +0.837 ns, H0       setup slack +0.261 ns,
+                               ns (6.0)                read                            weight stage
+hold, slow and fast corners    slack at least 0        +0.171 ns slow, +0.071 ns fast  +0.343 ns slow, +0.116 ns fast
+capture, tester clock          20 ns, ``scan_en``      setup +8.238 ns slow, hold      setup +8.174 ns slow, hold
+                               8.0 ns outside          +0.071 ns fast                  +0.116 ns fast
+input delay                    3.4 ns                  setup +2.975 ns slow, hold      met (sign-off ``slack``); pin
+                                                       +0.115 ns fast                  setup -0.57 ns, hold 1.86 ns
+output delay                   4.2 ns                  setup +1.787 ns slow, hold      met (sign-off ``slack``); pin
+                                                       +0.195 ns fast                  clock to output 3.14 to 4.12 ns
+port-register skew             at most 0.5 ns          0.128 ns slow                   0.175 ns slow
+clock-pin slew, typical        at most 150 ps          88 ps                           92 ps
+clock gating                   clock gating            56 gates, 5,236 of 5,499        56 gates, 5,236 of 5,507
+                                                       registers behind them (95.2%)   registers behind them (95.1%)
+scan                           8 balanced chains,      3 x 673 and 5 x 672 flops,      3 x 673 and 5 x 672 flops,
+                               shift at 50 MHz         shift setup +8.362 ns           shift setup +8.174 ns
+``scan_en`` tree               no sink over 500 um     779 buffers in 5 levels,        779 buffers in 5 levels,
+                               from its driver         farthest sink 345 um, 2.10 ns   farthest sink 340 um, 2.08 ns
+spare cells                    release 3.1's rule      120 clusters of 9               128 clusters of 9
+SRAM clock offset              0.50 to 1.00 ns (5.0),  0.75 to 0.91 ns                 1.72 to 2.07 ns; reads +0.278
+                               1.65 to 2.20 ns (6.0)                                   ns and inputs +2.07 ns or more
+                               slow
+outline                        release 5.0's (6.0)     die 2,539.20 x 1,844.64 um,     release 5.0's, held by the
+                                                       core 1.383, 56.0% at the        ``[frozen]`` comparison; 57.4%
+                                                       floorplan with the spares       routed
+die area                       at most 4,700,000 um2   4,683,910 um2                   4,683,910 um2
+pins                           input west, output      every signal pin on its side    release 5.0's (``lef-compare``)
+                               east, clock, reset and
+                               scan south
+layers                         Metal1 to TopMetal1     no net above TopMetal1,         no net above TopMetal1,
+                                                       nothing on TopMetal2            nothing on TopMetal2
+static IR drop                 3% per rail (0.1%       0.059% VDD, 0.049% VSS          0.061% VDD, 0.064% VSS
+                               block share)
+weight stage                   one cycle               worst slack +0.942 ns           worst slack +0.177 ns
+throughput, 1280 x 800         102.4 (5.0), 122.88     105.68 Mpixel/s                 126.82 Mpixel/s
+                               (6.0) Mpixel/s
+throughput, 1920 x 1080        103.68 (5.0), 124.416   108.05 Mpixel/s                 129.67 Mpixel/s
+                               (6.0) Mpixel/s
+power, typical corner          none                    78.41 mW, HD workload:          94.51 mW, HD workload:
+                                                       memories 38.59, clock 7.59,     memories 46.31, clock 8.66,
+                                                       registers 22.88, other 9.35     registers 27.45, other 12.08
+cells in the layout            none                    35,461                          35,569
+=============================  ======================  ==============================  ==============================
+
+Version 6.0 is commit ``9756c21``. ``make signoff`` from an empty build folder on that
+commit gave SIGNOFF PASS for all nine configurations (``dpf``, ``dpf_compact``,
+``dpf_eco``, ``dpf_120fps``, ``dpf_spares``, ``dpf_metal``, ``dpf_power``, ``dpf_hd`` and
+``dpf_hd60``), every own check passed on all nine layouts, and the eight released
+``final.def`` came out byte for byte as released. The release bars of release 6.0
+(``signoff run signoff/dpf_hd60.toml --release``) passed on its build
+(``runs/signoff.rst``). The commits after it change only documents, run records and the
+report script of ``make sram-paths``. ``make OUTLINE=hd60 gds views`` rebuilds release 6.0
+and its views in ``build/views_hd60/``, with its power report after its sign-off run.
+Integration ("Release 6.0") says what the chip takes.
+
 Outlines and commands
 ---------------------
 
@@ -545,7 +623,10 @@ release 3.2, in ``build/pnr_metal`` and beside it, made on release 3.1's databas
 it builds first; it signs off with ``signoff/dpf_metal.toml`` and its own checks add
 the spare check of the used spares, ``eco-wires`` with no neighbour allowed, the capture
 test of the changed register and the mask compare, each beside a bad input that it must
-reject.
+reject. ``OUTLINE=hd`` is release 5.0 in ``build/pnr_hd`` and beside it, and
+``OUTLINE=hd60`` release 6.0 in ``build/pnr_hd60``, which takes its pins from release
+5.0's floorplan, builds release 5.0's database for its ``[frozen]`` comparison, and whose
+own checks add ``lef-compare`` against release 5.0's LEF.
 
 Besides the commands of the README, these build and test the patched releases:
 

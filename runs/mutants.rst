@@ -237,3 +237,13 @@ reset, and ``hd_height_reset`` changes that one. W1, W2 and
 W4 with address bit 9 tied low, patches that were not kept, were caught as well: W1 and
 W4 failed the six runs that ``hd_w3_address`` fails, and W2 the seven of
 ``hd_w_address``.
+
+Release 6.0
+-----------
+
+Release 6.0 changes no line of release 5.0's RTL, model, bench or cases, so it has no
+faults of its own. Its sign-off configuration plants release 5.0's 40 faults again in the
+same copies and runs them at 7.014 ns. In the release run on commit ``9756c21`` they were
+all caught (``faults``, 40 of 40), the mutant check passed (2 of 2: 93.3% of the drawn
+mutants killed over all modules and 100% of the control mutants, with the two survivors
+of release 1.0's draw), and coverage passed as for release 5.0.
