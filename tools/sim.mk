@@ -243,6 +243,16 @@ bench-hd: $(SIM_DIR)/hd/obj/dpf_tb $(HD_DIR)/design.json
 HD_BENCH_LOGS = $(SIM_DIR)/hd/runs/test=.._.._hd_taps$(KERNEL_TAPS)_hd_abandon.log \
     $(SIM_DIR)/hd/runs/test=.._.._hd_taps$(KERNEL_TAPS)_hd_reset.log $(SIM_DIR)/hd/runs/test=hd_switch.log
 
+# release 6.0: the same runs at the grade's period, which the bench takes from +period_ns
+.PHONY: bench-hd60
+bench-hd60: bench-hd
+	sed 's/$$/ +period_ns=7.014/' $(SIM_DIR)/hd/runs.txt > $(SIM_DIR)/hd/runs_hd60.txt
+	$(call eco_bench_runs,hd,$(SIM_DIR)/hd/runs_hd60.txt)
+
+HD60_BENCH_LOGS = $(SIM_DIR)/hd/runs/test=.._.._hd_taps$(KERNEL_TAPS)_hd_abandon,period_ns=7.014.log \
+    $(SIM_DIR)/hd/runs/test=.._.._hd_taps$(KERNEL_TAPS)_hd_reset,period_ns=7.014.log \
+    $(SIM_DIR)/hd/runs/test=hd_switch,period_ns=7.014.log
+
 # release 5.0's memory accesses: release 4.0's access check bound into the derivative's
 # RTL, on the HD workload, the widest rows and release 4.0's ring cases
 HD_ACCESS_RUNS = +test=hd_workload +test=../../hd/taps$(KERNEL_TAPS)/hd_widest \
