@@ -351,7 +351,7 @@ ci_suffix = $(if $(filter frozen,$1),,_$1)
 
 ci-run: cases-check mutants bench-taps eco-cases-check eco-bench-signoff grade-bench-signoff spares-bench-signoff \
     metal-cases-check metal-bench-signoff power-cases-check power-bench-signoff bench-power bench-power-access \
-    hd-cases-check hd-bench-signoff bench-hd bench-hd-access hd60-bench-signoff
+    hd-cases-check hd-bench-signoff bench-hd bench-hd-access hd60-bench-signoff bench-hd60
 	for outline in $(CI_OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline ci-outline || exit 1; done
 
 # release 2.1's design and bench on the patched copies
@@ -391,7 +391,7 @@ hd60-bench-signoff: hd60-sources
 
 ci-summary:
 	@python3 scripts/ci_summary.py --model $(BUILD)/model/test.txt \
-	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS) $(POWER_BENCH_LOGS) $(HD_BENCH_LOGS)) \
+	    --signoff $(BUILD)/signoff_mutants/report.json $(addprefix --bench-log ,$(BENCH_TAPS_LOGS) $(POWER_BENCH_LOGS) $(HD_BENCH_LOGS) $(HD60_BENCH_LOGS)) \
 	    --eco-signoff $(BUILD)/signoff_eco_bench/report.json --grade-signoff $(BUILD)/signoff_120fps_bench/report.json \
 	    --spares-signoff $(BUILD)/signoff_spares_bench/report.json --metal-signoff $(BUILD)/signoff_metal_bench/report.json \
 	    --power-signoff $(BUILD)/signoff_power_bench/report.json --hd-signoff $(BUILD)/signoff_hd_bench/report.json \
