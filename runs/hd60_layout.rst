@@ -182,8 +182,8 @@ sram-paths``):
 
 Every read gains 0.75 to 1.12 ns over release 5.0's at 7.014 ns, the inputs keep at least
 2.07 ns, and the input hold at the fast corner rises from 0.05 to 0.36 ns or more. The read
-hold at the fast corner falls from about 2.2 to 1.67 ns, as the fast corner's offset grows
-from 0.31 to 0.85 ns. The routed offsets, 1.72 to 2.07 ns, lie within the band of 1.65 to
+hold at the fast corner falls from about 2.2 to 1.67 ns or more (1.45 ns for C, from 1.92
+ns), as the fast corner's offset grows from 0.31 to 0.85 ns. The routed offsets, 1.72 to 2.07 ns, lie within the band of 1.65 to
 2.20 ns (``make OUTLINE=hd60 clock-tree``), and the registers' insertion is 2.47 to 2.89
 ns at the slow corner, 1.54 to 1.80 ns at the typical and 1.02 to 1.19 ns at the fast.
 
