@@ -179,8 +179,8 @@ Joint bilateral filter
 
 The filter's taps are the neighbors of the kernel shape around the centre ``P(y, x)``:
 the diamond ``|dx| + |dy| <= 2`` for ``KERNEL_TAPS`` = 13, the 5x5 square without its
-corners for 21, and the full 5x5 square for 25. A tap's ring follows from its squared
-distance ``dx^2 + dy^2``:
+corners for 21, and the full 5x5 square for 25. Every release is built with
+``KERNEL_TAPS`` = 25. A tap's ring follows from its squared distance ``dx^2 + dy^2``:
 
 =================  ====
 Squared distance   Ring
@@ -279,7 +279,8 @@ frame start while a frame or      pulse; the old frame is abandoned, see below;
 its flush is in progress          the beat starts a new frame
 pixel beat without frame start    pulse on the first such beat after the frame's
 while the block is idle or        last pixel, or after reset; the beat and every
-flushing                          later one up to the next frame start are dropped
+flushing                          later one up to the next frame start are dropped,
+                                  and their ``tlast`` is not checked
 configuration beat while a frame  releases 3.2 to 6.0 only: pulse; the write goes
 is in progress                    to the shadow copy as usual
 ================================  ===============================================
@@ -306,7 +307,8 @@ held at 0 for at least one clock period. The block leaves reset in step with ``c
 ``clk`` after ``rst_n`` rises. With ``test_mode`` at 1 it rises after the first. During
 reset and after it, ``m_axis_tvalid`` and ``frame_error`` are 0 until output is due, and
 ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` are 0 from the assertion of
-``rst_n`` until the first output beat after it. Reset returns every register to its reset value and abandons any frame without output.
+``rst_n`` until the first output beat after it. A ``frame_error`` pulse that is still
+due when ``rst_n`` falls is dropped. Reset returns every register to its reset value and abandons any frame without output.
 The SRAM contents are not reset, and no output depends on them before they are
 written in the frame.
 

@@ -1,10 +1,11 @@
 Releases
 ========
 
-``dpf`` is one design, the depth post-filter, released as three products: a 1280 x 800
+``dpf`` is one design, the depth post-filter, released as four products: a 1280 x 800
 image at 100 frames/s at 118.8 MHz (releases 1.0, 2.0 and 2.1), the same image at 120
-frames/s at 142.56 MHz (releases 3.0 to 4.0), and a 1920 x 1080 image at 50 frames/s at
-118.8 MHz (release 5.0). Each release keeps the sources of the one before it and adds an
+frames/s at 142.56 MHz (releases 3.0 to 4.0), and a 1920 x 1080 image with 1024-word
+memories at 50 frames/s at 118.8 MHz (release 5.0) and at 60 frames/s at 142.56 MHz
+(release 6.0). Each release keeps the sources of the one before it and adds an
 outline, a patch or a scripted stage on an earlier database, so that make rebuilds every
 release from one checkout. Every release below is signed off: ``make signoff`` from an
 empty build folder on its release commit gave SIGNOFF PASS for it and for every release
